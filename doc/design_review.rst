@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had only the requirements and the
+plan. Each row is a failing case that they showed, the fix that went into the
+specification, and the bench run or sign-off step that covers it. Bench runs
+are named by their plusargs (``test=...``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A 128-byte packet's second beat waits while re-entries hold the banks;
+       its own re-entry then reads line 1 before it is written.
+     - blocks function
+     - A re-entry is granted only when its window's bytes are in the header
+       buffer or past the end of a complete packet. A waiting re-entry does
+       not block others.
+     - ``test=stacks128``, ``test=stacks256`` (upstream stalls mid-packet,
+       saturated re-entries)
+   * - O2
+     - A slot that held a 9-record packet is reused by a 3-record packet,
+       whose result carries 6 stale records.
+     - blocks function
+     - A packet's first exit writes the whole result word, unused records
+       cleared.
+     - ``test=slot_reuse``
+   * - O3
+     - A new packet's line-0 write falls in the bank cycle of the next
+       grant's re-entry, so about one cycle in four is lost.
+     - blocks throughput
+     - Line 0 is written in its own grant's bank cycle (G+1), which no read
+       can take.
+     - ``test=workload`` (passes_per_kcycle)
+   * - O4
+     - Each second beat of a 128-byte packet takes a whole bank cycle, so
+       the port tops out near 265 Mpps.
+     - blocks throughput
+     - Macros are scheduled one by one; half-lines wait in per-macro write
+       queues and drain into cycles that reads leave free.
+     - ``test=stacks128``, ``test=stacks256``
+   * - O5
+     - An APB state-table read never finds the read port free under full
+       load.
+     - costs margin
+     - The arbiter leaves one grant empty for a pending table read.
+     - ``test=tables``
+   * - L1
+     - A 48-bit transition entry written as two APB words is seen half
+       written; a state word written while a step reads it gives an
+       undefined read.
+     - blocks function
+     - Entries are staged on the ``pclk`` side and committed whole in one
+       core cycle; a state word written in the cycle of a read is forwarded.
+     - ``test=tables``; the macro model returns the inverse of the old word
+       on a read during a write, so a missing forward shows
+   * - L2
+     - BIST selected under traffic overwrites context and result words of
+       slots in flight.
+     - blocks function
+     - The March waits for all slots free; afterwards the core stays stopped
+       until software reloads the tables and clears STOP.
+     - ``test=bist_traffic``
+   * - L3
+     - At power-up ``trst_n`` is low with ``tck`` stopped, so synchronously
+       reset TAP flops come up random and test mode may be 1.
+     - blocks test
+     - TAP flops are cleared directly by ``trst_n`` and not scanned; test
+       mode is 0 while ``trst_n`` is low.
+     - four-state simulation with ``tck`` idle; ``test=resets``
+   * - L4
+     - Transition-entry valid bits behind write-enabled clock gates never see
+       the synchronous reset.
+     - blocks function
+     - A gate's enable includes the reset wherever its group holds reset
+       flops.
+     - four-state simulation; ``test=resets`` (no table write before
+       traffic after a reset)
+   * - L5
+     - ``rst_n`` falls mid-packet while ``in_ready`` is 1; an APB table
+       write during core reset waits for ever.
+     - blocks a requirement
+     - ``in_ready`` is forced low by the asynchronous side of the reset; the
+       ingress drops beats until ``in_sop``; APB ends such transfers with
+       ``pslverr``.
+     - ``test=resets``
+   * - B1
+     - With line k in bank k mod 2, every line 0 goes to bank 0 (100% busy
+       for 64-byte packets).
+     - blocks throughput
+     - Line k of slot s is in bank (k + s) mod 2.
+     - ``test=workload``, ``test=stacks128``
+   * - B2
+     - VDD and VSS on one 50 um checkerboard with one source point a bump
+       drop 5% or more against 2.4%.
+     - blocks IR
+     - Bumps read per rail on a 50 um grid, VSS offset by 25 um, 16 um pads
+       fed at the M9 straps under them; the checkerboard reading is reported
+       too.
+     - sign-off ``ir`` with those sources, and a second run with the
+       checkerboard
+   * - B3
+     - TDO launched on the falling edge against a rising-edge output delay
+       has negative slack.
+     - blocks timing
+     - TDO's output delay counts from the falling edge of ``tck``, with a
+       written reason.
+     - sign-off timing in every mode
+   * - B4
+     - The stage budget left out clock to output, and the macros' hold needs
+       about 11,000 buffers.
+     - costs margin
+     - Budgets of 700 ps a stage and 560 ps next to a macro; hold buffers
+       counted in area.
+     - placed timing of the trial netlist; cell and area report at freeze
+   * - B5
+     - The first cycle plan put a re-entered final result at exactly 20
+       cycles.
+     - costs margin
+     - Entry is the grant; step 1 reads its table during rotator stage 2;
+       re-entry at E+1.
+     - ``test=latency`` (result_latency_cycles, reentry_latency_cycles)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - BIST selected while a packet needs a second pass: the arbiter stops
+       granting, the packet never finishes, its slot is never freed and the
+       March never starts.
+     - blocks test
+     - BIST refuses only new packets. Beats of the open packet and
+       re-entries go on until every slot is free, then the March starts.
+     - ``test=bist_traffic``
+   * - R2
+     - Sixteen one-pass results meet ``res_ready`` low; the single output
+       register has no room and no stall rule.
+     - blocks function
+     - A result waits in the result store, not in the pipeline. Every exit
+       writes its records there, a final exit queues the slot, and the
+       output reads the word when it can send it. A slot is freed only when
+       its result has left, so the slots throttle ingress. The result leaves
+       at G+18 instead of G+16, within the bound of 20.
+     - ``test=random`` (long ``res_ready`` stall with 16 and more packets in
+       flight), ``test=latency``
+   * - R3
+     - After a core reset packets are parsed against state tables that hold
+       random data.
+     - blocks function
+     - The stop bit is set by every core reset, so the core stays stopped
+       until software has loaded the tables and cleared STOP.
+     - ``test=resets``
+   * - R4
+     - A select field at byte 63 of a header never fits in a window; the
+       packet re-enters for ever and sixteen such packets take every grant.
+     - blocks function
+     - A header that does not fit in the window in the first step of a pass
+       ends parsing with reason WINDOW_ERROR.
+     - ``test=random`` (select field at byte 63)
+   * - R5
+     - A state-table read while the core is stopped waits for a grant that
+       never comes, and a write during the March is lost without an error.
+     - blocks function
+     - While stopped every grant slot is empty, so the read is served.
+       State-table accesses while the March owns the macros end with
+       ``pslverr``.
+     - ``test=tables`` (read-back before STOP is cleared),
+       ``test=bist_traffic`` (access during the March)

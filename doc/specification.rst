@@ -1,0 +1,491 @@
+Tirano-PRS specification
+========================
+
+Tirano-PRS is the deep header parser of one 400G port. It sits between the
+port's packet buffer (west) and its match-action stage (east), takes the
+first 256 bytes of each packet, walks a programmable parse graph and sends
+one 256-bit parse result per packet. The block is one flat hardened level,
+``tirano_prs``, in ASAP7 at 1.06 GHz, with 13 SRAM macros.
+
+Parsing follows the parse-graph model of the P4FPGA Expedition slides
+(section "Parser": each state extracts a header and selects the next state
+on one field of it). Parsing is done in passes. A pass realigns a 64-byte
+window at the packet's current offset and runs ``STEPS`` parse steps over it.
+A packet whose header stack does not fit in one window saves its state and
+offset and re-enters. The block grants one pass per clock.
+
+``STEPS`` is 4. It was planned at 4 with 3 accepted, and the first synthesis
+kept 4 (see the run records).
+
+Parse graph
+-----------
+
+The graph is held in two tables that software writes over APB.
+
+State table
+~~~~~~~~~~~
+
+32 entries of 46 bits, indexed by state number. State 0 is the start state of
+every packet. Each parse step has its own copy of the table in its own macro,
+so a write goes to every copy in the same core cycle.
+
+=========  ================  =================================================
+bits       field             meaning
+=========  ================  =================================================
+6:0        ``hdr_type``      header type written into the layer record
+14:7       ``fixed_len``     fixed part of the header length, in bytes
+20:15      ``len_off``       byte of the header that holds the length field
+22:21      ``len_mode``      0 fixed length, 1 low nibble, 2 high nibble,
+                             3 whole byte at ``len_off``
+24:23      ``len_shift``     the length field is shifted left by this
+30:25      ``sel_off``       first byte of the 16-bit select field
+                             (big-endian, bytes ``sel_off`` and ``sel_off+1``)
+35:31      ``default_next``  next state when no transition matches
+36         ``default_valid`` ``default_next`` is used on a miss
+37         ``accept``        accepting state: parsing ends after this header
+41:38      ``flag_set``      class flags set in the result by this header
+45:42      reserved          stored and read back, no effect
+=========  ================  =================================================
+
+The header length is ``fixed_len + (field << len_shift)``, where ``field`` is
+the selected nibble or byte (0 when ``len_mode`` is 0). For example IPv4 is
+``fixed_len`` 0, ``len_off`` 0, ``len_mode`` 1, ``len_shift`` 2, and an IPv6
+extension header is ``fixed_len`` 8, ``len_off`` 1, ``len_mode`` 3,
+``len_shift`` 3.
+
+Transition table
+~~~~~~~~~~~~~~~~
+
+32 ternary entries of 48 bits, held in flops and shared by all steps.
+
+=========  ===============  ===================================================
+bits       field            meaning
+=========  ===============  ===================================================
+15:0       ``field``        select-field value
+31:16      ``field_mask``   1 = the bit is compared
+36:32      ``state``        current state
+41:37      ``state_mask``   1 = the bit is compared
+46:42      ``next``         next state on a match
+47         ``valid``        entry takes part in lookups
+=========  ===============  ===================================================
+
+A lookup with state ``s`` and select field ``f`` hits entry ``i`` when
+``valid`` is 1, ``((s ^ state) & state_mask) == 0`` and
+``((f ^ field) & field_mask) == 0``. The lowest hitting index wins. A core
+reset clears every ``valid`` bit.
+
+Parse rules
+~~~~~~~~~~~
+
+A packet has ``L`` received bytes (1 to 256). It starts in state 0 at offset
+0 with no layers. Each parse step takes the entry of the current state ``s``
+and the header at offset ``o``. The step needs byte ``o``, byte
+``o + len_off`` when ``len_mode`` is not 0, and bytes ``o + sel_off`` and
+``o + sel_off + 1`` when ``accept`` is 0. ``last`` is the highest of these.
+The window of the current pass covers bytes ``base`` to ``base + 63``.
+
+The step then does exactly one of the following, in this order:
+
+#. ``last >= L`` and the packet is complete: parsing ends with reason
+   DATA_END. No record is written.
+#. ``last > base + 63``: in the first step of a pass, parsing ends with reason
+   WINDOW_ERROR, because the header can never fit in a window. In a later
+   step the pass ends and the packet re-enters at ``s`` and ``o``.
+#. Otherwise the header is parsed. A layer record ``{hdr_type, o[7:0]}`` is
+   written at index ``n``, ``n`` is incremented and ``flag_set`` is ORed into
+   the class flags. Then:
+
+   - ``accept`` is 1: parsing ends with reason ACCEPT.
+   - The transition table is searched with ``s`` and the select field. On a
+     hit the next state is the entry's ``next``. On a miss it is
+     ``default_next`` if ``default_valid`` is 1, and otherwise parsing ends
+     with reason MISS.
+   - ``o`` advances by the header length and saturates at 511.
+   - ``n`` has reached 16: parsing ends with reason LAYER_LIMIT.
+
+A pass that runs all its steps without an end re-enters at the state and
+offset that its last step left. Such a pass can be followed by a pass that
+parses nothing and ends with DATA_END. A header of length 0 is allowed,
+because the layer limit bounds the loop. A packet takes at most 16 passes.
+
+End reasons: 1 ACCEPT, 2 MISS, 3 DATA_END, 4 LAYER_LIMIT, 5 WINDOW_ERROR.
+
+Parse result
+~~~~~~~~~~~~
+
+=============  =================================================================
+bits           field
+=============  =================================================================
+15i+14:15i     layer record ``i`` (i = 0 to 15): ``hdr_type`` in 15i+14:15i+8,
+               header offset in 15i+7:15i. Records at and above the layer count
+               are 0.
+243:240        class flags, the OR of ``flag_set`` over all parsed headers
+247:244        number of passes minus 1
+252:248        layer count, 0 to 16
+255:253        end reason
+=============  =================================================================
+
+The result leaves with the packet's ``in_tag`` on ``res_tag``. Results can
+leave out of arrival order, since a packet with a deeper stack takes more
+passes.
+
+Ports
+-----
+
+All ports are listed in the interface description, with their timing. The
+ingress stream enters on the west edge, the result leaves on the east edge,
+and APB, TAP and scan ports are on the south edge. ``clk`` enters mid-west.
+
+Units and pipeline
+------------------
+
+==========================  ====================================================
+unit (module)               job
+==========================  ====================================================
+``prs_ingress``             takes beats, claims a slot at ``in_sop``, keeps each
+                            slot's tag, received length and complete bit
+``prs_pass_arbiter``        slot free list, re-entry pending set, one grant per
+                            cycle, in_ready, APB read bubbles
+``prs_header_buffer``       four single-port macros, a write queue per
+                            macro
+``prs_context_store``       state, offset, pass count, layer count and class
+                            flags of each slot
+``prs_realign``             128 bytes to one 64-byte window, two stages
+``prs_parse_step``          one per step: own state-table macro, field
+                            extraction, header length, next state, one record
+``prs_transition_table``    32 ternary entries in flops, one compare bank per
+                            step
+``prs_result_assembly``     masked record writes into the result store, done
+                            queue, output buffer
+``prs_apb_regs``            APB registers, table writes and reads across to
+                            ``clk``, stop bit, status
+``prs_mbist``               March C- on all 13 macros
+``prs_tap``                 IEEE 1149.1 controller
+==========================  ====================================================
+
+Wrappers: ``prs_sram_64x256``, ``prs_rf_64x64``, ``prs_rf_32x46`` (each with
+its BIST mux and compare), ``prs_clock_gate``, ``prs_sync`` and
+``prs_reset_sync``.
+
+Cycle plan
+~~~~~~~~~~
+
+A window enters at its grant G. For a new packet that is the cycle in which
+its first beat is accepted, at offset 0. For STEPS = 4:
+
+=========  =====================================================================
+cycle      stage
+=========  =====================================================================
+G          grant; context read issued (re-entry) or first beat accepted
+G+1        context data; line addresses to the macros that hold the window; a
+           new packet's line 0 is written into both macros of its bank
+G+2        macro data (or the first beat) registered, rotator stage 1
+G+3        rotator stage 2; step 1 reads its state table (A cycle)
+G+3k..     step k: A cycle ``G+3k`` (state-table read), B cycle ``G+3k+1``
+G+3k+2     (field extraction), C cycle ``G+3k+2`` (compare, next state, record)
+G+15       exit: records written under mask into the result store, context
+           written, slot pending for re-entry or queued as done
+G+16       re-entry grant at the earliest; done queue read of the result store
+G+17       result store data into the output buffer
+G+18       ``res_valid``
+=========  =====================================================================
+
+A re-entry is granted at E+1 after its exit at E and reaches step 1's A
+cycle at E+4, against the bound of 6. A result leaves 18 cycles after its
+grant, against the bound of 20. For STEPS = 3 the exit is at G+12 and the
+result at G+15.
+
+The result of a final pass is not sent from the pipeline. Every exit writes
+its records into the slot's word of the result store, and a final exit queues
+the slot. The output reads the word when the match-action stage can take it.
+A result therefore never needs room in the pipeline, ``res_ready`` stalls
+nothing but the output, and a slot is freed only when its result has left.
+The slots then throttle ingress through ``in_ready``.
+
+Slots and grants
+~~~~~~~~~~~~~~~~
+
+- A packet holds one of 32 slots from its first beat until its result is
+  accepted on the east port.
+- One pass is granted per cycle. A pending re-entry goes first, then a new
+  packet. Among pending re-entries the arbiter rotates its priority.
+- A re-entry with window base ``b`` is eligible when every half-line of its
+  window is written into the header buffer, or lies past the end of a
+  complete packet. A waiting re-entry does not block others. Eligibility is
+  decided one cycle ahead from registered state.
+- A slot is free again once its result has been taken and every received
+  half-line of its packet has been written. A packet can end (ACCEPT) before
+  its last beats arrive, and their writes must not land in the slot's next
+  packet.
+- ``in_ready`` is registered. Between packets it is 1 only when a slot is
+  free, no re-entry is granted in that cycle, the core is not stopped and BIST
+  is not selected. Inside a packet it is 1 when the line write queue has room
+  for the beat.
+- A state-table read from APB needs the state-table read port of step 1. The
+  arbiter leaves one grant empty for it, in the cycle after the request rises,
+  and the read uses that cycle's A slot. While the core is stopped every slot
+  is empty, so reads are served then too.
+- STOP and BIST drain reach ``in_ready`` one cycle after they are set, so a
+  new packet taken in that cycle is still parsed. The March starts only when
+  all slots are free, the output is empty and ``in_ready`` is 0.
+
+Header buffer
+~~~~~~~~~~~~~
+
+A slot's 256 bytes are four lines of 64 bytes. Line ``k`` of slot ``s`` is in
+bank ``(k + s) mod 2`` at address ``2s + k/2``. A bank is two macros side by
+side: bytes 0 to 31 of the line in the first, 32 to 63 in the second. A
+window at offset ``b`` covers at most three 32-byte half-lines, which always
+lie in three different macros, so one read of each suffices.
+
+Each macro is scheduled on its own. In a cycle it serves the read of the
+window granted in the previous cycle, or the line 0 write of the new packet
+granted in the previous cycle, or else the oldest write in its own queue of
+two half-lines. A half-line of a later beat is written at once when its macro
+and queue are free. Inside a packet ``in_ready`` is 1 when both queues of the
+next beat's bank will have room; consecutive beats go to different banks, so
+the check is exact. Because a re-entry waits until its half-lines are
+written, no read ever needs data from a queue.
+
+The window base is held in the arbiter, so the macro addresses at G+1 come
+from flops and not from the context macro. Rotator stage 1 (G+2) places the
+three half-lines, and stage 2 (G+3) rotates by the low five bits of the
+base.
+
+Interleaving by slot spreads line 0 of 64-byte packets over both banks. With
+64-byte packets at 595 Mpps and 465 M re-entries per second, each bank carries
+about 760 M accesses per second of its 1,060 M.
+
+Context and result store
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The context word of a slot (one 64x64 macro, one word a slot) holds state
+(4:0), offset (13:5), layer count (18:14), pass count minus 1 (22:19) and
+class flags (26:23). Bits 63:27 are written as 0. It is written at a
+re-entering exit and read at the slot's next grant, never in the same cycle.
+
+The result store is four 64x64 macros. Macro ``j`` holds bits
+``64j+63:64j`` of a slot's result word. A packet's first exit writes the whole
+word, so records above this pass's are cleared and a slot's previous packet
+leaves nothing behind. Later exits write their records and the flags under
+mask. The upper 32 words of every 64x64 macro are spare.
+
+Table updates
+~~~~~~~~~~~~~
+
+- An entry wider than 32 bits is staged on the ``pclk`` side. Writing its high
+  word sends the whole entry to ``clk`` in one handshake, and the core writes
+  it in one cycle. A lookup therefore sees the old entry or the new one as a
+  whole, never a mix.
+- A state-table write goes to every step's copy in the same cycle. A step
+  that reads the same word in that cycle gets the new value.
+- The order between a table write and packets already in flight is free: a
+  packet in flight may see the old or the new entry at each of its steps.
+
+Clocks, resets and modes
+------------------------
+
+=========  ===========  ============================  =========================
+clock      period       source                        registers
+=========  ===========  ============================  =========================
+``clk``    943 ps       core, 1.06 GHz                datapath, BIST, APB core
+                                                      side
+``pclk``   5 ns         APB                           APB bus side
+``tck``    20 ns        TAP                           TAP controller
+=========  ===========  ============================  =========================
+
+The three clocks are asynchronous to each other.
+
+Crossings
+~~~~~~~~~
+
+- ``pclk`` to ``clk`` and back: a four-phase request and acknowledge, each
+  through a two-flop synchronizer, with the entry, index and read data held
+  stable while the request is up.
+- core reset into ``pclk``: a two-flop synchronizer, used for ``pslverr``.
+- BIST select from ``tck`` into ``clk``: a two-flop synchronizer.
+- BIST status into ``tck``: the done bit through a two-flop synchronizer; the
+  fail bits are captured only when the synchronized done bit is 1, and they
+  are stable then.
+- Test mode from the TAP is static while it is used.
+
+Resets
+~~~~~~
+
+All three resets are active low and asynchronous to their clocks.
+
+=============  ==============================================================
+reset          effect
+=============  ==============================================================
+``rst_n``      Clears the core: slots free, queues empty, pipeline empty,
+               every transition entry invalid, output empty, BIST idle, and
+               the stop bit set. ``in_ready`` and ``res_valid`` fall at once,
+               on the asynchronous side of the reset, so no beat or result is
+               transferred on the edge where the reset asserts. After release
+               the ingress drops beats until the next ``in_sop``. Tables must
+               be loaded and the stop bit cleared before traffic flows. An
+               APB transfer to a table or to CONTROL while the core is in reset
+               ends at once with ``pslverr``.
+``presetn``    Clears the APB side: staged words, a pending handshake and the
+               bus outputs. The core goes on parsing. A table write whose
+               handshake was cut by the reset may or may not have reached the
+               core. ``pready`` is 0 during the reset.
+``trst_n``     Clears the TAP directly (no clock needed): Test-Logic-Reset,
+               IDCODE selected, BIST select 0, test mode 0. A BIST run that
+               was selected is aborted.
+=============  ==============================================================
+
+``rst_n`` and ``presetn`` are released through their own two-flop
+synchronizers. Functional flops take the synchronized reset synchronously,
+because ASAP7 scan flops have no asynchronous reset. In test mode the
+synchronizers are bypassed, so the tester drives the resets. Where a clock
+gate's group holds flops with a reset, its enable includes the reset.
+
+Stop bit
+~~~~~~~~
+
+The stop bit holds the core stopped: no grants and ``in_ready`` 0. It is set
+by a core reset and when a BIST March starts, and cleared by software through
+CONTROL. So after every core reset and after every BIST run (completed or
+aborted) the core stays stopped until software has loaded both tables and
+cleared the bit.
+
+Modes
+~~~~~
+
+=============  ============  ==================  ============================
+mode           ``clk``       ``pclk``            held
+=============  ============  ==================  ============================
+``func``       943 ps        5 ns                ``scan_en`` 0, test mode 0
+``shift``      10 ns         10 ns, in phase     ``scan_en`` 1, test mode 1,
+                                                 ``tck`` stopped
+``capture``    943 ps        5 ns                ``scan_en`` 0, test mode 1,
+                                                 ``tck`` stopped
+``bist``       943 ps        5 ns                BIST selected
+=============  ============  ==================  ============================
+
+Test mode is a TAP register bit and is static while it is used.
+
+BIST
+~~~~
+
+- Selecting BIST through the TAP makes the core refuse new packets. Beats of
+  an open packet are still taken, and re-entries are still granted, so every
+  packet in flight finishes and its result leaves.
+- When all 32 slots are free the March starts. The stop bit is set, BIST owns
+  all 13 macros, and state-table accesses from APB end with ``pslverr``.
+- The March is March C- on all macros in parallel:
+  up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0).
+  Every operation takes one cycle, so 64 words take 640 cycles. The 32-word
+  state tables skip the upper half of the addresses.
+- Each macro has a sticky fail bit. Done is set at the end of the March.
+- Clearing BIST select ends BIST. The core stays stopped, since the March
+  leaves the macros at zero. A new selection clears done and the fail bits.
+
+Macro index, for fail bits: 0 to 3 header buffer (bank 0 low, bank 0 high,
+bank 1 low, bank 1 high), 4 to 7 result store, 8 context store, 9 to 12 state
+tables of steps 1 to 4.
+
+TAP
+~~~
+
+IEEE 1149.1 controller with a 4-bit instruction register. TDO changes on the
+falling edge of ``tck``. Test-Logic-Reset selects IDCODE.
+
+===========  ======  ==========================================================
+instruction  code    data register
+===========  ======  ==========================================================
+IDCODE       0001    32 bits, parameter ``IDCODE``, default 0x1000_0001
+BIST_CTRL    0010    1 bit: BIST select
+BIST_STATUS  0011    15 bits: 0 done, 1 any fail, 14:2 fail bit of macros 0-12
+SCAN_MODE    0100    1 bit: test mode
+BYPASS       1111    1 bit; every other code selects BYPASS too
+===========  ======  ==========================================================
+
+BIST_STATUS captures in Capture-DR. Its fail bits are captured only while the
+synchronized done bit is 1 and read as 0 otherwise.
+
+Test
+----
+
+- Sixteen scan chains, stitched after global placement in placement order,
+  lengths within one flop. A chain crosses from ``clk`` flops to ``pclk``
+  flops only through a lockup latch. TAP flops and reset synchronizer flops
+  are not scanned.
+- Clock gates take ``scan_en`` as their test enable.
+- Scan ports are in the RTL from the start. ``scan_out`` is tied low until
+  the chains are stitched.
+
+Budgets
+-------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+=================================  ==========  ============================
+item                               area (um2)  basis
+=================================  ==========  ============================
+4 x fakeram7_64x256                6,224       33.25 x 46.80 um each
+5 x fakeregfile_64x64              1,170       8.36 x 28.00 um each
+4 x fakeregfile_32x46              409         6.08 x 16.80 um each
+standard cells at trial            about 9,000 52,000 logic cells
+=================================  ==========  ============================
+
+At a starting utilization of 54% the core is about (9,000 + 7,803) / 0.54 =
+31,100 um2. With height to width 3 to 2 that is about 144 um by 216 um. The
+outline is fixed from the placed cell area at RTL freeze. The four header
+buffer macros stand 187 um tall in one column, which fits the core height.
+
+The macros need 50 ps of hold at their inputs (55 ps with the 10% derate of a
+typical-only view). About 2,200 macro inputs may each need up to five delay
+buffers, so up to 11,000 cells and about 650 um2 are held back for them next
+to the macro pins.
+
+Stage timing
+~~~~~~~~~~~~
+
+At the slow corner a cycle of 943 ps loses 28 ps to setup uncertainty, about
+50 ps to a flop's clock to output and 25 ps to setup. The 5% late derate on
+data and the early/late derate on the part of the clock tree that two flops do
+not share (about 15 ps at 300 ps of insertion) leave about 700 ps for logic
+and wire. A path that starts at a macro output loses the read access of 218 ps
+plus its 10% derate instead of a flop's clock to output, and one that ends at
+a macro input pays the macro's setup, so about 560 ps is left there.
+
+Latency and slots
+~~~~~~~~~~~~~~~~~
+
+- A one-pass result leaves at G+18 and each further pass adds 16 cycles (exit
+  at G+15, re-entry grant at E+1). The bound of 20 cycles from entry holds for
+  every pass, since each pass's entry is its grant.
+- Re-entry reaches step 1 at E+4, against the bound of 6.
+- At 595 Mpps with 1.78 passes a packet, 0.56 packets enter per cycle and each
+  holds its slot for about 18 + 0.78 x 16 + 1 = 31.5 cycles, so about 18 of
+  the 32 slots are in use. The rest cover bursts of deep stacks and
+  ``res_ready`` stalls.
+
+Bank load
+~~~~~~~~~
+
+A 64-byte packet costs one bank cycle for its line-0 write and one for each
+re-entry read, both in the bank of its slot. At 595 Mpps and 1.78 passes that
+is 1,060 M bank cycles a second over two banks, or half of each bank's cycles.
+For 128-byte packets at 400G (338 Mpps, three passes of the Ethernet, MPLS,
+inner Ethernet, IPv4 and TCP stack) the four macros see about 3.0 G of their
+4.2 G accesses a second, so the write queues drain.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The macros count 4 mW per 64x256, 1.5 mW per 64x64 and 0.8 mW per 32x46,
+26.7 mW together. With about 20 mW of clock and 30 mW of logic the block
+draws about 75 mW, near 2.4 W/mm2. The requirement of 3% static drop per rail
+at 1.25 times the workload's power is 2.4% at the workload's power, which is
+the limit that sign-off applies.
+
+BIST time
+~~~~~~~~~
+
+The March takes 10 operations per word on 64 words, 640 cycles plus a few of
+pipeline, against the bound of 20,000 core cycles. Draining the traffic
+before it takes at most one packet's passes (16 x 16 cycles).
