@@ -96,7 +96,7 @@ bit  name             meaning
 0    CORE_RESET       the core is in reset
 1    STOPPED          the stop bit is set
 2    IDLE             no slot is in use
-3    BIST_DRAIN       BIST is selected and the core is draining
+3    BIST_DRAIN       BIST is selected, so new packets are refused
 4    BIST_ACTIVE      the March owns the macros
 ===  ===============  ==============================================================
 

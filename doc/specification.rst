@@ -86,11 +86,15 @@ The window of the current pass covers bytes ``base`` to ``base + 63``.
 
 The step then does exactly one of the following, in this order:
 
-#. ``last >= L`` and the packet is complete: parsing ends with reason
-   DATA_END. No record is written.
 #. ``last > base + 63``: in the first step of a pass, parsing ends with reason
    WINDOW_ERROR, because the header can never fit in a window. In a later
    step the pass ends and the packet re-enters at ``s`` and ``o``.
+#. ``last >= L``: parsing ends with reason DATA_END. No record is written.
+
+The window check comes first so that the outcome depends only on the packet.
+Every byte of a window below its end is received before the pass is granted,
+unless the packet is complete, so the second check never needs a byte that
+is still on its way.
 #. Otherwise the header is parsed. A layer record ``{hdr_type, o[7:0]}`` is
    written at index ``n``, ``n`` is incremented and ``flag_set`` is ORed into
    the class flags. Then:
@@ -403,7 +407,14 @@ BYPASS       1111    1 bit; every other code selects BYPASS too
 ===========  ======  ==========================================================
 
 BIST_STATUS captures in Capture-DR. Its fail bits are captured only while the
-synchronized done bit is 1 and read as 0 otherwise.
+synchronized done bit is 1 and read as 0 otherwise. Test-Logic-Reset, reached
+by ``trst_n`` or by ``tms``, clears BIST select and test mode. TDO is 0
+outside the Shift states.
+
+A transfer cut by ``presetn`` is finished on the ``clk`` side but not
+acknowledged, and the ``pclk`` side starts no new request until the old
+acknowledge has fallen. A transfer cut by ``rst_n`` ends with ``pslverr``, or
+with its correct data where the acknowledge was already seen.
 
 Test
 ----

@@ -1,0 +1,180 @@
+// Header buffer: four line macros with their own write queues and window reads.
+module prs_header_buffer (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          scan_en,
+    // window read, grant cycle
+    input  wire          rd_valid,
+    input  wire [4:0]    rd_slot,
+    input  wire [8:0]    rd_base,
+    input  wire [8:0]    rd_length,
+    // beat from the ingress, one cycle after it was taken
+    input  wire          beat_valid,
+    input  wire          beat_first,
+    input  wire [2:0]    beat_line,
+    input  wire [4:0]    beat_slot,
+    input  wire [511:0]  beat_data,
+    output wire [1:0]    bank_room,
+    // half-lines written this cycle
+    output wire [3:0]    done_valid,
+    output wire [19:0]   done_slot,
+    output wire [11:0]   done_half,
+    // macro outputs, macro m in bits 256m+255:256m
+    output wire [1023:0] line_data,
+    // BIST
+    input  wire          bist_active,
+    input  wire          bist_we,
+    input  wire          bist_re,
+    input  wire [5:0]    bist_addr,
+    input  wire          bist_data,
+    input  wire          bist_check,
+    input  wire          bist_expect,
+    output wire [3:0]    bist_mismatch
+);
+
+    localparam DEPTH = 2;                 // entries per queue, pointers are one bit
+
+    integer p;
+
+    // READ DECODE
+    // The window at base b needs half-lines b/32 to b/32+2 (two when b is a
+    // multiple of 32). Half-line j is line j/2, byte half j%2, so its macro is
+    // {bank (j/2 + slot) % 2, j%2} at address {slot, j/4}.
+    reg [3:0] read_next;
+    reg [5:0] read_addr_next [0:3];
+
+    always @(*) begin : read_decode
+        reg [4:0] half;
+        reg       wanted;
+        reg [1:0] macro;
+        read_next = 4'd0;
+        for (p = 0; p < 4; p = p + 1) begin
+            read_addr_next[p] = 6'd0;
+        end
+        for (p = 0; p < 3; p = p + 1) begin
+            half = {1'b0, rd_base[8:5]} + p[4:0];
+            wanted = rd_valid & (p < 2 || rd_base[4:0] != 5'd0) & ({1'b0, rd_length} > {half, 5'd0});
+            macro = {half[1] ^ rd_slot[0], half[0]};
+            if (wanted) begin
+                read_next[macro] = 1'b1;
+                read_addr_next[macro] = {rd_slot, half[2]};
+            end
+        end
+    end
+
+    reg [3:0] read_q;
+    reg [5:0] read_addr_q [0:3];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_q <= 4'd0;
+        end else begin
+            read_q <= read_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (p = 0; p < 4; p = p + 1) begin
+            read_addr_q[p] <= read_addr_next[p];
+        end
+    end
+
+    // BEAT TARGET
+    wire       beat_store = beat_valid & ~beat_line[2];
+    wire       beat_bank = beat_line[0] ^ beat_slot[0];
+    wire [5:0] beat_addr = {beat_slot, beat_line[1]};
+
+    // MACROS AND QUEUES
+    wire [1:0] count_next [0:3];
+
+    genvar m;
+    genvar e;
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : g_macro
+            reg  [1:0]   count;
+            reg          head;
+            reg          tail;
+            wire [5:0]   entry_addr [0:DEPTH-1];
+            wire [255:0] entry_data [0:DEPTH-1];
+            wire [255:0] beat_half = beat_data[256*(m % 2) +: 256];
+
+            // schedule: window read, else line 0, else oldest queued, else the beat itself
+            wire [1:0] index = m;
+            wire here = beat_store & (beat_bank == index[1]);
+            wire write_beat = ~read_q[m] & here & (beat_first | count == 2'd0);
+            wire pop = ~read_q[m] & ~(here & beat_first) & (count != 2'd0);
+            wire push = here & ~write_beat;
+
+            wire         ce = read_q[m] | write_beat | pop;
+            wire         we = write_beat | pop;
+            wire [5:0]   addr = read_q[m] ? read_addr_q[m] : write_beat ? beat_addr : entry_addr[head];
+            wire [255:0] wdata = write_beat ? beat_half : entry_data[head];
+
+            assign count_next[m] = count + {1'b0, push} - {1'b0, pop};
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    count <= 2'd0;
+                    head <= 1'b0;
+                    tail <= 1'b0;
+                end else begin
+                    count <= count_next[m];
+                    if (pop) begin
+                        head <= ~head;
+                    end
+                    if (push) begin
+                        tail <= ~tail;
+                    end
+                end
+            end
+
+            for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+                wire [0:0]   position = e;
+                wire         entry_clk;
+                reg  [5:0]   stored_addr;
+                reg  [255:0] stored_data;
+
+                prs_clock_gate u_gate (
+                    .clk_in      (clk),
+                    .enable      (push & (tail == position)),
+                    .scan_enable (scan_en),
+                    .clk_out     (entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    stored_addr <= beat_addr;
+                    stored_data <= beat_half;
+                end
+
+                assign entry_addr[e] = stored_addr;
+                assign entry_data[e] = stored_data;
+            end
+
+            assign done_valid[m] = we;
+            assign done_slot[5*m +: 5] = addr[5:1];
+            assign done_half[3*m +: 3] = {addr[0], index[1] ^ addr[1], index[0]};
+
+            prs_sram_64x256 u_sram (
+                .clk           (clk),
+                .ce            (ce),
+                .we            (we),
+                .addr          (addr),
+                .wdata         (wdata),
+                .rdata         (line_data[256*m +: 256]),
+                .bist_active   (bist_active),
+                .bist_we       (bist_we),
+                .bist_re       (bist_re),
+                .bist_addr     (bist_addr),
+                .bist_data     (bist_data),
+                .bist_check    (bist_check),
+                .bist_expect   (bist_expect),
+                .bist_mismatch (bist_mismatch[m])
+            );
+        end
+    endgenerate
+
+    // the next beat goes to one bank, which must have room in both queues
+    assign bank_room[0] = (count_next[0] < DEPTH) & (count_next[1] < DEPTH);
+    assign bank_room[1] = (count_next[2] < DEPTH) & (count_next[3] < DEPTH);
+
+endmodule

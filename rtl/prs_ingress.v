@@ -1,0 +1,176 @@
+// Ingress beat capture, packet framing and per-slot packet state.
+module prs_ingress (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    // west port
+    input  wire         in_valid,
+    output wire         in_ready,
+    input  wire [511:0] in_data,
+    input  wire         in_sop,
+    input  wire         in_eop,
+    input  wire [6:0]   in_bytes,
+    input  wire [15:0]  in_tag,
+    // core control
+    input  wire         stop,
+    input  wire         bist_active,
+    // arbiter
+    input  wire         new_ok_idle,       // a new packet may start next cycle
+    input  wire         new_ok_claim,      // same, when this cycle claims a slot
+    input  wire [4:0]   claim_slot,
+    output wire         claim,
+    // header buffer
+    input  wire [1:0]   bank_room,
+    input  wire [3:0]   done_valid,
+    input  wire [19:0]  done_slot,
+    input  wire [11:0]  done_half,
+    output reg          beat_valid,
+    output reg          beat_first,
+    output reg  [2:0]   beat_line,         // 4 = past the fourth beat
+    output reg  [4:0]   beat_slot,
+    output reg  [6:0]   beat_bytes,
+    output reg          beat_eop,
+    output reg  [511:0] beat_data,
+    // slot state
+    output wire [287:0] slot_length,
+    output wire [31:0]  slot_complete,
+    output wire [255:0] slot_written,
+    // tag lookup
+    input  wire [4:0]   tag_slot,
+    output wire [15:0]  tag_data
+);
+
+    integer s;
+    integer m;
+
+    // BEAT ACCEPT
+    reg       ready_q;
+    reg       in_packet;
+    reg [4:0] open_slot;
+    reg [2:0] next_line;
+
+    assign in_ready = ready_q & rst_n;
+
+    wire accept = in_valid & in_ready;
+    assign claim = accept & ~in_packet & in_sop;
+    wire continued = accept & in_packet;
+
+    wire [6:0] last_bytes = (in_bytes == 7'd0 || in_bytes > 7'd64) ? 7'd64 : in_bytes;
+
+    // in_ready for the next cycle
+    wire       packet_next = claim ? ~in_eop : (continued & in_eop) ? 1'b0 : in_packet;
+    wire [4:0] slot_next = claim ? claim_slot : open_slot;
+    wire [2:0] line_next = claim ? 3'd1 : (continued & ~next_line[2]) ? next_line + 3'd1 : next_line;
+    wire       bank_next = line_next[0] ^ slot_next[0];
+    wire       room_next = line_next[2] | bank_room[bank_next];
+    wire       new_ok = claim ? new_ok_claim : new_ok_idle;
+    wire       ready_next = ~stop & ~bist_active & (packet_next ? room_next : new_ok);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready_q <= 1'b0;
+            in_packet <= 1'b0;
+            open_slot <= 5'd0;
+            next_line <= 3'd0;
+            beat_valid <= 1'b0;
+        end else begin
+            ready_q <= ready_next;
+            in_packet <= packet_next;
+            open_slot <= slot_next;
+            next_line <= line_next;
+            beat_valid <= claim | continued;
+        end
+    end
+
+    // BEAT REGISTER
+    wire beat_clk;
+    reg  [15:0] beat_tag;
+
+    prs_clock_gate u_beat_gate (
+        .clk_in      (clk),
+        .enable      (accept),
+        .scan_enable (scan_en),
+        .clk_out     (beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
+        beat_first <= claim;
+        beat_line <= claim ? 3'd0 : next_line;
+        beat_slot <= slot_next;
+        beat_bytes <= in_eop ? last_bytes : 7'd64;
+        beat_eop <= in_eop;
+        beat_tag <= in_tag;
+        beat_data <= in_data;
+    end
+
+    // SLOT STATE
+    reg [15:0] tag [0:31];
+    reg [8:0]  length [0:31];
+    reg [31:0] complete;
+    reg [7:0]  written [0:31];
+
+    wire [8:0] beat_length = {2'b00, beat_bytes};
+    wire       beat_open = beat_valid & beat_first;
+    wire       beat_more = beat_valid & ~beat_first;
+
+    // half-lines written into the macros this cycle
+    reg [7:0] written_set [0:31];
+
+    always @(*) begin
+        for (s = 0; s < 32; s = s + 1) begin
+            written_set[s] = 8'd0;
+        end
+        for (m = 0; m < 4; m = m + 1) begin
+            if (done_valid[m]) begin
+                written_set[done_slot[5*m +: 5]][done_half[3*m +: 3]] = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            for (s = 0; s < 32; s = s + 1) begin
+                length[s] <= 9'd0;
+                written[s] <= 8'd0;
+            end
+            complete <= {32{1'b1}};
+        end else begin
+            for (s = 0; s < 32; s = s + 1) begin
+                if (beat_open && beat_slot == s[4:0]) begin
+                    length[s] <= beat_length;
+                    complete[s] <= beat_eop;
+                    written[s] <= written_set[s];
+                end else begin
+                    if (beat_more && beat_slot == s[4:0] && !beat_line[2]) begin
+                        length[s] <= length[s] + beat_length;
+                    end
+                    if (beat_more && beat_slot == s[4:0] && beat_eop) begin
+                        complete[s] <= 1'b1;
+                    end
+                    written[s] <= written[s] | written_set[s];
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (s = 0; s < 32; s = s + 1) begin
+            if (beat_open && beat_slot == s[4:0]) begin
+                tag[s] <= beat_tag;
+            end
+        end
+    end
+
+    assign tag_data = tag[tag_slot];
+
+    genvar g;
+    generate
+        for (g = 0; g < 32; g = g + 1) begin : g_slot
+            assign slot_length[9*g +: 9] = length[g];
+            assign slot_written[8*g +: 8] = written[g];
+        end
+    endgenerate
+
+    assign slot_complete = complete;
+
+endmodule

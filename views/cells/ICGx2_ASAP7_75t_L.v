@@ -1,0 +1,20 @@
+module ICGx2_ASAP7_75t_L (
+    output wire GCLK,
+    input  wire ENA,
+    input  wire SE,
+    input  wire CLK
+);
+
+    reg enable_latched;
+
+    // latch open while CLK is low
+    /* verilator lint_off LATCH */
+    always @(CLK or ENA or SE) begin
+        if (!CLK)
+            enable_latched = ENA | SE;
+    end
+    /* verilator lint_on LATCH */
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
