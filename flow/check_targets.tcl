@@ -1,0 +1,176 @@
+source flow/settings.tcl
+source flow/read_kit.tcl
+read_db $::env(DESIGN_DB)
+
+set block [ord::get_db_block]
+set misses {}
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+
+# FLOORPLAN
+if {$core_height < $core_width * ($core_aspect - 0.02)} {
+    lappend misses "core $core_width x $core_height um is not three tall by two wide"
+}
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set utilization [expr {$used / ($core_width * $core_height)}]
+puts [format "TARGETS utilization %.1f%%" [expr {100 * $utilization}]]
+if {$utilization > $max_utilization} {
+    lappend misses [format "utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
+
+# MACROS
+set expected {fakeram7_64x256 {4 MY} fakeregfile_32x46 {4 MY} fakeregfile_64x64 {5 {MY R0}}}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+dict for {master rule} $expected {
+    lassign $rule count orientations
+    set found [lmap inst $macros { expr {[[$inst getMaster] getName] eq $master ? $inst : [continue]} }]
+    if {[llength $found] != $count} {
+        lappend misses "$master: [llength $found] placed, $count expected"
+    }
+    foreach inst $found {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getOrient] ni $orientations} {
+            lappend misses "$name turned [$inst getOrient]"
+        }
+        if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+            lappend misses "$name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend misses "$name lies outside the core"
+        }
+        if {$master eq "fakeram7_64x256" && [$box xMin] != [$core xMin]} {
+            lappend misses "$name is not flush with the west core edge"
+        }
+        if {$master eq "fakeregfile_64x64" && [$inst getOrient] eq "R0" && [$box xMax] != [$core xMax]} {
+            lappend misses "$name is not flush with the east core edge"
+        }
+    }
+}
+foreach first $macros {
+    foreach second $macros {
+        if {[$first getId] >= [$second getId]} continue
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            lappend misses "[$first getName] overlaps [$second getName]"
+        }
+    }
+}
+
+# KEEP-OUTS
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach inst $macros {
+        set keep [$inst getBBox]
+        if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax] &&
+            [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
+            lappend misses "row [$row getName] enters the halo of [$inst getName]"
+        }
+    }
+}
+
+# The strips along the pin faces keep room for hold buffers.
+set strips [odb::dbStringProperty_find $block hold_strips]
+if {$strips eq "NULL"} {
+    lappend misses "no hold strips recorded"
+} else {
+    set fullest 0.0
+    foreach strip [$strips getValue] {
+        lassign $strip x0 y0 x1 y1
+        set filled 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isFiller]} continue
+            lassign [$inst getLocation] x y
+            set x [ord::dbu_to_microns $x]
+            set y [ord::dbu_to_microns $y]
+            if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+            set filled [expr {$filled + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+        set share [expr {100.0 * $filled / (($x1 - $x0) * ($y1 - $y0))}]
+        set fullest [expr {max($fullest, $share)}]
+        if {$share > $hold_strip_density + $hold_strip_tolerance} {
+            lappend misses [format "hold strip at (%.1f, %.1f) is %.0f%% full" $x0 $y0 $share]
+        }
+    }
+    puts [format "TARGETS fullest hold strip %.0f%%" $fullest]
+}
+
+# PINS
+set die_mid_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set step [expr {round([$block getDbUnitsPerMicron])}]
+foreach {side patterns} [list west [concat clk $west_ports] east $east_ports south $south_ports] {
+    foreach port [get_ports $patterns] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set box [$bterm getBBox]
+        set at [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
+                      [$box yMin] <= [$die yMin] ? "south" : "north"}]
+        if {$at ne $side} {
+            lappend misses "[$bterm getName] is on the $at edge"
+        }
+        set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+        if {[$layer getName] ni [list $pin_layer_horizontal $pin_layer_vertical]} {
+            lappend misses "[$bterm getName] is on [$layer getName]"
+        }
+    }
+}
+set clk_box [[$block findBTerm clk] getBBox]
+if {abs(([$clk_box yMin] + [$clk_box yMax]) / 2 - $die_mid_y) > 2 * $step} {
+    lappend misses "clk is not at mid-height of the west edge"
+}
+
+# ROUTING LAYERS
+if {$signal_layers ne "M2-M7"} {
+    lappend misses "signal routing on $signal_layers"
+}
+
+# SCAN
+set plain 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set excluded 0
+    foreach pattern $scan_exclude {
+        if {[string match $pattern $name]} { set excluded 1 }
+    }
+    if {[regexp {^DFF[HL]QN} $master] && !$excluded} {
+        incr plain
+    }
+    if {[regexp {^SDF} $master] && $excluded} {
+        lappend misses "$name is scanned"
+    }
+}
+if {$plain} {
+    lappend misses "$plain flops without scan"
+}
+
+# SUPPLIES
+set open 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} { incr open }
+    }
+}
+if {$open} {
+    lappend misses "$open supply pins unconnected"
+}
+
+if {[llength $misses]} {
+    error "floorplan and scan targets:\n[join $misses \n]"
+}
+puts "TARGETS met"

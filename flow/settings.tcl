@@ -1,0 +1,54 @@
+# RUN
+set thread_count 4
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir build/flow
+set netlist build/synth/tirano_prs.v
+set sdc_file constraints/tirano_prs_func.sdc
+set top tirano_prs
+
+# KIT
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set macro_masters {fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7_* *xp*_ASAP7_*}
+
+# FLOORPLAN
+set core_utilization 0.54
+set core_aspect 1.5                 ;# height over width
+set max_utilization 0.70            ;# cells, taps and macros over the core after placement
+set core_margin 2.16                ;# core to die, room for pin vias
+set macro_halo 1.08                 ;# hard keep-out around every macro
+set narrow_channel 14.0             ;# rows shorter than this get no taps
+set ram_gap 2.16                    ;# between the stacked header macros
+set ram_channel 15.12               ;# header pin face to the context macro
+set table_gap_y 8.64                ;# context macro to the state tables
+set result_gap 2.16                 ;# between the stacked result macros
+set hold_strip 5.0                  ;# strip along each pin face kept part free
+set hold_strip_density 40           ;# percent of that strip open to placement
+set hold_strip_tolerance 15         ;# percent over that which detailed placement may leave
+set context_pattern *context*       ;# context store among the 64x64 macros
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_ports {rst_n in_valid in_ready in_data* in_sop in_eop in_bytes* in_tag*}
+set east_ports {res_valid res_ready res_data* res_tag*}
+set south_ports {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr
+                 tck trst_n tms tdi tdo scan_en scan_in* scan_out*}
+
+# POWER GRID
+set tap_distance 25
+set bump_pitch 50.0
+set bump_offset 25.0                ;# VSS bumps from VDD bumps, in x and y
+set bump_pad 16.0
+set top_strap_width 1.6             ;# M8 and M9
+set top_strap_pitch 12.5            ;# per net, so a full strap of each net lies under any pad
+
+# SCAN
+set scan_exclude {u_tap.* u_core_reset.* u_apb_reset.*}
+
+# PLACEMENT
+set place_density 0.62
+set signal_layers M2-M7
