@@ -72,3 +72,5 @@ targets: place
 	@tail -1 $(FLOW_DIR)/check_targets.log
 
 ci-flow: constraints equivalence targets
+
+include tests/tests.mk

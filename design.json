@@ -22,18 +22,46 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_tirano_prs",
-    "files": ["model/prs_model.sv", "tb/prs_graph_pkg.sv", "tb/tb_tirano_prs.sv"],
+    "files": [
+      "model/prs_model.sv",
+      "tb/prs_graph_pkg.sv",
+      "tb/tb_tirano_prs.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -46,6 +74,7 @@
       "+test=stacks128",
       "+test=stacks256",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=tables",
       "+test=resets",
       "+test=bist_traffic",
@@ -54,12 +83,26 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/prs_model.sv",
-  "macros": ["fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/tirano_prs_func.sdc"]
+    "sdc": [
+      "constraints/tirano_prs_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_passes_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["P4FPGA Expedition (slides), section Parser"]}
+  "goal": {
+    "figure": "bench_passes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "P4FPGA Expedition (slides), section Parser"
+    ]
+  }
 }

@@ -1,0 +1,14 @@
+Runs
+====
+
+One row per run that decided something. WNS, TNS and hold are at the slow
+corner (hold at the fast corner once the clock tree is built), in ps. Area is
+standard cells plus macros, in um2.
+
+=====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======
+run    commit      stage        note         WNS     TNS     hold    overflow  DRC    area
+=====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======
+r01    12885e2     synthesis    STEPS = 4    ..      ..      ..      ..        ..     15,941
+r01    12885e2     synthesis    STEPS = 3    ..      ..      ..      ..        ..     14,767
+r01    12885e2     placement    STEPS = 4    +33.6   0       +21.7   ..        ..     15,941
+=====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======
