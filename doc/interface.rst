@@ -138,6 +138,8 @@ APB state-table write while a step reads the same word    the step gets the new 
 APB state-table read under full load                      takes one grant; never hangs the bus
 APB table write against packets in flight                 order free: each step of a packet in flight sees
                                                           the old or the new entry, never a mix of the two
+new packet meeting a re-entry grant                       the first beat is taken and held; its first pass is
+                                                          granted in the next cycle without a re-entry
 results of packets with different depth                   leave out of arrival order, each with its tag
 ``res_ready`` low                                         results wait in the result store; when all 32
                                                           slots hold a packet, ``in_ready`` falls

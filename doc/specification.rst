@@ -175,7 +175,9 @@ Cycle plan
 ~~~~~~~~~~
 
 A window enters at its grant G. For a new packet that is the cycle in which
-its first beat is accepted, at offset 0. For STEPS = 4:
+its first beat is accepted, unless a re-entry, an APB read bubble or STOP
+takes that cycle. The first beat is then held, and G is the next cycle
+without a re-entry. For STEPS = 4:
 
 =========  =====================================================================
 cycle      stage
@@ -211,8 +213,13 @@ Slots and grants
 
 - A packet holds one of 32 slots from its first beat until its result is
   accepted on the east port.
-- One pass is granted per cycle. A pending re-entry goes first, then a new
-  packet. Among pending re-entries the arbiter rotates its priority.
+- One pass is granted per cycle. A pending re-entry goes first, then a held
+  first pass (in order of acceptance), then a new packet. Among pending
+  re-entries the arbiter rotates its priority.
+- Up to two first beats are held, each in a 512-bit register with its slot,
+  byte count and end flag. Holding them is what lets a continuation beat of
+  one packet share its cycle with the grant of another packet's pass, so the
+  block keeps one pass per cycle on multi-beat traffic.
 - A re-entry with window base ``b`` is eligible when every half-line of its
   window is written into the header buffer, or lies past the end of a
   complete packet. A waiting re-entry does not block others. Eligibility is
@@ -222,15 +229,16 @@ Slots and grants
   its last beats arrive, and their writes must not land in the slot's next
   packet.
 - ``in_ready`` is registered. Between packets it is 1 only when a slot is
-  free, no re-entry is granted in that cycle, the core is not stopped and BIST
-  is not selected. Inside a packet it is 1 when the line write queue has room
-  for the beat.
+  free, a holding register will be free, the core is not stopped and BIST is
+  not selected. Inside a packet it is 1 when the write queues of the beat's
+  bank have room.
 - A state-table read from APB needs the state-table read port of step 1. The
   arbiter leaves one grant empty for it, in the cycle after the request rises,
   and the read uses that cycle's A slot. While the core is stopped every slot
   is empty, so reads are served then too.
-- STOP and BIST drain reach ``in_ready`` one cycle after they are set, so a
-  new packet taken in that cycle is still parsed. The March starts only when
+- STOP and BIST drain reach ``in_ready`` one cycle after they are set. A
+  first beat taken in the cycle STOP is set is held and parsed once STOP is
+  cleared. One taken in the cycle BIST drain starts is still parsed. The March starts only when
   all slots are free, the output is empty and ``in_ready`` is 0.
 
 Header buffer
@@ -244,8 +252,9 @@ lie in three different macros, so one read of each suffices.
 
 Each macro is scheduled on its own. In a cycle it serves the read of the
 window granted in the previous cycle, or the line 0 write of the new packet
-granted in the previous cycle, or else the oldest write in its own queue of
-two half-lines. A half-line of a later beat is written at once when its macro
+granted in the previous cycle (from the beat register or the held copy; that
+cycle never has a read, so line 0 never queues), or else the oldest write in
+its own queue of four half-lines. A half-line of a later beat is written at once when its macro
 and queue are free. Inside a packet ``in_ready`` is 1 when both queues of the
 next beat's bank will have room; consecutive beats go to different banks, so
 the check is exact. Because a re-entry waits until its half-lines are
@@ -483,7 +492,9 @@ re-entry read, both in the bank of its slot. At 595 Mpps and 1.78 passes that
 is 1,060 M bank cycles a second over two banks, or half of each bank's cycles.
 For 128-byte packets at 400G (338 Mpps, three passes of the Ethernet, MPLS,
 inner Ethernet, IPv4 and TCP stack) the four macros see about 3.0 G of their
-4.2 G accesses a second, so the write queues drain.
+4.2 G accesses a second. With four entries a queue drains at the 256-byte
+line rate too; with two, some random 256-byte streams backed up (the run
+record of the throughput fix gives the sweep).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

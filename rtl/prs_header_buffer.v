@@ -8,6 +8,12 @@ module prs_header_buffer (
     input  wire [4:0]    rd_slot,
     input  wire [8:0]    rd_base,
     input  wire [8:0]    rd_length,
+    // line 0 write of a first pass, grant cycle
+    input  wire          first_valid,
+    input  wire          first_held,
+    input  wire          first_entry,
+    input  wire [4:0]    first_slot,
+    input  wire [1023:0] first_data,
     // beat from the ingress, one cycle after it was taken
     input  wire          beat_valid,
     input  wire          beat_first,
@@ -32,7 +38,7 @@ module prs_header_buffer (
     output wire [3:0]    bist_mismatch
 );
 
-    localparam DEPTH = 2;                 // entries per queue, pointers are one bit
+    localparam DEPTH = 4;                 // entries per queue, pointers wrap at two bits
 
     integer p;
 
@@ -79,57 +85,86 @@ module prs_header_buffer (
         end
     end
 
+    // LINE 0 WRITE
+    // Line 0 goes in the cycle after the first pass is granted, into both macros
+    // of its bank. That grant was not a re-entry, so no window read competes. A
+    // first pass granted at acceptance takes the data from the beat register, a
+    // held one from the first-beat copy.
+    reg       zero_q;
+    reg       zero_held_q;
+    reg       zero_entry_q;
+    reg [4:0] zero_slot_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            zero_q <= 1'b0;
+        end else begin
+            zero_q <= first_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        zero_held_q <= first_held;
+        zero_entry_q <= first_entry;
+        zero_slot_q <= first_slot;
+    end
+
+    wire [5:0]   zero_addr = {zero_slot_q, 1'b0};
+    wire [511:0] zero_beat = first_data[512*zero_entry_q +: 512];
+
     // BEAT TARGET
-    wire       beat_store = beat_valid & ~beat_line[2];
+    wire       beat_store = beat_valid & ~beat_first & ~beat_line[2];
     wire       beat_bank = beat_line[0] ^ beat_slot[0];
     wire [5:0] beat_addr = {beat_slot, beat_line[1]};
 
     // MACROS AND QUEUES
-    wire [1:0] count_next [0:3];
+    wire [2:0] count_next [0:3];
 
     genvar m;
     genvar e;
     generate
         for (m = 0; m < 4; m = m + 1) begin : g_macro
-            reg  [1:0]   count;
-            reg          head;
-            reg          tail;
+            reg  [2:0]   count;
+            reg  [1:0]   head;
+            reg  [1:0]   tail;
             wire [5:0]   entry_addr [0:DEPTH-1];
             wire [255:0] entry_data [0:DEPTH-1];
             wire [255:0] beat_half = beat_data[256*(m % 2) +: 256];
+            wire [255:0] first_half = zero_beat[256*(m % 2) +: 256];
 
             // schedule: window read, else line 0, else oldest queued, else the beat itself
             wire [1:0] index = m;
             wire here = beat_store & (beat_bank == index[1]);
-            wire write_beat = ~read_q[m] & here & (beat_first | count == 2'd0);
-            wire pop = ~read_q[m] & ~(here & beat_first) & (count != 2'd0);
+            wire zero = zero_q & (zero_slot_q[0] == index[1]);
+            wire write_beat = ~read_q[m] & ~zero & here & (count == 3'd0);
+            wire pop = ~read_q[m] & ~zero & (count != 3'd0);
             wire push = here & ~write_beat;
 
-            wire         ce = read_q[m] | write_beat | pop;
-            wire         we = write_beat | pop;
-            wire [5:0]   addr = read_q[m] ? read_addr_q[m] : write_beat ? beat_addr : entry_addr[head];
-            wire [255:0] wdata = write_beat ? beat_half : entry_data[head];
+            wire         ce = read_q[m] | zero | write_beat | pop;
+            wire         we = zero | write_beat | pop;
+            wire [5:0]   addr = read_q[m] ? read_addr_q[m] : zero ? zero_addr : write_beat ? beat_addr : entry_addr[head];
+            wire [255:0] wdata = (zero & zero_held_q) ? first_half : (zero | write_beat) ? beat_half : entry_data[head];
 
-            assign count_next[m] = count + {1'b0, push} - {1'b0, pop};
+            assign count_next[m] = count + {2'b00, push} - {2'b00, pop};
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    count <= 2'd0;
-                    head <= 1'b0;
-                    tail <= 1'b0;
+                    count <= 3'd0;
+                    head <= 2'd0;
+                    tail <= 2'd0;
                 end else begin
                     count <= count_next[m];
                     if (pop) begin
-                        head <= ~head;
+                        head <= head + 2'd1;
                     end
                     if (push) begin
-                        tail <= ~tail;
+                        tail <= tail + 2'd1;
                     end
                 end
             end
 
             for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
-                wire [0:0]   position = e;
+                wire [1:0]   position = e;
                 wire         entry_clk;
                 reg  [5:0]   stored_addr;
                 reg  [255:0] stored_data;

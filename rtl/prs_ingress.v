@@ -18,6 +18,7 @@ module prs_ingress (
     input  wire         new_ok_idle,       // a new packet may start next cycle
     input  wire         new_ok_claim,      // same, when this cycle claims a slot
     input  wire [4:0]   claim_slot,
+    input  wire         claim_entry,
     output wire         claim,
     // header buffer
     input  wire [1:0]   bank_room,
@@ -28,9 +29,11 @@ module prs_ingress (
     output reg          beat_first,
     output reg  [2:0]   beat_line,         // 4 = past the fourth beat
     output reg  [4:0]   beat_slot,
-    output reg  [6:0]   beat_bytes,
-    output reg          beat_eop,
     output reg  [511:0] beat_data,
+    // first-beat entries, entry e in slice e
+    output wire [1023:0] first_data,
+    output wire [13:0]  first_bytes,
+    output wire [1:0]   first_eop,
     // slot state
     output wire [287:0] slot_length,
     output wire [31:0]  slot_complete,
@@ -84,7 +87,10 @@ module prs_ingress (
 
     // BEAT REGISTER
     wire beat_clk;
+    reg  [6:0]  beat_bytes;
+    reg         beat_eop;
     reg  [15:0] beat_tag;
+    reg         beat_entry;
 
     prs_clock_gate u_beat_gate (
         .clk_in      (clk),
@@ -100,8 +106,41 @@ module prs_ingress (
         beat_bytes <= in_eop ? last_bytes : 7'd64;
         beat_eop <= in_eop;
         beat_tag <= in_tag;
+        beat_entry <= claim_entry;
         beat_data <= in_data;
     end
+
+    // FIRST BEATS
+    // Every first beat is copied into the entry the arbiter named at acceptance,
+    // whether its first pass was granted then or is held. The realign and the
+    // line 0 write read the copy.
+    genvar g;
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : g_first
+            wire [0:0] position = g;
+            wire       entry_clk;
+            reg [511:0] data;
+            reg [6:0]   bytes;
+            reg         eop;
+
+            prs_clock_gate u_gate (
+                .clk_in      (clk),
+                .enable      (beat_valid & beat_first & (beat_entry == position)),
+                .scan_enable (scan_en),
+                .clk_out     (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                data <= beat_data;
+                bytes <= beat_bytes;
+                eop <= beat_eop;
+            end
+
+            assign first_data[512*g +: 512] = data;
+            assign first_bytes[7*g +: 7] = bytes;
+            assign first_eop[g] = eop;
+        end
+    endgenerate
 
     // SLOT STATE
     reg [15:0] tag [0:31];
@@ -163,7 +202,6 @@ module prs_ingress (
 
     assign tag_data = tag[tag_slot];
 
-    genvar g;
     generate
         for (g = 0; g < 32; g = g + 1) begin : g_slot
             assign slot_length[9*g +: 9] = length[g];

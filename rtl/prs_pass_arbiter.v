@@ -13,6 +13,7 @@ module prs_pass_arbiter (
     // new packets
     input  wire         claim,
     output wire [4:0]   claim_slot,
+    output wire         claim_entry,
     output wire         new_ok_idle,
     output wire         new_ok_claim,
     // exit bundle
@@ -29,6 +30,8 @@ module prs_pass_arbiter (
     // grant
     output wire         grant_valid,
     output wire         grant_first,
+    output wire         grant_held,
+    output wire         grant_entry,
     output wire         reentry,
     output wire [4:0]   grant_slot,
     output wire [8:0]   grant_base,
@@ -50,6 +53,10 @@ module prs_pass_arbiter (
     reg [4:0]  release_slot_q;
     reg        rd_req_q;
     reg        bubble;
+    reg [1:0]  held_valid;
+    reg [4:0]  held_slot [0:1];
+    reg        write_entry;
+    reg        read_entry;
 
     // WINDOW COVERAGE
     // A half-line counts as present once it is in its macro, or when it lies past
@@ -124,9 +131,23 @@ module prs_pass_arbiter (
     end
 
     assign reentry = (|eligible) & ~stop & ~bist_active & ~bubble;
-    assign grant_valid = reentry | claim;
+
+    // FIRST PASSES
+    // A new packet that loses its acceptance cycle to a re-entry, a read bubble
+    // or STOP is held and granted in the next cycle without a re-entry, ahead of
+    // any new packet. Every new packet takes the next entry in turn, granted at
+    // once or not, so the oldest held one is at read_entry.
+    wire held = held_valid[read_entry];
+    wire open_grant = ~(|eligible) & ~stop & ~bist_active & ~bubble;
+    wire direct_ok = open_grant & ~held;
+    wire direct = claim & direct_ok;
+
+    assign grant_held = held & open_grant;
+    assign grant_valid = reentry | grant_held | direct;
     assign grant_first = ~reentry;
-    assign grant_slot = reentry ? pick : lowest_free;
+    assign grant_slot = reentry ? pick : held ? held_slot[read_entry] : lowest_free;
+    assign grant_entry = read_entry;
+    assign claim_entry = write_entry;
     assign grant_base = reentry ? base[pick] : 9'd0;
     assign grant_length = slot_length[9*pick +: 9];
     assign grant_complete = slot_complete[pick];
@@ -134,16 +155,20 @@ module prs_pass_arbiter (
     assign grant_tblrd_index = st_rd_index;
 
     // ADMISSION FOR NEXT CYCLE
-    // A cycle with in_ready high between packets is held for the ingress, so no
-    // re-entry may become eligible in it and no read bubble may fall in it.
+    // An entry is written one cycle after acceptance and read up to two cycles
+    // after its grant, so the next entry must have had its grant by the end of
+    // this cycle.
     wire [31:0] grant_hot = reentry ? (32'd1 << pick) : 32'd0;
     wire [31:0] pending_next = (pending & ~grant_hot) | exit_hit;
     wire [31:0] eligible_next = pending_next & ready_next;
     wire        bubble_next = st_rd_req & ~rd_req_q;
-    wire        admit = ~stop & ~bist_drain & ~bist_active & ~bubble_next & ~(|eligible_next);
+    wire        admit = ~stop & ~bist_drain & ~bist_active;
 
-    assign new_ok_idle = admit & (|free_after);
-    assign new_ok_claim = admit & (|(free_after & ~claim_hot));
+    wire room_idle = ~(&held_valid) | grant_held;
+    wire room_claim = ~(|held_valid) | (~(&held_valid) & grant_held);
+
+    assign new_ok_idle = admit & (|free_after) & room_idle;
+    assign new_ok_claim = admit & (|(free_after & ~claim_hot)) & room_claim;
 
     // STATE
     always @(posedge clk) begin
@@ -156,6 +181,9 @@ module prs_pass_arbiter (
             release_slot_q <= 5'd0;
             rd_req_q <= 1'b0;
             bubble <= 1'b0;
+            held_valid <= 2'b00;
+            write_entry <= 1'b0;
+            read_entry <= 1'b0;
         end else begin
             busy <= (busy & ~release_hot) | (claim ? claim_hot : 32'd0);
             pending <= pending_next;
@@ -167,6 +195,29 @@ module prs_pass_arbiter (
             release_slot_q <= release_slot;
             rd_req_q <= st_rd_req;
             bubble <= bubble_next;
+            for (i = 0; i < 2; i = i + 1) begin
+                if (claim && !direct_ok && write_entry == i[0]) begin
+                    held_valid[i] <= 1'b1;
+                end else if (grant_held && read_entry == i[0]) begin
+                    held_valid[i] <= 1'b0;
+                end
+            end
+            if (claim) begin
+                write_entry <= ~write_entry;
+            end
+            if (direct || grant_held) begin
+                read_entry <= ~read_entry;
+            end
+        end
+    end
+
+    // A free entry at write_entry follows the lowest free slot until a packet
+    // takes it, which keeps the late claim off these enables.
+    always @(posedge clk) begin
+        for (i = 0; i < 2; i = i + 1) begin
+            if (write_entry == i[0] && !held_valid[i]) begin
+                held_slot[i] <= lowest_free;
+            end
         end
     end
 

@@ -6,16 +6,17 @@ module prs_realign (
     // grant (G)
     input  wire          grant_valid,
     input  wire          grant_first,
+    input  wire          grant_entry,
     input  wire          grant_tblrd,
     input  wire [4:0]    grant_tblrd_index,
     input  wire [4:0]    grant_slot,
     input  wire [8:0]    grant_base,
     input  wire [8:0]    grant_length,
     input  wire          grant_complete,
-    // first beat of a new packet (G+1)
-    input  wire [511:0]  beat_data,
-    input  wire [6:0]    beat_bytes,
-    input  wire          beat_eop,
+    // first beats of new packets, from the ingress copies (G+2)
+    input  wire [1023:0] first_data,
+    input  wire [13:0]   first_bytes,
+    input  wire [1:0]    first_eop,
     // context (G+1)
     input  wire [4:0]    ctx_state,
     input  wire [4:0]    ctx_layers,
@@ -45,6 +46,7 @@ module prs_realign (
     reg       tblrd_q;
     reg [4:0] tblrd_index_q;
     reg       first_q;
+    reg       entry_q;
     reg [4:0] slot_q;
     reg [8:0] base_q;
     reg [8:0] length_q;
@@ -63,25 +65,11 @@ module prs_realign (
     always @(posedge clk) begin
         tblrd_index_q <= grant_tblrd_index;
         first_q <= grant_first;
+        entry_q <= grant_entry;
         slot_q <= grant_slot;
         base_q <= grant_base;
         length_q <= grant_length;
         complete_q <= grant_complete;
-    end
-
-    // the first beat is held here while the header buffer writes it as line 0
-    wire         first_clk;
-    reg  [511:0] first_beat;
-
-    prs_clock_gate u_first_gate (
-        .clk_in      (clk),
-        .enable      (grant_q & first_q),
-        .scan_enable (scan_en),
-        .clk_out     (first_clk)
-    );
-
-    always @(posedge first_clk) begin
-        first_beat <= beat_data;
     end
 
     // macro of each window half-line
@@ -97,6 +85,7 @@ module prs_realign (
     reg       tblrd_r;
     reg [4:0] tblrd_index_r;
     reg       first_r;
+    reg       entry_r;
     reg [4:0] slot_r;
     reg [8:0] base_r;
     reg [4:0] state_r;
@@ -120,20 +109,22 @@ module prs_realign (
     always @(posedge clk) begin
         tblrd_index_r <= tblrd_index_q;
         first_r <= first_q;
+        entry_r <= entry_q;
         slot_r <= slot_q;
         base_r <= base_q;
         state_r <= first_q ? 5'd0 : ctx_state;
         layers_r <= first_q ? 5'd0 : ctx_layers;
         passes_r <= first_q ? 4'd0 : ctx_passes;
         flags_r <= first_q ? 4'd0 : ctx_flags;
-        length_r <= first_q ? {2'b00, beat_bytes} : length_q;
-        complete_r <= first_q ? beat_eop : complete_q;
+        length_r <= length_q;
+        complete_r <= complete_q;
         source_r <= source_next;
     end
 
     // ROTATOR STAGE 1 (G+2)
     // Only the half-line placement is done here, because this path starts at the
     // macro outputs.
+    wire [511:0] first_beat = first_data[512*entry_r +: 512];
     wire [255:0] part_0 = first_r ? first_beat[255:0] : line_data[256*source_r[1:0] +: 256];
     wire [255:0] part_1 = first_r ? first_beat[511:256] : line_data[256*source_r[3:2] +: 256];
     wire [255:0] part_2 = line_data[256*source_r[5:4] +: 256];
@@ -172,8 +163,8 @@ module prs_realign (
         out_layers <= layers_r;
         out_passes <= passes_r;
         out_flags <= flags_r;
-        out_length <= length_r;
-        out_complete <= complete_r;
+        out_length <= first_r ? {2'b00, first_bytes[7*entry_r +: 7]} : length_r;
+        out_complete <= first_r ? first_eop[entry_r] : complete_r;
     end
 
     // ROTATOR STAGE 2 (G+3)

@@ -180,9 +180,11 @@ module tirano_prs #(
     wire         beat_first;
     wire [2:0]   beat_line;
     wire [4:0]   beat_slot;
-    wire [6:0]   beat_bytes;
-    wire         beat_eop;
     wire [511:0] beat_data;
+    wire [1023:0] first_data;
+    wire [13:0]  first_bytes;
+    wire [1:0]   first_eop;
+    wire         claim_entry;
     wire [287:0] slot_length;
     wire [31:0]  slot_complete;
     wire [255:0] slot_written;
@@ -205,6 +207,7 @@ module tirano_prs #(
         .new_ok_idle   (new_ok_idle),
         .new_ok_claim  (new_ok_claim),
         .claim_slot    (claim_slot),
+        .claim_entry   (claim_entry),
         .claim         (claim),
         .bank_room     (bank_room),
         .done_valid    (done_valid),
@@ -214,9 +217,10 @@ module tirano_prs #(
         .beat_first    (beat_first),
         .beat_line     (beat_line),
         .beat_slot     (beat_slot),
-        .beat_bytes    (beat_bytes),
-        .beat_eop      (beat_eop),
         .beat_data     (beat_data),
+        .first_data    (first_data),
+        .first_bytes   (first_bytes),
+        .first_eop     (first_eop),
         .slot_length   (slot_length),
         .slot_complete (slot_complete),
         .slot_written  (slot_written),
@@ -241,6 +245,8 @@ module tirano_prs #(
     wire [4:0]   release_slot;
     wire         grant_valid;
     wire         grant_first;
+    wire         grant_held;
+    wire         grant_entry;
     wire         reentry;
     wire [4:0]   grant_slot;
     wire [8:0]   grant_base;
@@ -260,6 +266,7 @@ module tirano_prs #(
         .slot_written      (slot_written),
         .claim             (claim),
         .claim_slot        (claim_slot),
+        .claim_entry       (claim_entry),
         .new_ok_idle       (new_ok_idle),
         .new_ok_claim      (new_ok_claim),
         .ex_valid          (ex_valid),
@@ -272,6 +279,8 @@ module tirano_prs #(
         .st_rd_index       (st_rd_index),
         .grant_valid       (grant_valid),
         .grant_first       (grant_first),
+        .grant_held        (grant_held),
+        .grant_entry       (grant_entry),
         .reentry           (reentry),
         .grant_slot        (grant_slot),
         .grant_base        (grant_base),
@@ -293,6 +302,11 @@ module tirano_prs #(
         .rd_slot       (grant_slot),
         .rd_base       (grant_base),
         .rd_length     (grant_length),
+        .first_valid   (grant_valid & grant_first),
+        .first_held    (grant_held),
+        .first_entry   (grant_entry),
+        .first_slot    (grant_slot),
+        .first_data    (first_data),
         .beat_valid    (beat_valid),
         .beat_first    (beat_first),
         .beat_line     (beat_line),
@@ -366,15 +380,16 @@ module tirano_prs #(
         .scan_en           (scan_en),
         .grant_valid       (grant_valid),
         .grant_first       (grant_first),
+        .grant_entry       (grant_entry),
         .grant_tblrd       (grant_tblrd),
         .grant_tblrd_index (grant_tblrd_index),
         .grant_slot        (grant_slot),
         .grant_base        (grant_base),
         .grant_length      (grant_length),
         .grant_complete    (grant_complete),
-        .beat_data         (beat_data),
-        .beat_bytes        (beat_bytes),
-        .beat_eop          (beat_eop),
+        .first_data        (first_data),
+        .first_bytes       (first_bytes),
+        .first_eop         (first_eop),
         .ctx_state         (ctx_state),
         .ctx_layers        (ctx_layers),
         .ctx_passes        (ctx_passes),
