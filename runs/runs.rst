@@ -11,4 +11,5 @@ run    commit      stage        note         WNS     TNS     hold    overflow  D
 r01    12885e2     synthesis    STEPS = 4    ..      ..      ..      ..        ..     15,941
 r01    12885e2     synthesis    STEPS = 3    ..      ..      ..      ..        ..     14,767
 r01    12885e2     placement    STEPS = 4    +33.6   0       +21.7   ..        ..     15,941
+r02    0ccebe4     synthesis    held beats   ..      ..      ..      ..        ..     17,090
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======
