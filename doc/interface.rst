@@ -112,8 +112,8 @@ bit  name             meaning
   table's bits 45:42 read back as written.
 - CONTROL reads the stop bit. Writing bit 0 as 1 sets it, as 0 clears it.
 - The transition table's ``valid`` bits are 0 after a core reset. The state
-  table has no reset; its contents after power-up or BIST are undefined or
-  zero and must be loaded.
+  table has no reset: its contents are undefined after power-up and zero
+  after a completed BIST run, and must be loaded before traffic.
 
 Errors (``pslverr`` with ``pready``):
 

@@ -91,15 +91,15 @@ package prs_graph_pkg;
     parse_graph_t graph;
     graph = '0;
 
-    graph.states[S_ETH]     = state_entry(H_ETH,     14,  0, 0, 0, 12, 5'd0,    1'b0, 1'b0, 4'b0000, 4'ha);
-    graph.states[S_VLAN]    = state_entry(H_VLAN,     4,  0, 0, 0,  2, 5'd0,    1'b0, 1'b0, 4'b0000, 4'h5);
-    graph.states[S_MPLS]    = state_entry(H_MPLS,     4,  0, 0, 0,  2, S_MPLS,  1'b1, 1'b0, 4'b0100);
+    graph.states[S_ETH]     = state_entry(H_ETH,     14, 50, 0, 0, 12, 5'd0,    1'b0, 1'b0, 4'b0000, 4'ha);
+    graph.states[S_VLAN]    = state_entry(H_VLAN,     4, 33, 0, 0,  2, 5'd0,    1'b0, 1'b0, 4'b0000, 4'h5);
+    graph.states[S_MPLS]    = state_entry(H_MPLS,     4, 63, 0, 0,  2, S_MPLS,  1'b1, 1'b0, 4'b0100);
     graph.states[S_CW]      = state_entry(H_CW,       4,  0, 0, 0,  0, S_ETH,   1'b1, 1'b0, 4'b0000);
     graph.states[S_IPV4]    = state_entry(H_IPV4,     0,  0, 1, 2,  9, 5'd0,    1'b0, 1'b0, 4'b0001);
     graph.states[S_TCP]     = state_entry(H_TCP,      0, 12, 2, 2,  0, 5'd0,    1'b0, 1'b1, 4'b1000);
-    graph.states[S_UDP]     = state_entry(H_UDP,      8,  0, 0, 0,  0, 5'd0,    1'b0, 1'b1, 4'b1000);
+    graph.states[S_UDP]     = state_entry(H_UDP,      8, 21, 0, 0,  0, 5'd0,    1'b0, 1'b1, 4'b1000);
     graph.states[S_TAIL]    = state_entry(H_TAIL,     0,  0, 0, 0,  0, 5'd0,    1'b0, 1'b1, 4'b0000, 4'hf);
-    graph.states[S_IPV6]    = state_entry(H_IPV6,    40,  0, 0, 0,  6, 5'd0,    1'b0, 1'b0, 4'b0010);
+    graph.states[S_IPV6]    = state_entry(H_IPV6,    40, 45, 0, 0,  6, 5'd0,    1'b0, 1'b0, 4'b0010);
     graph.states[S_HOPOPT]  = state_entry(H_HOPOPT,   8,  1, 3, 3,  0, 5'd0,    1'b0, 1'b0, 4'b0000);
     graph.states[S_ROUTING] = state_entry(H_ROUTING,  8,  1, 3, 3,  0, 5'd0,    1'b0, 1'b0, 4'b0000);
     graph.states[S_DSTOPT]  = state_entry(H_DSTOPT,   8,  1, 3, 3,  0, 5'd0,    1'b0, 1'b0, 4'b0000);
@@ -107,6 +107,9 @@ package prs_graph_pkg;
     graph.states[S_LOOP]    = state_entry(H_LOOP,     0,  0, 0, 0,  0, S_LOOP,  1'b1, 1'b0, 4'b0101);
     graph.states[S_TLV]     = state_entry(H_TLV,      2,  1, 3, 1,  0, S_TLV,   1'b1, 1'b0, 4'b0000);
     graph.states[S_WIDE]    = state_entry(H_WIDE,    16,  0, 0, 0, 62, S_WIDE,  1'b1, 1'b0, 4'b0000, 4'h3);
+
+    // len_off of a fixed-length state is not read, so the ones above hold
+    // values that would change the parse if it were
 
     // Entry 0 would steal IPv4 if the valid bit were ignored
     graph.transitions[0]  = trans_entry(S_ETH,  5'b11110, ET_IPV4,  16'hffff, S_LOOP, 1'b0);

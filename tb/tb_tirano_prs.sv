@@ -196,6 +196,7 @@ module tb_tirano_prs;
   int           arrivals = 0;
   int           gap_between_percent = 0;
   int           gap_inside_percent = 0;
+  int           long_gap_percent = 0;               // of inside gaps, a stall longer than a pass
   int           ready_percent = 100;
   int           orphan_percent = 0;
   bit           noisy_fields = 1'b0;
@@ -390,8 +391,12 @@ module tb_tirano_prs;
       hold_ingress = 1'b1;
       hold_at_mid_packet = 1'b0;
     end
-    if (has_current && packet_builder::random_below(100) < gap_inside_percent)
-      gap_left = packet_builder::random_range(1, 3);
+    if (has_current && packet_builder::random_below(100) < gap_inside_percent) begin
+      if (packet_builder::random_below(100) < long_gap_percent)
+        gap_left = packet_builder::random_range(16, 40);
+      else
+        gap_left = packet_builder::random_range(1, 3);
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -887,6 +892,11 @@ module tb_tirano_prs;
     wait_cycles(20);
     reg_expect(A_CONTROL, 32'd1, 32'd1);
 
+    // The March ends with up(r0), so every state word reads back as zero
+    current_graph.states = '0;
+    for (int index = 0; index < 32; index++)
+      check_state(index);
+
     load_tables(main_graph());
     start_core();
     short_traffic(60);
@@ -952,6 +962,7 @@ module tb_tirano_prs;
     allow_spare = 1'b1;
     gap_between_percent = 25;
     gap_inside_percent = 20;
+    long_gap_percent = 25;
     orphan_percent = 3;
     ready_mode = READY_RANDOM;
     ready_percent = 70;
@@ -979,6 +990,7 @@ module tb_tirano_prs;
   endtask
 
   task automatic run_tables();
+    int          live_states [9] = '{S_ETH, S_VLAN, S_MPLS, S_CW, S_IPV4, S_TCP, S_UDP, S_IPV6, S_HOPOPT};
     logic [31:0] value;
     logic [11:0] unlisted [6] = '{12'h00c, 12'h010, 12'h0fc, 12'h300, 12'h800, 12'hffc};
     parse_graph_t graph;
@@ -1034,6 +1046,15 @@ module tb_tirano_prs;
     check_trans(1);
     check_trans(T_IPV4_ALT);
     write_trans(1, {1'b1, current_graph.transitions[1][46:0]});
+    wait_accepted(packets_accepted + 20);
+
+    // Same-value rewrites of the live states, so that some land in the cycle
+    // of a step's read and must be forwarded
+    for (int round = 0; round < 64; round++) begin
+      int index;
+      index = live_states[round % $size(live_states)];
+      write_state(index, current_graph.states[index]);
+    end
     wait_accepted(packets_accepted + 20);
 
     // New state reached only by traffic that starts after the write
