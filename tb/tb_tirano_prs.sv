@@ -197,6 +197,7 @@ module tb_tirano_prs;
   int           gap_between_percent = 0;
   int           gap_inside_percent = 0;
   int           long_gap_percent = 0;               // of inside gaps, a stall longer than a pass
+  int           stall_after_first = 0;              // cycles held after every first beat
   int           ready_percent = 100;
   int           orphan_percent = 0;
   bit           noisy_fields = 1'b0;
@@ -391,7 +392,9 @@ module tb_tirano_prs;
       hold_ingress = 1'b1;
       hold_at_mid_packet = 1'b0;
     end
-    if (has_current && packet_builder::random_below(100) < gap_inside_percent) begin
+    if (has_current && beat_index == 1 && stall_after_first > 0)
+      gap_left = stall_after_first;
+    else if (has_current && packet_builder::random_below(100) < gap_inside_percent) begin
       if (packet_builder::random_below(100) < long_gap_percent)
         gap_left = packet_builder::random_range(16, 40);
       else
@@ -991,6 +994,7 @@ module tb_tirano_prs;
 
   task automatic run_tables();
     int          live_states [9] = '{S_ETH, S_VLAN, S_MPLS, S_CW, S_IPV4, S_TCP, S_UDP, S_IPV6, S_HOPOPT};
+    int          deep_states [4] = '{S_MPLS, S_IPV4, S_MPLS, S_ROUTING};
     logic [31:0] value;
     logic [11:0] unlisted [6] = '{12'h00c, 12'h010, 12'h0fc, 12'h300, 12'h800, 12'hffc};
     parse_graph_t graph;
@@ -1055,6 +1059,15 @@ module tb_tirano_prs;
       index = live_states[round % $size(live_states)];
       write_state(index, current_graph.states[index]);
     end
+
+    // The same with MPLS stacks, whose fourth step always reads a live state
+    traffic = TRAFFIC_STACKS128;
+    for (int round = 0; round < 64; round++) begin
+      int index;
+      index = deep_states[round % $size(deep_states)];
+      write_state(index, current_graph.states[index]);
+    end
+    traffic = TRAFFIC_RANDOM;
     wait_accepted(packets_accepted + 20);
 
     // New state reached only by traffic that starts after the write
@@ -1274,6 +1287,22 @@ module tb_tirano_prs;
     wait_cycles(300);
     ready_mode = READY_ALWAYS;
     wait_drain();
+
+    // Deep stacks whose later beats come long after the first pass has
+    // ended, into slots that held other packets: each re-entry must wait for
+    // its line and must not read what the slot held before. The result port
+    // stays closed, so the packets take all 32 slots in turn.
+    stall_after_first = 40;
+    ready_mode = READY_LOW;
+    for (int index = 0; index < SLOTS; index++) begin
+      image = packet_builder::build_stack(index % 2 ? STACK_MPLS8_CW_ETH_IPV4_TCP : STACK_IPV6_SRH6_TCP);
+      packet_builder::pad_to(image, 192);
+      send_queue.push_back(make_packet(image, 192));
+    end
+    wait_cycles(SLOTS * 60);
+    ready_mode = READY_ALWAYS;
+    wait_drain();
+    stall_after_first = 0;
 
     // Select field at byte 63 of the first header
     write_state(S_ETH, probe_start_graph().states[S_ETH]);
