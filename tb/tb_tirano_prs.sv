@@ -888,6 +888,19 @@ module tb_tirano_prs;
     if (unused[7:0] !== 8'h4a)
       fail($sformatf("BYPASS shifts out %h, expected a5 one bit late", unused[7:0]));
 
+    // Test mode only bypasses the reset synchronizers, so with the resets
+    // released it can be set and cleared again without effect on parsing
+    tap_ir(IR_SCAN_MODE);
+    tap_dr(1, 32'd1, unused);
+    if (unused[0] !== 1'b0)
+      fail($sformatf("SCAN_MODE reads %b before it is set", unused[0]));
+    tap_dr(1, 32'd0, unused);
+    if (unused[0] !== 1'b1)
+      fail($sformatf("SCAN_MODE reads %b after writing 1", unused[0]));
+    tap_dr(1, 32'd0, unused);
+    if (unused[0] !== 1'b0)
+      fail($sformatf("SCAN_MODE reads %b after writing 0", unused[0]));
+
     march(13'd0, cycles);
     $display("FIGURE bist_cycles %0d", cycles);
     expect_stopped = 1'b1;
