@@ -71,3 +71,71 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the scan chain passes from clk flops to pclk flops, transparent while clk is low"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB registers are 32-bit words, so the byte offset within a word is ignored"
+
+# CROSSINGS
+# The chain's last pclk flop drives scan_out, which is timed against clk.
+[[crossing]]
+scheme = "static"
+from = ["u_apb_regs.request_data"]
+to = ["scan_out"]
+reason = "scan_out is observed only while shifting, when clk and pclk run in phase"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.acknowledge_flag", "u_apb_regs.idle_flag", "u_apb_regs.stop", "u_mbist.active", "u_mbist.done", "u_mbist.drain", "u_tap.select_bit"]
+reason = "handshake request and acknowledge between pclk and clk, core status into pclk, BIST select into clk and BIST done into tck, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_kind", "u_apb_regs.request_write", "u_apb_regs.request_index", "u_apb_regs.request_data"]
+reason = "request fields are held stable on the pclk side while the request is up, and are taken by clk only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.result_data", "u_apb_regs.result_error"]
+reason = "the answer is held stable on the clk side while the acknowledge is up, and is taken by pclk only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+reason = "fail bits are stable once done is set, and BIST_STATUS captures them only while the synchronized done bit is 1"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.stable"]
+modes = ["func", "bist"]
+reason = "the core reset is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.meta", "u_apb_reset.stable"]
+modes = ["func", "bist"]
+reason = "the APB reset is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stable"]
+reason = "synchronized core reset into the pclk status synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+reason = "assertion only: the synchronized reset clears asynchronously and holds every flop it reaches for at least two cycles, so a flop that samples the edge settles into reset; release is synchronous. In capture mode the synchronizers are bypassed and the tester drives the resets"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TAP flops are cleared directly by trst_n, as IEEE 1149.1 asks, and trst_n is released with tck stopped"
