@@ -13,3 +13,7 @@ SIMULATE = poppy sim -f
 # EQUIVALENCE
 # Arguments: synthesis folder, work folder, RTL files.
 EQUIVALENCE = tools/equivalence.sh
+
+# CELL MODELS
+# Arguments: output file, then the Liberty files.
+CELL_MODELS = tools/cell_models.sh
