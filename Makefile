@@ -25,7 +25,8 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan place ci-flow constraints equivalence targets
+.PHONY: synth floorplan place cts route final picture ci-flow constraints equivalence targets targets-final \
+    clocks clocks-final
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL) tools/synth.tcl $(SDC_ALL) tools/tools.mk
@@ -42,21 +43,52 @@ floorplan: synth
 	    && $(LAYOUT) flow/power_grid.tcl > $(FLOW_DIR)/2_2_power_grid.log 2>&1 \
 	    && $(LAYOUT) flow/scan_swap.tcl > $(FLOW_DIR)/2_3_scan.log 2>&1)
 
-# PLACEMENT
-PLACE_INPUTS = $(STAMPS)/floorplan $(FLOW_COMMON) flow/place.tcl flow/picture.tcl flow/power_sources.py
+# PLACEMENT AND SCAN STITCHING
+PLACE_INPUTS = $(STAMPS)/floorplan $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
+    flow/picture.tcl flow/power_sources.py
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(FLOW_DIR)/3_3_place.def, \
-	    $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/3_place.log 2>&1 \
+	    $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/3_1_place.log 2>&1 \
+	    && $(LAYOUT) flow/scan_stitch.tcl > $(FLOW_DIR)/3_2_scan_stitch.log 2>&1 \
+	    && $(LAYOUT) flow/detail_place.tcl > $(FLOW_DIR)/3_3_detail_place.log 2>&1 \
 	    && DEF_IN=$(FLOW_DIR)/3_3_place.def PNG_OUT=$(FLOW_DIR)/3_3_place.png QT_QPA_PLATFORM=offscreen \
 	       openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/3_picture.log 2>&1 \
 	    && python3 flow/power_sources.py $(FLOW_DIR)/3_3_place.def flow)
+
+# CLOCK TREE AND TIMING REPAIR
+CTS_INPUTS = $(STAMPS)/place $(FLOW_COMMON) flow/cts.tcl flow/cts_shift.tcl
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(FLOW_DIR)/4_2_cts_shift.def, \
+	    $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/4_1_cts.log 2>&1 \
+	    && $(LAYOUT) flow/cts_shift.tcl > $(FLOW_DIR)/4_2_cts_shift.log 2>&1)
+
+# ROUTING
+ROUTE_INPUTS = $(STAMPS)/cts $(FLOW_COMMON) flow/route.tcl flow/route_shift.tcl
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(FLOW_DIR)/5_3_route_shift.odb, \
+	    $(LAYOUT) flow/route.tcl > $(FLOW_DIR)/5_route.log 2>&1 \
+	    && $(LAYOUT) flow/route_shift.tcl > $(FLOW_DIR)/5_3_route_shift.log 2>&1)
+
+# FILL, FINAL VIEWS AND GDS
+FINAL_INPUTS = $(STAMPS)/route $(FLOW_COMMON) flow/final.tcl flow/gds_merge.py
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(FLOW_DIR)/final.gds, \
+	    $(LAYOUT) flow/final.tcl > $(FLOW_DIR)/6_final.log 2>&1 \
+	    && klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$(FLOW_DIR)/final.gds \
+	       > $(FLOW_DIR)/6_gds.log 2>&1)
+
+picture: final
+	@DEF_IN=$(FLOW_DIR)/final.def PNG_OUT=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/6_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/6_picture.log; exit 1; }
+	@echo "picture: $(FLOW_DIR)/final.png"
 
 # CHECKS
 # Every mode file must match only existing objects and leave no endpoint
 # unconstrained on the placed netlist.
 constraints: place
 	@for mode in $(MODES); do \
-	    MODE=$$mode DESIGN_DB=$(FLOW_DIR)/3_1_global_place.odb $(LAYOUT) flow/check_constraints.tcl \
+	    MODE=$$mode DESIGN_DB=$(FLOW_DIR)/3_3_place.odb $(LAYOUT) flow/check_constraints.tcl \
 	        > $(FLOW_DIR)/check_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/check_$$mode.log; exit 1; }; \
 	    tail -1 $(FLOW_DIR)/check_$$mode.log; \
 	done
@@ -70,6 +102,25 @@ targets: place
 	@DESIGN_DB=$(FLOW_DIR)/3_3_place.odb $(LAYOUT) flow/check_targets.tcl > $(FLOW_DIR)/check_targets.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/check_targets.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/check_targets.log
+
+# Insertion and skew of clk at every register and macro clock pin, after the
+# tree and on the final layout. MAX_INSERTION and MAX_SKEW (ps) override the
+# limits.
+clocks: cts
+	@DESIGN_DB=$(FLOW_DIR)/4_2_cts_shift.odb $(LAYOUT) flow/check_clocks.tcl > $(FLOW_DIR)/check_clocks_cts.log 2>&1 \
+	    || { grep CLOCKS $(FLOW_DIR)/check_clocks_cts.log; tail -5 $(FLOW_DIR)/check_clocks_cts.log; exit 1; }
+	@grep CLOCKS $(FLOW_DIR)/check_clocks_cts.log
+
+clocks-final: final
+	@DESIGN_DB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final.spef $(LAYOUT) flow/check_clocks.tcl \
+	    > $(FLOW_DIR)/check_clocks_final.log 2>&1 \
+	    || { grep CLOCKS $(FLOW_DIR)/check_clocks_final.log; tail -5 $(FLOW_DIR)/check_clocks_final.log; exit 1; }
+	@grep CLOCKS $(FLOW_DIR)/check_clocks_final.log
+
+targets-final: final
+	@DESIGN_DB=$(FLOW_DIR)/final.odb $(LAYOUT) flow/check_targets.tcl > $(FLOW_DIR)/check_targets_final.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/check_targets_final.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/check_targets_final.log
 
 ci-flow: constraints equivalence targets
 

@@ -17,7 +17,7 @@ if {$core_height < $core_width * ($core_aspect - 0.02)} {
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isFiller]} continue
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
@@ -81,9 +81,20 @@ foreach row [$block getRows] {
     }
 }
 
-# The strips along the pin faces keep room for hold buffers.
+# A layout counts as routed once any signal net has wires.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+
+# The strips along the pin faces keep room for hold buffers. Once routed they
+# hold those buffers, so they are checked on the placement alone.
 set strips [odb::dbStringProperty_find $block hold_strips]
-if {$strips eq "NULL"} {
+if {$routed} {
+} elseif {$strips eq "NULL"} {
     lappend misses "no hold strips recorded"
 } else {
     set fullest 0.0
@@ -92,7 +103,7 @@ if {$strips eq "NULL"} {
         set filled 0.0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master isBlock] || [$master isFiller]} continue
+            if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
             lassign [$inst getLocation] x y
             set x [ord::dbu_to_microns $x]
             set y [ord::dbu_to_microns $y]
@@ -135,6 +146,41 @@ if {abs(([$clk_box yMin] + [$clk_box yMax]) / 2 - $die_mid_y) > 2 * $step} {
 if {$signal_layers ne "M2-M7"} {
     lappend misses "signal routing on $signal_layers"
 }
+set supply_only_layers {M8 M9 V7 V8}
+if {$routed} {
+    set high 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} continue
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getName] in $supply_only_layers} {
+                incr high
+                break
+            }
+        }
+    }
+    puts "TARGETS $high signal nets above M7"
+    if {$high} {
+        lappend misses "$high signal nets wired above M7"
+    }
+}
+
+# SLVT SHARE
+set cells 0
+set fast_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr fast_cells }
+}
+set slvt_share [expr {100.0 * $fast_cells / $cells}]
+puts [format "TARGETS SLVT %d of %d cells, %.1f%%" $fast_cells $cells $slvt_share]
+if {$slvt_share > $max_slvt_share} {
+    lappend misses [format "SLVT share %.1f%% over %.0f%%" $slvt_share $max_slvt_share]
+}
 
 # SCAN
 set plain 0
@@ -154,6 +200,106 @@ foreach inst [$block getInsts] {
 }
 if {$plain} {
     lappend misses "$plain flops without scan"
+}
+
+# SCAN CHAINS
+# Each chain is traced in the netlist from its scan_in port, through buffers
+# and the lockup latch, to its scan_out port.
+proc element_location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Scan inputs and scan ports reached from a net, with the number of inverters
+# on the way, and the latches passed. Repair can put a pair of inverters
+# between two scan elements, which keeps their polarity.
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net 0]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net inverted]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted] }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend found [list flop $inst $inverted]
+                continue
+            }
+            if {[string match DLL* $master] && $pin eq "D"} {
+                lappend found [list latch $inst $inverted]
+            } elseif {![regexp {^(BUF|HB|INV)} $master]} {
+                continue
+            }
+            set flip [string match INV* $master]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet] [expr {$inverted ^ $flip}]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set lengths {}
+set longest_step 0.0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set previous ""
+    while {1} {
+        set loads [scan_loads $net]
+        set next [lsearch -all -inline -index 0 $loads flop]
+        set ports [lsearch -all -inline -index 0 $loads port]
+        if {[llength $next] + [llength $ports] != 1} {
+            lappend misses "chain $chain branches or breaks after $length flops"
+            break
+        }
+        if {[lindex [concat $next $ports] 0 2]} {
+            lappend misses "chain $chain inverts once more after $length flops"
+        }
+        set elements [concat [lsearch -all -inline -index 0 $loads latch] $next]
+        foreach element $elements {
+            set inst [lindex $element 1]
+            if {$previous ne ""} {
+                lassign [element_location $previous] x0 y0
+                lassign [element_location $inst] x1 y1
+                set step [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+                set longest_step [expr {max($longest_step, $step)}]
+                if {$step > $scan_max_step} {
+                    lappend misses [format "chain %d: %.1f um from %s to %s" $chain $step [$previous getName] [$inst getName]]
+                }
+            }
+            set previous $inst
+        }
+        if {[llength $ports]} {
+            if {[lindex $ports 0 1] ne "scan_out\[$chain\]"} {
+                lappend misses "chain $chain ends at [lindex $ports 0 1]"
+            }
+            if {[string match $sync_first_stage [$previous getName]]} {
+                lappend misses "chain $chain ends on the synchronizer stage [$previous getName]"
+            }
+            break
+        }
+        incr length
+        set net [[[lindex $next 0 1] findITerm QN] getNet]
+        if {$length > 100000} break
+    }
+    lappend lengths $length
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts [format "TARGETS scan chains %d to %d flops, longest step %.1f um" $shortest $longest $longest_step]
+if {$longest - $shortest > 1} {
+    lappend misses "chain lengths from $shortest to $longest flops"
 }
 
 # SUPPLIES

@@ -162,7 +162,20 @@ odb::dbStringProperty_create $block hold_strips $hold_strips
 # PINS
 set die_height [ord::dbu_to_microns [$die dy]]
 set clk_y [expr {$die_height / 2}]
-place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $clk_y] -pin_size {0.024 0.096}
+
+# The clock pin sits on the M4 track nearest mid-height, inside the die and
+# drawn like the placer's own pins, or the router flags it off grid.
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_horizontal]]
+set target [expr {round($clk_y * $dbu)}]
+set clk_track ""
+foreach y [$track_grid getGridY] {
+    if {$clk_track eq "" || abs($y - $target) < abs($clk_track - $target)} {
+        set clk_track $y
+    }
+}
+set pin_length 0.084
+place_pin -pin_name clk -layer $pin_layer_horizontal \
+    -location [list [expr {$pin_length / 2}] [ord::dbu_to_microns $clk_track]] -pin_size [list $pin_length 0.024]
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
 set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
 set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:*

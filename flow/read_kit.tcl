@@ -8,15 +8,27 @@ foreach macro $macro_masters {
     read_lef $lef_dir/$macro.lef
 }
 
-# LIBERTY (slow corner)
-foreach vt {LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
-    }
+# LIBERTY
+# Up to placement only the slow corner is loaded. Stages that repair hold set
+# both_corners first and get the fast corner beside it.
+if {[info exists both_corners] && $both_corners} {
+    define_corners slow fast
+    set corner_libraries {slow SS fast FF}
+} else {
+    set corner_libraries {{} SS}
 }
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
+foreach {corner process} $corner_libraries {
+    set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach vt {LVT SLVT} {
+        read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty {*}$option [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib.gz]
+        }
+    }
+    # The macros have a typical view only, which stands in at both corners.
+    foreach macro $macro_masters {
+        read_liberty {*}$option $lib_dir/$macro.lib
+    }
 }
 
 # WIRES

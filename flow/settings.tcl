@@ -48,7 +48,46 @@ set top_strap_pitch 12.5            ;# per net, so a full strap of each net lies
 
 # SCAN
 set scan_exclude {u_tap.* u_core_reset.* u_apb_reset.*}
+set scan_chain_count 16
+set scan_band_height 5.4            ;# serpentine band, twenty rows
+set scan_max_step 50.0              ;# between consecutive chain elements
+set scan_relocate_step 25.0         ;# longer steps around a flop get it moved
+set sync_first_stage {*_sync.meta*} ;# never a chain tail
+set lockup_cell DLLx1_ASAP7_75t_L
+set max_slvt_share 35.0             ;# percent of standard cells
 
 # PLACEMENT
 set place_density 0.62
 set signal_layers M2-M7
+set port_buffer_cell BUFx3_ASAP7_75t_L
+
+# CLOCK TREE
+set clock_layers M4-M7
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_tree_skew 40              ;# ps, half the budget, the rest for the macros and routing
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set max_insertion 350               ;# ps on clk, at every corner
+set max_skew 80                     ;# ps on clk, macro clock pins included
+set shift_sdc_file constraints/tirano_prs_shift.sdc
+set setup_margin 10                 ;# ps kept for routing
+set hold_margin 5
+
+# ROUTING
+set pin_access_layers M2-M3
+set pin_access_adjustment 0.25      ;# global route capacity held back for pin access
+set upper_layers M4-M7
+set upper_adjustment 0.10           ;# the detours over the central macros need these tracks
+set routed_setup_margin 3           ;# ps, on extracted wires
+set routed_hold_margin 3
+
+# FILL
+# Each Vt needs its own fill, since rows of SLVT cells end in SLVT implant.
+set fill_cells {}
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set physical_only_cells {*/DECAP* */FILLER* */TAPCELL*}
