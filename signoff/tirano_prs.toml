@@ -2,10 +2,14 @@ include = ["signoff/tirano_prs.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/flow"
+
 [files]
-synth = "build/synth/tirano_prs.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$synth_dir/tirano_prs.v"
+def = "$layout_dir/final.def"
+gds = "$layout_dir/final.gds"
 
 # MODES
 [[mode]]

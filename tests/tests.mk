@@ -32,3 +32,27 @@ signoff-early: place
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+# SCAN SHIFT ON THE FINAL NETLIST
+# make scan-shift [LAYOUT_DIR=build/flow]
+LAYOUT_DIR ?= $(FLOW_DIR)
+KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS = $(foreach vt,LVT SLVT,$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
+
+$(SIM_DIR)/cells.v:
+	@mkdir -p $(SIM_DIR)
+	$(CELL_MODELS) $@ $(CELL_LIBS) > $(SIM_DIR)/cells.log 2>&1
+
+$(SIM_DIR)/clock_gates.v: tests/icg_models.py
+	@mkdir -p $(SIM_DIR)
+	python3 tests/icg_models.py $@
+
+scan-shift: $(SIM_DIR)/cells.v $(SIM_DIR)/clock_gates.v
+	@printf '%s\n' $(LAYOUT_DIR)/final.v $(SIM_DIR)/cells.v $(SIM_DIR)/clock_gates.v tests/physical_cells.v \
+	    $(sort $(wildcard views/*.v)) tests/tb_scan_shift.sv \
+	    > $(SIM_DIR)/scan_shift.f
+	@$(SIMULATE) $(SIM_DIR)/scan_shift.f --top tb_scan_shift +chains=$(LAYOUT_DIR)/scan_chains.txt \
+	    > $(SIM_DIR)/scan_shift.log 2>&1 || { tail -30 $(SIM_DIR)/scan_shift.log; exit 1; }
+	@grep -q "scan-shift: 1 passed, 0 failed" $(SIM_DIR)/scan_shift.log || { tail -30 $(SIM_DIR)/scan_shift.log; exit 1; }
+	@tail -1 $(SIM_DIR)/scan_shift.log
