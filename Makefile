@@ -25,7 +25,7 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan place cts route final picture ci-flow constraints equivalence targets targets-final \
+.PHONY: handoff synth floorplan place cts route final picture ci-flow constraints equivalence targets targets-final \
     clocks clocks-final
 
 # SYNTHESIS
@@ -125,3 +125,18 @@ targets-final: final
 ci-flow: constraints equivalence targets
 
 include tests/tests.mk
+
+# HAND-OFF VIEWS
+HANDOFF_DIR = $(BUILD)/handoff
+handoff: final
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in slow fast; do \
+	    VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(FLOW_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+	cp constraints/*.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
