@@ -7,5 +7,5 @@ foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46} {
 }
 read_def $::env(DEF_IN)
 
-# Cells and macros only, about 370 pixels across
-save_image -resolution 0.4 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PNG_OUT)
+# About 250 pixels across, small enough to commit
+save_image -resolution 0.6 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PNG_OUT)

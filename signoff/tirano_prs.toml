@@ -1,9 +1,11 @@
-include = ["signoff/tirano_prs.limits.toml", "flow/power_sources.toml"]
+include = ["signoff/tirano_prs.limits.toml", "flow/power_sources$bump_reading.toml"]
 design = "design.json"
 patience = 3
 
 [vars]
+bump_reading = ""              # "_checkerboard": both rails on one 50 um grid
 synth_dir = "build/synth"
+macro_lib_dir = "$FLOW_HOME/platforms/asap7/lib/NLDM"   # build/views: the same views without macro power
 layout_dir = "build/flow"
 
 [files]
@@ -32,14 +34,17 @@ sdc = ["constraints/tirano_prs_bist.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["views/fakeram7_64x256.v"]
+lib = { typical = "$macro_lib_dir/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["views/fakeregfile_64x64.v"]
+lib = { typical = "$macro_lib_dir/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["views/fakeregfile_32x46.v"]
+lib = { typical = "$macro_lib_dir/fakeregfile_32x46.lib" }
 
 # PORT DRIVERS, LOADS AND SCAN BUDGETS
 [[timing.port]]
