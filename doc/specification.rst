@@ -511,3 +511,21 @@ BIST time
 The March takes 10 operations per word on 64 words, 640 cycles plus a few of
 pipeline, against the bound of 20,000 core cycles. Draining the traffic
 before it takes at most one packet's passes (16 x 16 cycles).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0ccebe4``, after the held first beats that
+multi-beat traffic needed. The reports of the first whole layout asked for no
+further RTL change. After freeze an RTL change needs a reason from a report,
+a review or a failing test, named in its commit.
+
+The outline joins the limits at freeze. At 54% starting utilization the
+placed cell and macro area give a die of 150.714 um by 224.100 um
+(33,775 um2) and a core of 146.394 um by 219.780 um (32,174 um2).
+
+``STEPS`` was set from the first synthesis, where 4 gave 55,087 cells and 3
+gave 47,916 against the plan's 52,000. The held beats and deeper write queues
+added about 5,800 cells later, so 3 would now lie nearer the plan. We keep 4,
+since a step fewer would put a quarter fewer headers in each pass and raise
+the re-entry rate that the throughput goal rests on.
