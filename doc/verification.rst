@@ -59,10 +59,10 @@ through TAP polling.
 Coverage and mutants
 --------------------
 
-Over all runs the RTL's lines are 98.0% covered and its branches 93.9%
-(sign-off ``coverage``). What is not reached is listed by the sign-off run;
+Over all runs the RTL's lines are 98.4% covered and its branches 94.6%
+(sign-off ``coverage``, run full1). What is not reached is listed by the sign-off run;
 most of it is TAP states that the bench never enters (Pause-IR, Exit2-IR,
-Exit2-DR) and APB error branches that need a reset in the middle of a
+Exit2-DR), the saturation of the pass count, and APB error branches that need a reset in the middle of a
 particular transfer phase.
 
 Of 30 mutants drawn over all modules, 26 are caught (86.7%), and 18 of 20 in
@@ -96,5 +96,21 @@ scan shift                a random stream through all 16 chains of the final    
                           inversion taken from the stitching record
 ========================  ====================================================  ===============================
 
-The flow's own checks (floorplan and scan targets, clock insertion and skew,
-SLVT share) are described with the flow in the integration notes.
+The flow adds three checks of its own on the placed and the final layout:
+
+========================  ====================================================  ===============================
+check                     what it does                                          seen to fail on
+========================  ====================================================  ===============================
+floorplan and scan        utilization, keep-outs, pin sides and layers, macro   the floorplan database, before
+targets                   orientation, signal layers M2 to M7, SLVT share,      scan swap and stitching
+                          chain lengths within one flop, steps of 50 um or
+                          less (``make targets``, ``make targets-final``)
+clock insertion and skew  clk in func and capture at SS and FF, every register  a 1 ps limit
+                          and macro clock pin, against 350 ps and 80 ps
+                          (``make clocks-final``)
+constraints               every mode's SDC read strictly, nothing unmatched,    a port name that matches nothing
+                          ``check_setup`` empty (``make constraints``)          (``scan_enable``)
+========================  ====================================================  ===============================
+
+The design is one flat level, so the sign-off timing on the flat layout is
+the flat timing; no separate flat run is needed.

@@ -14,4 +14,6 @@ r01    12885e2     placement    STEPS = 4    +33.6   0       +21.7   ..        .
 r02    0ccebe4     synthesis    held beats   ..      ..      ..      ..        ..     17,090
 r03    216f9d0     placement    stitched     +1.6    0       +13.6   ..        ..     19,154
 r03    216f9d0     route        final        +3.2    0       +7.6    1 edge    0      20,710
+r04    45d1399     sign-off     full1        +5.2    0       +6.2    ..        0      20,710
+r05    26898b9     sign-off     IR readings  ..      ..      ..      ..        ..     20,710
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======

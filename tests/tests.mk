@@ -56,3 +56,12 @@ scan-shift: $(SIM_DIR)/cells.v $(SIM_DIR)/clock_gates.v
 	    > $(SIM_DIR)/scan_shift.log 2>&1 || { tail -30 $(SIM_DIR)/scan_shift.log; exit 1; }
 	@grep -q "scan-shift: 1 passed, 0 failed" $(SIM_DIR)/scan_shift.log || { tail -30 $(SIM_DIR)/scan_shift.log; exit 1; }
 	@tail -1 $(SIM_DIR)/scan_shift.log
+
+# IR DROP WITH THE REQUIREMENTS' MACRO POWER
+# The macros' own Liberty power is dropped from run-time copies of their
+# views, so each macro counts only the limits' macro_mw.
+macro-power-views:
+	python3 flow/macro_power_views.py $(BUILD)/views
+
+signoff-ir-requirements: macro-power-views
+	signoff run $(SIGNOFF_CONFIG) -D macro_lib_dir=$(BUILD)/views --only power,ir --out $(BUILD)/signoff/ir_requirements
