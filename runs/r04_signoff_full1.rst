@@ -66,3 +66,8 @@ bump straps, which we are reworking.
 
 Not checked in this run: the checkerboard bump reading (run separately), and
 the DRC deck on the die's other windows (it ran on 74 of 368).
+
+The same layout ran again as ``full2`` with ``--record`` (configuration of
+commit 8dd97ff), which wrote ``runs/signoff.csv``. Its figures equal those
+above; ``ir`` is open under its ``tool:`` rows, and its only failure was the
+pending row for the record that it wrote.

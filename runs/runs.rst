@@ -16,4 +16,5 @@ r03    216f9d0     placement    stitched     +1.6    0       +13.6   ..        .
 r03    216f9d0     route        final        +3.2    0       +7.6    1 edge    0      20,710
 r04    45d1399     sign-off     full1        +5.2    0       +6.2    ..        0      20,710
 r05    26898b9     sign-off     IR readings  ..      ..      ..      ..        ..     20,710
+r07    8dd97ff     sign-off     full2        +5.2    0       +6.2    ..        0      20,710
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======

@@ -12,9 +12,10 @@ IEEE 1149.1 TAP.
 
 ![layout of run full2](runs/layout.png)
 
-**Status: not signed off.** The whole sign-off run `full2` ends SIGNOFF OPEN:
-every check passes except the static IR drop, which stays listed in
-`signoff/pending` with a `tool:` reason. The sign-off command adds the
+**Status: not signed off.** In the whole sign-off run `full2` (recorded in
+`runs/signoff.csv`) every check passes except the static IR drop, which
+stays open in `signoff/pending` with a `tool:` reason. That run's only other
+failure was the pending row for the record it wrote, now removed. The sign-off command adds the
 required macro power to the kit views' own placeholder power, so it counts
 91.4 mW of macros where the requirements count 26.7 mW; with the macro views
 stripped of their own power the same check reads 0.93% and 1.18% against
@@ -36,7 +37,8 @@ Runs are recorded in `runs/`.
 | result latency | <= 20 cycles | 18 | full2 `goals` |
 | re-entry latency | <= 6 cycles | 4 | full2 `goals` |
 | BIST time | <= 20,000 cycles | 869 (TAP polling included) | full2 `goals` |
-| clock 943 ps, every mode, SS and FF, 5% OCV | slack >= 0 | setup and hold met in func, shift, capture, bist | full2 `slack` |
+| placed timing of the trial netlist, SS, 5% OCV | WNS >= -47 ps | +33.6 ps, TNS 0 (ideal clocks) | r01 |
+| clock 943 ps, every mode, SS and FF, 5% OCV | slack >= 0 | setup +5.2 ps, hold +6.2 ps; met in func, shift, capture, bist | full2 `slack` |
 | uncertainty 28 ps setup, 8 ps hold; port budgets | as specified | met | full2 `sdc` |
 | clk insertion, func and capture | <= 350 ps | 316 ps at SS, 183 ps at FF | `make clocks-final`, r03 |
 | clk skew, macros included | <= 80 ps | 64 ps at SS, 36 ps at FF | `make clocks-final`, r03 |
@@ -48,10 +50,10 @@ Runs are recorded in `runs/`.
 | scan shift through every chain, final netlist | pass | pass, 3,210 bits over 16 chains | `make scan-shift` |
 | memory BIST through the TAP on every macro | pass | pass; planted fault reported on its macros only | full2 `bench` |
 | no control output unknown after reset | pass | pass | `make four-state` |
-| coverage | >= 90% lines and branches | 98.0% lines, 93.9% branches | full2 `coverage` |
+| coverage | >= 90% lines and branches | 98.4% lines, 94.6% branches | full2 `coverage` |
 | mutants | >= 85% and 70% (control) | 86.7% and 90% | full2 `mutants` |
 | equivalence, netlist to RTL | pass | pass (scan_en at 0) | full2 `equiv`, `rtl` |
-| DRC, LVS, routing, placement | clean | clean | full1 |
+| DRC, LVS, routing, placement | clean | clean, 0 router violations | full2 |
 | starting utilization | 54% | 53.9% at floorplan, 64.4% final | r03 |
 | cells | about 52,000 | 60,934 after synthesis | full2 `size` |
 
