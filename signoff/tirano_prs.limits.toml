@@ -93,3 +93,9 @@ max = 6
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# OUTLINE, fixed at RTL freeze by the 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 33700                    # 150.7 x 224.1 um at freeze, 3:2 within a row
+max = 33850
