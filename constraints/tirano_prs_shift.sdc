@@ -15,6 +15,9 @@ set_case_analysis 1 [get_ports scan_en]
 set test_mode_pin [get_pins -of_objects [get_cells u_tap.mode_bit*] -filter "direction == output"]
 # Test mode is set, so the resets bypass their synchronizers
 set_case_analysis 1 $test_mode_pin
+# The resets bypass their synchronizers in test mode, so the tester holds them
+# inactive while shifting and applies a reset only with the clocks stopped.
+set_case_analysis 1 [get_ports {rst_n presetn trst_n}]
 
 source constraints/tirano_prs_interface.sdc
 
