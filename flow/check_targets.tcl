@@ -11,8 +11,11 @@ set core_height [ord::dbu_to_microns [$core dy]]
 set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
 
 # FLOORPLAN
-if {$core_height < $core_width * ($core_aspect - 0.02)} {
-    lappend misses "core $core_width x $core_height um is not three tall by two wide"
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+if {abs($die_height - $die_aspect * $die_width) > $row_height} {
+    lappend misses "die $die_width x $die_height um is not three tall by two wide within a row"
 }
 set used 0.0
 foreach inst [$block getInsts] {

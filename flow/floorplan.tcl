@@ -6,7 +6,7 @@ link_design $top
 read_sdc $sdc_file
 set_dont_use $dont_use_cells
 
-# CORE SIZE
+# OUTLINE
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -19,24 +19,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set core_height [expr {$core_width * $core_aspect}]
-
-# The header macros are stacked in one column, which must fit in the core.
-set ram_width 33.25
-set ram_height 46.8
-set column_height [expr {4 * $ram_height + 5 * $ram_gap}]
-if {$core_height < $column_height} {
-    set core_height $column_height
-    set core_width [expr {$core_height / $core_aspect}]
-}
-
-set row_height 0.27
-set site_width 0.054
-set rows [expr {2 * int(ceil($core_height / $row_height / 2))}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks
 
@@ -77,6 +61,8 @@ if {[llength $rams] != 4 || [llength $tables] != 4 || [llength $results] != 4 ||
 set pin_faces {}
 
 # Header column, flush west, pins turned east
+set ram_width 33.25
+set ram_height 46.8
 set ram_y [expr {$core_y0 + ($core_height - 4 * $ram_height - 3 * $ram_gap) / 2}]
 foreach name $rams {
     place_macro -macro_name $name -location [list $core_x0 $ram_y] -orientation MY
@@ -181,6 +167,28 @@ set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
 set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -exclude left:[expr {$clk_y - 1}]-[expr {$clk_y + 1}] -exclude top:*
+
+# HEADER CORNERS
+# The corners above and below the header column are closed off by the macros
+# on the east, so cells there sit 30 um or more from any other logic and break
+# the scan chain's step. Their rows are cut back to the column's east side.
+set corner_x1 [expr {[[[$block findInst [lindex $rams 0]] getBBox] xMax] + round($macro_halo * $dbu)}]
+set corner_y0 [[[$block findInst [lindex $rams 0]] getBBox] yMin]
+set corner_y1 [[[$block findInst [lindex $rams end]] getBBox] yMax]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $corner_y0 && [$box yMin] < $corner_y1} continue
+    if {[$box xMin] >= $corner_x1} continue
+    set site [$row getSite]
+    set site_dbu [$site getWidth]
+    set x0 [expr {[$box xMin] + int(ceil(double($corner_x1 - [$box xMin]) / $site_dbu)) * $site_dbu}]
+    set sites [expr {([$box xMax] - $x0) / $site_dbu}]
+    set name [$row getName]
+    set y [$box yMin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL $sites $site_dbu
+}
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -15,10 +15,15 @@ set tap_master TAPCELL_ASAP7_75t_L
 set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7_* *xp*_ASAP7_*}
 
 # FLOORPLAN
-set core_utilization 0.54
-set core_aspect 1.5                 ;# height over width
+# The outline was fixed at RTL freeze from 54% utilization of the placed cells
+# and macros, and is kept as numbers since then. The die is 3:2, height over
+# width, on whole sites and rows.
+set die_width 150.120               ;# 2780 sites
+set die_height 225.180              ;# 834 rows
+set die_aspect 1.5
 set max_utilization 0.70            ;# cells, taps and macros over the core after placement
 set core_margin 2.16                ;# core to die, room for pin vias
+set site_width 0.054
 set macro_halo 1.08                 ;# hard keep-out around every macro
 set narrow_channel 14.0             ;# rows shorter than this get no taps
 set ram_gap 2.16                    ;# between the stacked header macros
