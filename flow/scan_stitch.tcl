@@ -44,6 +44,11 @@ proc step {first second} {
 }
 
 # SCAN ELEMENTS
+set run_start [clock milliseconds]
+proc elapsed {} {
+    global run_start
+    format "%.1f s" [expr {([clock milliseconds] - $run_start) / 1000.0}]
+}
 set domains {clk {} pclk {}}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -55,22 +60,59 @@ foreach inst [$block getInsts] {
     dict set domain_of $inst $clock
 }
 
+puts "SCAN elements found by clock at [elapsed]"
+
 # Serpentine order over bands from north to south, so that the chains end at
 # the south edge where the scan ports and the APB logic lie.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set band [expr {round($scan_band_height * $dbu)}]
-proc serpentine {insts top band} {
-    set keyed {}
+# A band with an empty stretch that could make a step longer than the limit,
+# such as one that runs past a macro or misses one end of the core, is joined
+# to the band below it, so that the pair is crossed as one.
+proc serpentine {insts top band left right} {
+    global scan_max_step dbu
+    set rows {}
     foreach inst $insts {
         lassign [center $inst] x y
-        set row [expr {($top - $y) / $band}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+        dict lappend rows [expr {($top - $y) / $band}] [list $x $inst]
     }
-    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+    set limit [expr {$scan_max_step * $dbu - $band}]
+    set groups {}
+    set group {}
+    foreach row [lsort -integer [dict keys $rows]] {
+        lappend group {*}[dict get $rows $row]
+        set gap 0
+        set previous $left
+        foreach entry [lsort -integer -index 0 $group] {
+            set gap [expr {max($gap, [lindex $entry 0] - $previous)}]
+            set previous [lindex $entry 0]
+        }
+        set gap [expr {max($gap, $right - $previous)}]
+        if {$gap <= $limit} {
+            lappend groups $group
+            set group {}
+        }
+    }
+    # The last bands have none below them, so they join the band above.
+    if {[llength $group] && [llength $groups]} {
+        lset groups end [concat [lindex $groups end] $group]
+    } elseif {[llength $group]} {
+        lappend groups $group
+    }
+    set order {}
+    set index 0
+    foreach group $groups {
+        set sorted [lsort -integer -index 0 $group]
+        if {$index % 2} { set sorted [lreverse $sorted] }
+        lappend order {*}[lmap entry $sorted { lindex $entry 1 }]
+        incr index
+    }
+    return $order
 }
-set clk_order [serpentine [dict get $domains clk] [$die yMax] $band]
-set pclk_order [serpentine [dict get $domains pclk] [$die yMax] $band]
+set core [$block getCoreArea]
+set clk_order [serpentine [dict get $domains clk] [$die yMax] $band [$core xMin] [$core xMax]]
+set pclk_order [serpentine [dict get $domains pclk] [$die yMax] $band [$core xMin] [$core xMax]]
 
 # The pclk flops close the last chain, after one lockup latch, and start
 # from the end nearer to the last clk flop.
@@ -86,11 +128,47 @@ set order [concat $clk_order $pclk_order]
 
 # Where a band is sparse the serpentine leaves a lone flop far from its
 # neighbours. Such a flop moves to the place in the order, among flops of its
-# own clock, where it adds the least wire.
-proc cheapest_place {order inst domain_of} {
+# own clock, where it adds the least wire. Only places next to its nearest
+# flops are tried: a search over the whole order for each moved flop took
+# most of an hour once the placement left many sparse bands.
+set bin [expr {round($scan_band_height * $dbu)}]
+foreach inst $order {
+    lassign [center $inst] x y
+    dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] $inst
+}
+proc neighbours {inst} {
+    global bins bin
+    lassign [center $inst] x y
+    set bx [expr {$x / $bin}]
+    set by [expr {$y / $bin}]
+    set found {}
+    for {set ring 1} {$ring <= 4 && [llength $found] < 8} {incr ring} {
+        set found {}
+        for {set i -$ring} {$i <= $ring} {incr i} {
+            for {set j -$ring} {$j <= $ring} {incr j} {
+                set key [list [expr {$bx + $i}] [expr {$by + $j}]]
+                if {[dict exists $bins $key]} { lappend found {*}[dict get $bins $key] }
+            }
+        }
+    }
+    return [lsearch -all -inline -not -exact $found $inst]
+}
+proc cheapest_place {order inst domain_of {candidates {}}} {
     set best ""
     set best_cost inf
-    for {set i 1} {$i < [llength $order]} {incr i} {
+    if {[llength $candidates]} {
+        set places {}
+        foreach other $candidates {
+            set index [lsearch -exact $order $other]
+            if {$index < 0} continue
+            lappend places $index [expr {$index + 1}]
+        }
+    } else {
+        set places {}
+        for {set i 1} {$i < [llength $order]} {incr i} { lappend places $i }
+    }
+    foreach i [lsort -integer -unique $places] {
+        if {$i < 1 || $i >= [llength $order]} continue
         set before [lindex $order $i-1]
         set after [lindex $order $i]
         if {[dict get $domain_of $before] ne [dict get $domain_of $inst] ||
@@ -104,18 +182,35 @@ proc cheapest_place {order inst domain_of} {
     return $best
 }
 set relocated 0
+set started [clock milliseconds]
+set moved_flops {}
 for {set i 1} {$i < [llength $order] - 1} {incr i} {
     set inst [lindex $order $i]
-    if {max([step [lindex $order $i-1] $inst], [step $inst [lindex $order $i+1]]) <= $scan_relocate_step} continue
+    set before [lindex $order $i-1]
+    set after [lindex $order $i+1]
+    if {max([step $before $inst], [step $inst $after]) <= $scan_relocate_step} continue
+    if {[dict exists $moved_flops $inst]} continue
+    set candidates [neighbours $inst]
+    if {![llength $candidates]} continue
     set rest [lreplace $order $i $i]
-    set place [cheapest_place $rest $inst $domain_of]
+    set place [cheapest_place $rest $inst $domain_of $candidates]
     if {$place eq "" || $place == $i} continue
+
+    # Two flops on one spot once swapped places for ever, so a flop moves
+    # only once, and only where it adds less wire than where it is.
+    set here [expr {[step $before $inst] + [step $inst $after] - [step $before $after]}]
+    set there [expr {[step [lindex $rest $place-1] $inst] + [step $inst [lindex $rest $place]] \
+        - [step [lindex $rest $place-1] [lindex $rest $place]]}]
+    if {$there >= $here - 0.01} continue
     set order [linsert $rest $place $inst]
+    dict set moved_flops $inst 1
     incr relocated
     # A flop moved further on leaves its successor at this index.
     if {$place > $i} { incr i -1 }
 }
-puts "SCAN $relocated flops moved out of sparse bands"
+puts [format "SCAN %d flops moved out of sparse bands in %.1f s" $relocated [expr {([clock milliseconds] - $started) / 1000.0}]]
+
+puts "SCAN order done at [elapsed]"
 
 # CHAINS
 set total [llength $order]
@@ -200,9 +295,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     puts "SCAN chain $chain: [llength [lindex $chains $chain]] flops, head [[lindex $chains $chain 0] getName], tail [$previous getName]"
 }
 close $listing
+puts "SCAN stitched at [elapsed]"
 
 global_connect
 puts [format "SCAN %d elements in %d chains, %d lockup latches, longest step %.1f um" \
     $total $scan_chain_count $lockups $longest]
 
 write_db $build_dir/3_2_scan_stitch.odb
+puts "SCAN written at [elapsed]"
