@@ -48,8 +48,14 @@ set tap_distance 25
 set bump_pitch 50.0
 set bump_offset 25.0                ;# VSS bumps from VDD bumps, in x and y
 set bump_pad 16.0
-set top_strap_width 1.6             ;# M8 and M9
-set top_strap_pitch 12.5            ;# per net, so a full strap of each net lies under any pad
+set top_strap_width 2.0             ;# M8 and M9, the widest M8 allows
+set top_strap_pitch 6.25            ;# per net, so eight bump pitches hold whole periods
+set m7_strap_width 0.544
+set m7_strap_pitch 4.32
+set m6_strap_width 0.416
+set m6_strap_pitch 2.16
+set m5_strap_width 0.12
+set macro_m5_strap_width 0.216
 
 # SCAN
 set scan_exclude {u_tap.* u_core_reset.* u_apb_reset.*}
@@ -58,6 +64,7 @@ set scan_band_height 5.4            ;# serpentine band, twenty rows
 set scan_max_step 50.0              ;# between consecutive chain elements
 set scan_relocate_step 25.0         ;# longer steps around a flop get it moved
 set sync_first_stage {*_sync.meta*} ;# never a chain tail
+set reset_sync_first_stage {u_*_reset.meta*}
 set lockup_cell DLLx1_ASAP7_75t_L
 set max_slvt_share 35.0             ;# percent of standard cells
 
@@ -73,6 +80,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_tree_skew 40              ;# ps, half the budget, the rest for the macros and routing
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_window 60            ;# ps a macro's clock may come before the latest register's
+set macro_delay_buffer BUFx2_ASAP7_75t_L
+set macro_delay_stages 3
 set max_insertion 350               ;# ps on clk, at every corner
 set max_skew 80                     ;# ps on clk, macro clock pins included
 set shift_sdc_file constraints/tirano_prs_shift.sdc
