@@ -63,6 +63,7 @@ proc leaf_buffers {net} {
 }
 
 set macro_roots {}
+set macro_feeds {}
 foreach entry $macro_clocks {
     lassign $entry iterm root
     dict lappend macro_roots [list [$iterm getInst] $root] $iterm
@@ -105,7 +106,52 @@ dict for {key pins} $macro_roots {
         -buffer_name clkbuf_macro -net_name clknet_macro
     puts [format "CTS %s fed from %s, above %s, %.1f um from its clock pins" [$macro getName] [$feed getName] \
         [$best getName] [ord::dbu_to_microns $best_distance]]
+    lappend macro_feeds [list $macro $pins $best]
 }
+
+# A macro whose clock pins come so early that the skew over registers and
+# macros would near its limit gets delay stages ahead of its own buffer, one
+# at a time, until it lies within the window. The registers' latest arrival
+# is taken from every register clock pin.
+proc clock_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(clk \^\) r\s+[-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "no clk arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_latest 0.0
+foreach pin [all_registers -rise_clock clk -clock_pins] {
+    set register_latest [expr {max($register_latest, [clock_arrival $pin])}]
+}
+set staged 0
+foreach entry $macro_feeds {
+    lassign $entry macro pins
+    set pin [get_pins "[$macro getName]/[[[lindex $pins 0] getMTerm] getName]"]
+    set before [clock_arrival $pin]
+    set now $before
+    set stages 0
+    while {$now < $register_latest - $macro_clock_window && $stages < $macro_delay_stages} {
+        set buffer [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
+        lassign [$buffer getLocation] x y
+        insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins [$buffer getName]/A] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkbuf_macro_delay -net_name clknet_macro_delay
+        estimate_parasitics -placement
+        set now [clock_arrival $pin]
+        incr stages
+    }
+    if {$stages} {
+        puts [format "CTS %s: %d delay stages, clock pins at %.1f ps, then %.1f ps, latest register %.1f ps" \
+            [$macro getName] $stages $before $now $register_latest]
+        incr staged
+    }
+}
+puts "CTS $staged macros given delay stages"
 
 # TIMING REPAIR
 # Port budgets now follow the built tree, so the constraints are read again.

@@ -165,6 +165,9 @@ place_pin -pin_name clk -layer $pin_layer_horizontal \
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
 set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
 set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:*
+# The core reset forces in_ready low without a clock, within the port budget,
+# so the two pins stand together.
+set_io_pin_constraint -group -pin_names [get_ports {rst_n in_ready in_valid}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -exclude left:[expr {$clk_y - 1}]-[expr {$clk_y + 1}] -exclude top:*
 
