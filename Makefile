@@ -6,8 +6,11 @@ STAMPS = $(FLOW_DIR)/stamps
 RTL = $(sort $(wildcard rtl/*.v))
 SDC_FUNC = constraints/$(TOP)_func.sdc
 SDC_ALL = $(sort $(wildcard constraints/*.sdc))
+# Synthesis reads the functional constraints, and the layout the shift mode's too.
+SDC_SYNTH = $(SDC_FUNC) constraints/$(TOP)_interface.sdc
+SDC_LAYOUT = $(SDC_SYNTH) constraints/$(TOP)_shift.sdc
 MODES = func shift capture bist
-FLOW_COMMON = flow/settings.tcl flow/read_kit.tcl $(SDC_ALL) tools/tools.mk
+FLOW_COMMON = flow/settings.tcl flow/read_kit.tcl $(SDC_LAYOUT) tools/tools.mk
 
 include tools/tools.mk
 
@@ -29,14 +32,14 @@ endef
     clocks clocks-final
 
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL) tools/synth.tcl $(SDC_ALL) tools/tools.mk
+SYNTH_INPUTS = $(RTL) tools/synth.tcl $(SDC_SYNTH) tools/tools.mk
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_DIR)/$(TOP).v, \
 	    $(SYNTHESIZE) $(SYNTH_DIR) $(SDC_FUNC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    && sed -e '/^source constraints/{r constraints/$(TOP)_interface.sdc' -e 'd;}' $(SDC_FUNC) > $(SYNTH_DIR)/$(TOP).sdc)
 
 # FLOORPLAN, POWER GRID AND SCAN SWAP
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/grid.tcl flow/scan_swap.tcl
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_DIR)/2_3_scan.odb, \
 	    $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/2_1_floorplan.log 2>&1 \
@@ -45,14 +48,14 @@ floorplan: synth
 
 # PLACEMENT AND SCAN STITCHING
 PLACE_INPUTS = $(STAMPS)/floorplan $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
-    flow/picture.tcl flow/power_sources.py
+    flow/picture.py flow/power_sources.py
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(FLOW_DIR)/3_3_place.def, \
 	    $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/3_1_place.log 2>&1 \
 	    && $(LAYOUT) flow/scan_stitch.tcl > $(FLOW_DIR)/3_2_scan_stitch.log 2>&1 \
 	    && $(LAYOUT) flow/detail_place.tcl > $(FLOW_DIR)/3_3_detail_place.log 2>&1 \
-	    && DEF_IN=$(FLOW_DIR)/3_3_place.def PNG_OUT=$(FLOW_DIR)/3_3_place.png QT_QPA_PLATFORM=offscreen \
-	       openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/3_picture.log 2>&1 \
+	    && DEF_IN=$(FLOW_DIR)/3_3_place.def PNG_OUT=$(FLOW_DIR)/3_3_place.png \
+	       python3 flow/picture.py > $(FLOW_DIR)/3_picture.log 2>&1 \
 	    && python3 flow/power_sources.py $(FLOW_DIR)/3_3_place.def flow)
 
 # CLOCK TREE AND TIMING REPAIR
@@ -78,8 +81,8 @@ final: route
 	       > $(FLOW_DIR)/6_gds.log 2>&1)
 
 picture: final
-	@DEF_IN=$(FLOW_DIR)/final.def PNG_OUT=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/6_picture.log 2>&1 \
+	@DEF_IN=$(FLOW_DIR)/final.def PNG_OUT=$(FLOW_DIR)/final.png \
+	    python3 flow/picture.py > $(FLOW_DIR)/6_picture.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/6_picture.log; exit 1; }
 	@echo "picture: $(FLOW_DIR)/final.png"
 
@@ -128,15 +131,45 @@ include tests/tests.mk
 
 # HAND-OFF VIEWS
 HANDOFF_DIR = $(BUILD)/handoff
+SIGNOFF_RUN = $(BUILD)/signoff/$(TOP)
+CHECKERBOARD_RUN = $(BUILD)/signoff/checkerboard
+# The sign-off command computes power and drop at the typical corner, 0.7 V.
+IR_SUPPLY = 0.7
+IR_REPORT = python3 flow/ir_report.py --supply $(IR_SUPPLY) --layout $(FLOW_DIR)/final.def
+
+.PHONY: signoff-checkerboard
+
+# Both rails on one 50 um grid, the second bump reading of the hand-off
+signoff-checkerboard:
+	@mkdir -p $(BUILD)/signoff
+	@signoff run $(SIGNOFF_CONFIG) -D bump_reading=_checkerboard --only power,ir --out $(CHECKERBOARD_RUN) \
+	    > $(CHECKERBOARD_RUN).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|SIGNOFF)' $(CHECKERBOARD_RUN).log | tail -5; \
+	[ $$status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $(CHECKERBOARD_RUN).log && ! grep -q '^FAIL' $(CHECKERBOARD_RUN).log
+
 handoff: final
-	@mkdir -p $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/timing $(HANDOFF_DIR)/constraints
+	$(IR_REPORT) --reading "per-rail bump reading" -o $(HANDOFF_DIR)/$(TOP)_ir_per_rail.rpt $(SIGNOFF_RUN)
+	$(IR_REPORT) --reading "checkerboard bump reading" -o $(HANDOFF_DIR)/$(TOP)_ir_checkerboard.rpt $(CHECKERBOARD_RUN)
 	@for corner in slow fast; do \
-	    VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) DESIGN_DB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final.spef \
+	        $(LAYOUT) flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	@rm -f $(HANDOFF_DIR)/timing/summary.rpt
+	@for mode in $(MODES); do \
+	    for corner in slow fast; do \
+	        log=$(HANDOFF_DIR)/timing/$${mode}_$$corner.log; \
+	        MODE=$$mode CORNER=$$corner REPORT_DIR=$(HANDOFF_DIR)/timing DESIGN_DB=$(FLOW_DIR)/final.odb \
+	            SPEF=$(FLOW_DIR)/final.spef $(LAYOUT) flow/timing_reports.tcl > $$log 2>&1 \
+	            && grep '^TIMING' $$log >> $(HANDOFF_DIR)/timing/summary.rpt \
+	            || { tail -20 $$log; exit 1; }; \
+	    done; \
 	done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
 	cp $(FLOW_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
-	cp constraints/*.sdc $(HANDOFF_DIR)/
+	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
+	cp doc/test_modes.rst $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)

@@ -4,7 +4,7 @@ source flow/settings.tcl
 # clock to output.
 set corner $::env(VIEW_CORNER)
 set process [dict get {slow SS fast FF} $corner]
-set view_dir build/handoff
+set view_dir $::env(VIEW_DIR)
 
 set_thread_count $thread_count
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -24,8 +24,8 @@ foreach macro $macro_masters {
 }
 source $platform_dir/setRC.tcl
 
-read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+read_db $::env(DESIGN_DB)
+read_spef $::env(SPEF)
 
 # No driving cell on the ports, since the view would count the clock port's
 # driver into every arc.

@@ -30,8 +30,26 @@ bench:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_3_place.def --out $(BUILD)/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+# The level from a clean checkout to GDS, the whole sign-off run, then the
+# project's own checks. Every check runs, and the target fails if any fails.
+SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
+OWN_CHECKS = four-state scan-shift clocks-final targets-final signoff-checkerboard
+signoff: final
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	verdict=$$(grep '^SIGNOFF' $(SIGNOFF_OUT).log | tail -1); \
+	echo "sign-off: $${verdict:-no verdict}"; \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed="$$failed sign-off";; esac; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then \
+	        echo "$$check: passed"; \
+	    else \
+	        echo "$$check: FAILED (see $(BUILD)/signoff/$$check.log)"; failed="$$failed $$check"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
 
 # SCAN SHIFT ON THE FINAL NETLIST
 # make scan-shift [LAYOUT_DIR=build/flow]
