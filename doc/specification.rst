@@ -448,13 +448,25 @@ item                               area (um2)  basis
 4 x fakeram7_64x256                6,224       33.25 x 46.80 um each
 5 x fakeregfile_64x64              1,170       8.36 x 28.00 um each
 4 x fakeregfile_32x46              409         6.08 x 16.80 um each
-standard cells at trial            about 9,000 52,000 logic cells
+standard cells at synthesis        9,286       60,947 cells
 =================================  ==========  ============================
 
-At a starting utilization of 54% the core is about (9,000 + 7,803) / 0.54 =
-31,100 um2. With height to width 3 to 2 that is about 144 um by 216 um. The
-outline is fixed from the placed cell area at RTL freeze. The four header
-buffer macros stand 187 um tall in one column, which fits the core height.
+The plan started from an estimate of 52,000 logic cells and 9,000 um2. The
+first synthesis gave 55,087 cells with ``STEPS`` = 4 and 47,916 with 3, and we
+kept 4 (see RTL freeze below). The held first beats and the four-entry write
+queues, which one pass per cycle on multi-beat traffic needs, added about
+2,660 registers and their multiplexers, so synthesis now gives 60,947 cells
+and 9,286 um2 of standard cells. Registers are about 29% of the cells. Scan
+swap, the clock tree, hold buffers and repair bring the placed and routed
+count to about 83,000 cells without fill, some 15,000 of them hold buffers.
+
+At a starting utilization of 54% the core would be (9,286 + 7,803) / 0.54 =
+31,650 um2. The outline was fixed at freeze from the placed cell and macro
+area at that utilization, 33,775 um2 of die with the 2.16 um core margin. The
+die is a 3:2 rectangle, tall side west and east, on whole placement sites
+(0.054 um) and rows (0.27 um): 150.120 um by 225.180 um, 33,804 um2, with a
+core of 145.800 um by 220.860 um. The four header buffer macros stand 193.7 um
+tall in one column with their gaps, which fits the core height.
 
 The macros need 50 ps of hold at their inputs (55 ps with the 10% derate of a
 typical-only view). About 2,200 macro inputs may each need up to five delay
@@ -505,6 +517,98 @@ draws about 75 mW, near 2.4 W/mm2. The requirement of 3% static drop per rail
 at 1.25 times the workload's power is 2.4% at the workload's power, which is
 the limit that sign-off applies.
 
+Sign-off counts each macro as its view's own power at the workload plus the
+figure above, about 91 mW of macro power in all, so a grid that meets 2.4%
+under its count also meets the requirement with room. We size the grid for
+that count and aim at 2.1% per rail, to leave room for later changes.
+
+Power grid
+~~~~~~~~~~
+
+VDD bumps lie on a 50 um grid from (25 um, 25 um) of the die, and VSS bumps on
+the same grid moved 25 um in x and y, each with a 16 um pad. Only pads that
+lie wholly on the die feed the block. The nearest VSS bump column to the
+result store at the east edge is then 45 um away, so the horizontal layers
+carry most of the drop.
+
+=====  ===========  ==========  ==========================================
+layer  width (um)   pitch (um)  role
+=====  ===========  ==========  ==========================================
+M1     0.018        rows        cell rails
+M2     0.018        rows        cell rails, joined to M5
+M5     0.12         2.16        vertical, 0.216 um over the macros
+M6     0.416        2.16        horizontal spreading
+M7     0.544        4.32        vertical, from M8 to M6
+M8     2.0          6.25        horizontal spreading under the bumps
+M9     2.0          6.25        vertical, under the bumps
+=====  ===========  ==========  ==========================================
+
+Pitches are per net, with VDD and VSS straps alternating at half the pitch.
+M8 is at its widest, and its spacing of 1.125 um meets the 1.0 um rule for
+wide metal. Eight strap pitches make one bump pitch, so a whole strap of each
+net lies under every pad. M6 and M7 carry a quarter to two fifths supply
+metal. Global routing of the placed cells left M6 at 24% and M7 at 25% of
+their signal capacity, which is why the spreading was put there and not into
+more M8, which is already full. The run record of the grid designs gives the
+drop of each design that was tried.
+
+Macro enables and gated clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro is enabled only for the accesses of the cycle plan, and a gated
+clock runs only in a cycle in which its registers load. Neither shows at the
+ports. Outside BIST a macro's enables are 1 in these cycles and in no other:
+
+=====================  =========================================================
+macro                  enabled
+=====================  =========================================================
+header buffer          chip enable when the macro reads a half-line of the
+                       window of the re-entry granted in the previous cycle
+                       (only a half-line that holds received bytes), writes
+                       line 0 of the packet whose first pass was granted in the
+                       previous cycle (both macros of its bank), or writes a
+                       half-line of the second to fourth beat, from its queue or
+                       at once; write enable with the writes alone
+context store          read enable at a re-entry grant; write enable at an exit
+                       that re-enters
+result store           write enable at every exit, in all four macros under
+                       mask; read enable when the done queue sends a slot's word
+                       to the output buffer
+state table of a step  read enable in the step's A cycle of every pass, whether
+                       or not it still parses, and in step 1's A cycle of an APB
+                       state-table read; write enable in the cycle of a
+                       state-table write, in every copy
+=====================  =========================================================
+
+While BIST owns the macros, each macro is enabled for the March's operations
+alone, and a state-table macro not for those on words 32 to 63.
+
+With ``scan_en`` 0 each clock gate is open in these cycles and in no other,
+so its registers take a clock edge at the end of those cycles alone:
+
+=================================  =============================================
+registers                          gate open in the cycle in which
+=================================  =============================================
+beat register                      a beat is taken
+first-beat copy                    the first beat taken in the previous cycle is
+                                   copied into it
+write queue entry                  a half-line is queued into it
+rotator stage 1, realigned window  a pass is at G+2, at G+3
+a step's B, C and output stages    a pass is in the step's A, B, C cycle
+window copies of steps 1 to 3      a pass is in the step's B or C cycle, or in
+                                   the cycle after its C cycle
+a step's forwarded table word      a state-table write is made
+step 1's table read return         an APB state-table read is in its B cycle
+output head, output skid           a result is loaded into it
+transition entry                   the entry is written, or the core is in reset
+APB payload and answer (``clk``)   a request is taken or its answer is loaded,
+                                   or the core is in reset
+BIST engine                        BIST is selected or its March has not yet
+                                   gone idle, or the core is in reset
+=================================  =============================================
+
+With ``scan_en`` 1 every gate runs.
+
 BIST time
 ~~~~~~~~~
 
@@ -520,9 +624,12 @@ multi-beat traffic needed. The reports of the first whole layout asked for no
 further RTL change. After freeze an RTL change needs a reason from a report,
 a review or a failing test, named in its commit.
 
-The outline joins the limits at freeze. At 54% starting utilization the
-placed cell and macro area give a die of 150.714 um by 224.100 um
-(33,775 um2) and a core of 146.394 um by 219.780 um (32,174 um2).
+The outline joins the limits at freeze as a goal on the die area, 33,700 to
+33,850 um2. At 54% starting utilization the placed cell and macro area gave
+33,775 um2 of die. The first layouts gave the 3:2 shape to the core and added
+the margin around it, which left the die at 1.487 to 1 (150.714 um by
+224.100 um). The die itself is now 3:2 at that area, 150.120 um by
+225.180 um (33,804 um2), and the floorplan settings carry it as numbers.
 
 ``STEPS`` was set from the first synthesis, where 4 gave 55,087 cells and 3
 gave 47,916 against the plan's 52,000. The held beats and deeper write queues
