@@ -40,15 +40,27 @@ run                                        what it shows
                                            a long result stall with all slots full, stalls longer than a pass
 ``test=tables``                            read-back while stopped, reads of both tables under full load,
                                            same-value rewrites forwarded into live steps, entries switched
-                                           in mid-traffic, unlisted addresses
+                                           in mid-traffic, unlisted addresses; eleven transfers back to back
+                                           (``psel`` kept at 1), errors next to core and local transfers
 ``test=resets``                            each reset alone in mid-traffic and an access in the first cycle
                                            after it; STOP set and transition entries invalid after ``rst_n``
 ``test=bist_traffic``                      BIST selected with packets half received; drain, ``pslverr``
                                            during the March, reload and resume
 ``test=slot_reuse``                        a 16-layer packet and then a 2-layer one in every slot; 32 deep
-                                           packets that stall after their first beat; select field at byte
-                                           63 for lengths 1 to 256
+                                           packets that stall after their first beat; three rounds of 32
+                                           WIDE chains, each ending at the first select field in beat 1, 2
+                                           or 3, that beat held back until after the pass that needs it;
+                                           select field at byte 63 for lengths 1 to 256
 =========================================  ===================================================================
+
+In every run the bench also holds ``pslverr`` to 0 in each ``pclk`` cycle in
+which ``pready`` is 0, except while ``presetn`` is low and in the cycle after
+its release. The interface description reads ``pslverr`` only with ``pready``;
+the block keeps it at 0 outside the last cycle of a transfer, as APB
+recommends, and the bench tests that it does. The check was seen to fail on
+a copy of the APB registers whose error flag alone waits for ``psel`` to fall
+(``test=tables``: ``pslverr`` stays 1 for a cycle after every transfer that
+ends with an error).
 
 All twelve runs pass on the RTL in the simulator and in the sign-off
 command's build. The figures of the workload and latency runs are the
@@ -65,21 +77,74 @@ most of it is TAP states that the bench never enters (Pause-IR, Exit2-IR,
 Exit2-DR), the saturation of the pass count, and APB error branches that need a reset in the middle of a
 particular transfer phase.
 
-Of 30 mutants drawn over all modules, 26 are caught (86.7%), and 18 of 20 in
-control logic (90%). The survivors:
+Of 30 mutants drawn over all modules, 27 are caught (90%), and 19 of 20 in
+control logic (95%), with the late beats of ``test=slot_reuse`` and the
+back-to-back transfers of ``test=tables`` (sign-off ``mutants``). Run full1,
+without them, caught 26 and 18. Those two tests catch:
 
-- ``prs_clock_gate`` test enable stuck at 1 in a step's output stage, the
-  context macro's read enable stuck at 1, and a header macro's chip enable
-  stuck at 1. Each only adds clock pulses or reads whose data nothing uses,
-  so we believe no port can show them. The sign-off command did not prove
-  that, so they stay survivors.
-- One bit of the written-half-line set in ``prs_ingress`` stuck at 1. The
-  stalled deep packets of ``test=slot_reuse`` did not catch it. It is a
-  weakness of the bench that is still open.
-- The core reset of the written-half-line bits. The bits are also cleared
-  when a slot is claimed, so we believe the reset is redundant there.
-- ``penable`` stuck at 0 in the APB error flag's update condition. Not
-  analysed yet.
+- One bit of the written-half-line set in ``prs_ingress`` stuck at 1. When
+  header macro 2 (bank 1, bytes 0 to 31 of a line) writes a half-line of a
+  slot, half-line 2 of that slot (bytes 64 to 95) counts as written too. Line
+  0 of an odd slot is in bank 1, so from its line 0 write on, the re-entry of
+  a WIDE chain at base 14 is granted before beat 1 is in. It reads other
+  bytes where bytes 76 and 77 hold WIDE_END, and parses on. The first round
+  of late beats in ``test=slot_reuse`` fails on it, for all 16 packets in odd
+  slots. The stalled deep packets before them did not: their first re-entry
+  has half-line 2 in its window but parses no byte of it. The second and
+  third rounds were seen to fail on copies of ``prs_ingress`` in which
+  half-line 4, or 6, of a slot counts as written with every write to the
+  slot.
+- ``penable`` stuck at 0 in ``!psel || penable``, the condition on which the
+  APB side leaves the done state. Its ready flag, error flag and state share
+  the condition, so with ``psel`` kept at 1 the block stays done and the next
+  transfer ends in its first access cycle with the previous transfer's
+  ``pslverr``. The back-to-back transfers of ``test=tables`` fail on it.
+  Every other run drops ``psel`` after each transfer, which hides it.
+
+The survivors:
+
+- ``prs_clock_gate`` test enable stuck at 1 at step 4's output stage, the
+  context macro's read enable stuck at 1, and header macro 2's chip enable
+  stuck at 1, each outside BIST. Each breaks the rule of the specification's
+  section "Macro enables and gated clocks", and nothing at the ports shows
+  it. The extra edges load step 4's exit bundle in cycles in which it is not
+  valid, and every use of the bundle (result store, context write, re-entry
+  base, done queue) is qualified by its valid bit. An extra context read
+  lands in a cycle in which no re-entry is at G+1; the realign takes the word
+  then but no pass uses it (a first pass starts from zero), and a
+  re-entry's own read at its grant is unchanged. An extra header read
+  changes macro 2's output only in cycles in which it serves no read; a pass
+  then takes from it only a half-line that its window does not read (past
+  the received bytes, or past the window's end), whose bytes the parse rules
+  never use. The bench cannot check the rule itself: the sign-off
+  command admits a bench that reaches the design at its ports alone, and a
+  probe through ``dut`` or a ``bind`` onto the macro models fails its design
+  check (item ``bench/inside``, tried with a ``bind``). The mutant check sets
+  such mutants aside (reads that no output uses, a clock gate's test pin)
+  where its analysis finishes, which it does not on this design. So they
+  stay survivors.
+- The core reset of the written-half-line bits. It changes nothing at the
+  ports, because no rule reads a written bit before it is loaded afresh:
+
+  #. The written bits reach one place, the term ``present`` of the arbiter's
+     window coverage, which sets free slots and re-entry eligibility. There a
+     half-line also counts as present when it lies past the end of a
+     complete packet.
+  #. A core reset sets every slot's received length to 0 and its complete
+     bit to 1 (those resets stay). With length 0 and the packet complete,
+     every half-line lies past the end, so ``present`` is all ones whatever
+     the written bits hold.
+  #. A slot's length and complete bit change first at the edge that ends the
+     cycle after its next first beat is taken (``beat_open``). At that same
+     edge its written bits are loaded with the half-lines written in that
+     cycle alone, not ORed into the old ones. Nothing else changes a free
+     slot's length or complete bit, since continuation beats only reach the
+     open packet's slot.
+
+  So an old written bit is replaced before ``present`` can depend on it,
+  after a reset in mid-traffic as well as from any power-up state. The
+  sign-off command's proof did not finish within its time, so it stays a
+  survivor.
 
 Checks of our own
 -----------------

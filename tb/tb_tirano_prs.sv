@@ -198,6 +198,8 @@ module tb_tirano_prs;
   int           gap_inside_percent = 0;
   int           long_gap_percent = 0;               // of inside gaps, a stall longer than a pass
   int           stall_after_first = 0;              // cycles held after every first beat
+  int           late_beat = 0;                      // beat (from 0) held back in every packet, 0 for none
+  int           late_cycles = 0;                    // cycles it is held back
   int           ready_percent = 100;
   int           orphan_percent = 0;
   bit           noisy_fields = 1'b0;
@@ -285,6 +287,29 @@ module tb_tirano_prs;
       image = packet_builder::build_stack(set256[packet_builder::random_below(6)]);
     packet_builder::pad_to(image, length);
     return make_packet(image, length);
+  endfunction
+
+  // LATE SELECT FIELDS
+  // A WIDE chain of 256 bytes: WIDE headers at 14 + 16j, each with its select
+  // field at bytes 76 + 16j and 77 + 16j, the last two bytes of its pass's
+  // window. The parse ends (WIDE_END, then TAIL) at the first header whose
+  // select field lies in beat late; no other select field holds WIDE_END.
+  function automatic tx_packet_t make_late_select_packet(int late);
+    packet_image_t image;
+    int            last;
+    int            at;
+
+    image = packet_builder::build_stack(STACK_WIDE_CHAIN);
+    packet_builder::pad_to(image, 256);
+    last = (64 * late - 76 + 15) / 16;
+    for (int header = 0; 77 + 16 * header < 256; header++) begin
+      at = 76 + 16 * header;
+      if (header == last)
+        image.data[8*at +: 16] = {WIDE_END[7:0], WIDE_END[15:8]};
+      else if (image.data[8*at +: 16] == {WIDE_END[7:0], WIDE_END[15:8]})
+        image.data[8*at +: 8] = 8'h00;
+    end
+    return make_packet(image, 256);
   endfunction
 
   // RANDOM TRAFFIC
@@ -394,6 +419,8 @@ module tb_tirano_prs;
     end
     if (has_current && beat_index == 1 && stall_after_first > 0)
       gap_left = stall_after_first;
+    else if (has_current && late_beat > 0 && beat_index == late_beat)
+      gap_left = late_cycles;
     else if (has_current && packet_builder::random_below(100) < gap_inside_percent) begin
       if (packet_builder::random_below(100) < long_gap_percent)
         gap_left = packet_builder::random_range(16, 40);
@@ -535,12 +562,20 @@ module tb_tirano_prs;
   // APB
   // Inputs change shortly after the edge and outputs are sampled mid-cycle,
   // so no ordering between the bench and the DUT at pclk edges matters.
+  // A transfer with keep_select leaves psel at 1, and the next transfer, which
+  // must then start in the same instant, has its setup phase in the cycle
+  // right after that access phase: back-to-back transfers, as APB allows.
+  bit apb_chained = 1'b0;
+
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic error);
+                            output logic [31:0] rdata, output logic error, input bit keep_select = 1'b0);
     int   waited;
     logic ready;
-    @(posedge pclk);
-    #0.5;
+    if (!apb_chained) begin
+      @(posedge pclk);
+      #0.5;
+    end
+    apb_chained = 1'b0;
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -565,8 +600,53 @@ module tb_tirano_prs;
       error = 1'b1;
     end
     #0.5;
-    psel = 1'b0;
-    penable = 1'b0;
+    if (keep_select && ready === 1'b1 && presetn) begin
+      apb_chained = 1'b1;
+    end else begin
+      psel = 1'b0;
+      penable = 1'b0;
+    end
+  endtask
+
+  // pslverr is 1 only with pready. The interface description reads pslverr
+  // with pready alone; the block also holds it at 0 outside the last cycle of
+  // a transfer, as APB recommends, and the bench holds the block to that in
+  // every pclk cycle but those of presetn and the one after its release.
+  logic presetn_before = 1'b0;
+
+  always @(negedge pclk) begin
+    if (presetn && presetn_before && pready === 1'b0 && pslverr !== 1'b0)
+      fail("pslverr is 1 while pready is 0");
+    presetn_before = presetn;
+  end
+
+  typedef struct {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;                            // expected, for a read
+    logic        error;                            // expected pslverr
+  } apb_step_t;
+
+  // Transfers back to back, psel at 1 from the first setup phase to the last
+  // access phase; each transfer must give its own outcome
+  task automatic apb_back_to_back(apb_step_t steps [$]);
+    logic [31:0] rdata;
+    logic        error;
+    string       kind;
+    foreach (steps[index]) begin
+      apb_access(steps[index].write, steps[index].address, steps[index].wdata, rdata, error, index < steps.size() - 1);
+      if (steps[index].write)
+        kind = "write";
+      else
+        kind = "read";
+      if (error !== steps[index].error)
+        fail($sformatf("back-to-back %s of %h (step %0d) ended with pslverr %b, expected %b",
+                       kind, steps[index].address, index, error, steps[index].error));
+      else if (!steps[index].write && rdata !== steps[index].rdata)
+        fail($sformatf("back-to-back read of %h (step %0d) gave %h, expected %h",
+                       steps[index].address, index, rdata, steps[index].rdata));
+    end
   endtask
 
   task automatic reg_write(logic [11:0] address, logic [31:0] value);
@@ -1025,6 +1105,21 @@ module tb_tirano_prs;
     end
     reg_expect(A_ID, BLOCK_ID);
 
+    // Back to back, errors next to core transfers that wait for the handshake
+    // and to transfers that end at once: an error belongs to its own transfer
+    apb_back_to_back('{
+      '{1'b0, 12'h00c,           32'h0,         32'h0,    1'b1},
+      '{1'b0, A_CONTROL,         32'h0,         32'h1,    1'b0},
+      '{1'b1, 12'h800,           32'h1234_5678, 32'h0,    1'b1},
+      '{1'b0, A_ID,              32'h0,         BLOCK_ID, 1'b0},
+      '{1'b0, 12'h300,           32'h0,         32'h0,    1'b1},
+      '{1'b1, A_CONTROL,         32'h1,         32'h0,    1'b0},
+      '{1'b0, A_STATUS,          32'h0,         32'h6,    1'b0},
+      '{1'b1, 12'h010,           32'hffff_ffff, 32'h0,    1'b1},
+      '{1'b1, A_TRANS + 12'h028, 32'h0,         32'h0,    1'b0},
+      '{1'b0, 12'hffc,           32'h0,         32'h0,    1'b1},
+      '{1'b0, A_CONTROL,         32'h0,         32'h1,    1'b0}});
+
     // Load and read back while stopped
     graph = main_graph();
     for (int index = 0; index < 32; index++)
@@ -1316,6 +1411,25 @@ module tb_tirano_prs;
     ready_mode = READY_ALWAYS;
     wait_drain();
     stall_after_first = 0;
+
+    // A re-entry waits until the half-line of its window that holds its select
+    // field is written. In round k the parse ends at the first WIDE header
+    // whose select field lies in beat k, in pass 4k - 2, and beat k of every
+    // packet is held back until well after that pass could be granted (16
+    // cycles a pass). A pass granted before the beat is written sees other
+    // bytes there and parses on. The result port stays closed, so each round
+    // puts one packet in every slot.
+    for (int late = 1; late <= 3; late++) begin
+      late_beat = late;
+      late_cycles = 16 * (4 * late - 2) + 24;
+      ready_mode = READY_LOW;
+      for (int index = 0; index < SLOTS; index++)
+        send_queue.push_back(make_late_select_packet(late));
+      wait_accepted(packets_accepted + SLOTS, SLOTS * (late_cycles + 20));
+      ready_mode = READY_ALWAYS;
+      wait_drain();
+    end
+    late_beat = 0;
 
     // Select field at byte 63 of the first header
     write_state(S_ETH, probe_start_graph().states[S_ETH]);
