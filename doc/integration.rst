@@ -73,28 +73,104 @@ Power
   is 2.4% at the workload's power; the README gives the measured drop for
   both the per-rail reading and a checkerboard of both rails on one grid.
 
-Views
------
+Views and reports
+-----------------
 
-``make handoff`` builds, from the final database, the GDS, the abstract LEF,
-Liberty timing views at the slow and fast corners, the netlist, the SPEF and
-the SDC of each mode. Each Liberty view is written in a session of its own,
-with one corner loaded and from an SDC without driving cells, since a
-driving cell on the clock port would be counted into every arc. The macros'
-views are the kit's typical-only views, so every figure that rests on them
-is an estimate.
+``make handoff`` builds the hand-off folder from the final layout and from
+two sign-off runs on that same layout, which must be made first: the whole
+run (``make signoff``) and a run of power and IR drop alone under the
+checkerboard bump reading (``make signoff-checkerboard``). It stops when
+either run is missing, lacks a figure, or read another DEF than the final
+one.
+
+The files listed here were produced by the layout of run [run name] at
+commit [commit], and the IR reports by its sign-off runs [run names].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - file
+     - what it is
+     - made by
+   * - ``tirano_prs.gds``
+     - layout with fill, merged with the standard cells' GDS. The macros
+       stay empty cells, since the kit's memories have no GDS.
+     - final layout
+   * - ``tirano_prs.lef``
+     - abstract LEF, pins and blockages of the occupied layers
+     - view session, slow
+   * - ``tirano_prs_slow.lib``, ``tirano_prs_fast.lib``
+     - Liberty timing models at SS and FF, func mode
+     - view session of each corner
+   * - ``tirano_prs.v``
+     - netlist, without fill, decap and tap cells
+     - final layout
+   * - ``tirano_prs.spef``
+     - extracted parasitics, one extraction for both corners
+     - final layout
+   * - ``tirano_prs_func.sdc``
+     - func constraints as the timer read them for the Liberty views,
+       without driving cells, written out flat
+     - view session, slow
+   * - ``constraints/tirano_prs_<mode>.sdc``
+     - the signed-off constraints of func, shift, capture and bist, with the
+       interface constraints that each of them reads
+     - copied from the project
+   * - ``timing/tirano_prs_<mode>_<corner>.rpt``
+     - for one mode at one corner: worst setup and hold slack, total negative
+       slack and failing endpoints for each clock, the five worst endpoints
+       and the worst path of each path group, and slew, capacitance and
+       fanout violators
+     - timing session of that mode and corner
+   * - ``timing/summary.rpt``
+     - one line of setup and hold slack for each mode, corner and clock
+     - the eight timing sessions
+   * - ``tirano_prs_ir_per_rail.rpt``
+     - static drop of VDD and VSS under the per-rail bump reading (the one
+       signed off), the worst points with their coordinates, and the total
+       and macro power that the drop was computed at
+     - whole sign-off run
+   * - ``tirano_prs_ir_checkerboard.rpt``
+     - the same under the checkerboard reading
+     - sign-off run of power and IR drop
+   * - ``tirano_prs_scan_chains.txt``
+     - stitching record: chain, position, instance and inversion of every
+       scan element
+     - scan stitching of the layout
+   * - ``test_modes.rst``
+     - the test modes note
+     - the project's documents
+
+Each Liberty view and each timing report is made in a session of its own,
+with one corner loaded, since with both corners in one session the fast
+corner can take the slow corner's delays. The Liberty views come from
+constraints without driving cells, since a driving cell on the clock port
+would be counted into every arc. The timing reports use the signed-off
+constraints as they are, with a BUFx4 on every input. All times are in ps.
+
+The IR reports take the drop of each rail from the sign-off run's voltage
+files, counting logic cells and macros as the run does, and check that their
+worst point gives the run's own figure. The drop is computed at the typical
+corner's 0.7 V.
+
+The macros' views are the kit's typical-only views, so every figure that
+rests on them is an estimate. The mode constraints refer the port budgets to
+the mean clock arrival through the sign-off command's own procedures, so they
+are read with that command's SDC helper. The flat func constraints need
+nothing else.
 
 Constraints by mode
 -------------------
 
-==========  =============================================  =================================
+==========  =============================================  ======================================
 mode        clocks                                         held by case analysis
-==========  =============================================  =================================
+==========  =============================================  ======================================
 func        clk 943 ps, pclk 5 ns, tck 20 ns               ``scan_en`` 0, test mode 0
-shift       clk 10 ns, pclk 10 ns in phase, tck 20 ns      ``scan_en`` 1, test mode 1
-capture     clk 943 ps, pclk 5 ns, tck 20 ns               ``scan_en`` 0, test mode 1
+shift       clk 10 ns, pclk 10 ns in phase, tck 20 ns      ``scan_en`` 1, test mode 1, resets 1
+capture     clk 943 ps, pclk 5 ns, tck 20 ns               ``scan_en`` 0, test mode 1, resets 1
 bist        clk 943 ps, pclk 5 ns, tck 20 ns               March active, test mode 0
-==========  =============================================  =================================
+==========  =============================================  ======================================
 
 Crossings between the three clocks are bounded by a maximum delay of one
 destination period, with hold not checked, and each has a two-flop
@@ -102,6 +178,10 @@ synchronizer or is held stable under a synchronized handshake.
 
 Test modes
 ----------
+
+The test modes note (Tirano-PRS test modes) gives the pin states of each
+mode, the TAP registers and sequences, every chain and the March in full.
+This section sums it up.
 
 Scan
 ~~~~

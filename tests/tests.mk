@@ -32,12 +32,14 @@ signoff-early: place
 
 # The level from a clean checkout to GDS, the whole sign-off run, then the
 # project's own checks. Every check runs, and the target fails if any fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = four-state scan-shift clocks-final targets-final signoff-checkerboard
 signoff: final
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	verdict=$$(grep '^SIGNOFF' $(SIGNOFF_OUT).log | tail -1); \
 	echo "sign-off: $${verdict:-no verdict}"; \
 	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed="$$failed sign-off";; esac; \
