@@ -125,6 +125,9 @@ CONTROL or a table while the core is in reset      error at once, no effect
 state table while BIST owns the macros             error, write ignored, read 0
 =================================================  ===============================
 
+``pslverr`` is 0 whenever ``pready`` is 0, except while ``presetn`` is low and
+in the first ``pclk`` cycle after its release.
+
 Requests that meet
 ------------------
 

@@ -6,7 +6,9 @@ from the specification and the interface description, with a reference model
 of the parse graph. Every result is matched by its tag to the packet that
 caused it and compared bit for bit with the model. The sign-off command runs
 the bench on the RTL and on the netlists, measures coverage, and draws
-mutants. A few checks of our own cover what it does not.
+mutants. A second build of the same bench adds a checker inside the design
+for the rule on macro enables and gated clocks, which nothing at the ports
+shows. A few checks of our own cover what the sign-off command does not.
 
 Reference model
 ---------------
@@ -68,6 +70,70 @@ limits' goals: 1000.0 passes per kcycle, 595.5 Mpps, 18 and 4 cycles, and the
 March takes 869 core cycles from selection to done as the bench measures it
 through TAP polling.
 
+Enable checker
+--------------
+
+The specification's section "Macro enables and gated clocks" gives the cycles
+in which each macro is enabled and each clock gate is open. None of it shows
+at the ports, and the sign-off command fails a main bench that reaches inside
+the design (design check, item ``bench/inside``). So the rule is checked by
+an extra bench, the main bench with a checker bound to the macro models and
+to the clock-gate cells. The sign-off configuration lists it under
+``[[extra_bench]]`` with the same twelve runs.
+
+We check the part of the rule that the bench can decide from its own view.
+While the block is quiet, every macro enable and every clock gate's enable
+and test enable must be 0. The bench counts the block as quiet
+(``block_idle``) after 8 core cycles in a row in which all of these hold:
+
+- no packet is in flight (from the cycle in which its first beat is taken to
+  the cycle in which its result is taken), and ``in_valid`` is 0
+- ``psel`` is 0
+- BIST is deselected, counted from the start of the TAP scan that selects it
+  to the end of the scan that deselects it, or to ``trst_n``
+- ``rst_n``, ``presetn`` and ``trst_n`` are high and ``scan_en`` is 0
+
+The 8 cycles cover the core reset synchronizer. By the rule, the gates of
+the transition entries, the APB payload and the BIST engine are open while
+the core is in reset, which lasts about two cycles past the rise of
+``rst_n``. With a quiet time of 2 cycles the checker fails there in every
+run, and from 4 cycles on it passes.
+
+=====================  =========  ======================
+bound to               instances  pins checked
+=====================  =========  ======================
+``fakeram7_64x256``    4          ``ce_in``, ``we_in``
+``fakeregfile_64x64``  5          ``wen_in``, ``ren_in``
+``fakeregfile_32x46``  4          ``wen_in``, ``ren_in``
+``ICGx2_ASAP7_75t_L``  77         ``ENA``, ``SE``
+=====================  =========  ======================
+
+The clock-gate checker sits on the cell inside ``prs_clock_gate`` and not on
+the module, because the mutant check simulates the design flattened, with
+only the cells and the macros left as instances.
+
+Every run has two quiet stretches. The first is the TAP reset at the end of
+power-on, with the core stopped and the tables not yet loaded. The second is
+the end of the run, which waits 58 cycles after the drain, so that 50
+quiet cycles are checked with the core running (stopped in
+``test=bist_fault``). The latency, BIST and BIST fault runs have more. In the
+simulator a run checks 182 quiet cycles, or 596, 2,057 and 965 in those three. At the end of
+each run the checker prints the quiet cycles, the instances watched and the
+instance-cycles with an enable at 1. The run fails on a violation, and also
+when any of those counts is 0, so a binding that matched nothing cannot
+pass.
+
+The checker does not cover the busy part of the rule (that an enable is 1
+only in the listed cycles while packets, APB transfers or the March are
+under way), the March's own operations, or ``scan_en`` at 1.
+
+The extra bench counts for the sign-off command's coverage and mutant checks
+but not at a release, so the release's mutant figure is the main bench's
+alone. Its runs without a mutant are made in the mutant check too and must
+pass there; the sign-off ``bench`` check runs the main bench alone. All
+twelve runs pass with the checker, on the RTL in the simulator and in the
+mutant check's flattened build.
+
 Coverage and mutants
 --------------------
 
@@ -77,10 +143,21 @@ most of it is TAP states that the bench never enters (Pause-IR, Exit2-IR,
 Exit2-DR), the saturation of the pass count, and APB error branches that need a reset in the middle of a
 particular transfer phase.
 
-Of 30 mutants drawn over all modules, 27 are caught (90%), and 19 of 20 in
-control logic (95%), with the late beats of ``test=slot_reuse`` and the
-back-to-back transfers of ``test=tables`` (sign-off ``mutants``). Run full1,
-without them, caught 26 and 18. Those two tests catch:
+Of 30 mutants drawn over all modules, the main bench catches 27 (90%), and
+19 of 20 in control logic (95%) (sign-off ``mutants``). The late beats of
+``test=slot_reuse`` and the back-to-back transfers of ``test=tables`` added
+one each, as run full1, without them, caught 26 and 18. The enable checker
+catches the three that the main bench leaves in the draw over all modules.
+Only the main bench's figures count at a release.
+
+==============================  ===============  ==================
+bench                           all              control logic
+==============================  ===============  ==================
+main bench                      27 of 30 (90%)   19 of 20 (95%)
+main bench and enable checker   30 of 30 (100%)  19 of 20 (95%)
+==============================  ===============  ==================
+
+The late beats and back-to-back transfers catch:
 
 - One bit of the written-half-line set in ``prs_ingress`` stuck at 1. When
   header macro 2 (bank 1, bytes 0 to 31 of a line) writes a half-line of a
@@ -101,7 +178,8 @@ without them, caught 26 and 18. Those two tests catch:
   ``pslverr``. The back-to-back transfers of ``test=tables`` fail on it.
   Every other run drops ``psel`` after each transfer, which hides it.
 
-The survivors:
+Three mutants survive the main bench and are caught by the enable checker
+alone, so at a release they still count as survivors:
 
 - ``prs_clock_gate`` test enable stuck at 1 at step 4's output stage, the
   context macro's read enable stuck at 1, and header macro 2's chip enable
@@ -116,13 +194,16 @@ The survivors:
   changes macro 2's output only in cycles in which it serves no read; a pass
   then takes from it only a half-line that its window does not read (past
   the received bytes, or past the window's end), whose bytes the parse rules
-  never use. The bench cannot check the rule itself: the sign-off
-  command admits a bench that reaches the design at its ports alone, and a
-  probe through ``dut`` or a ``bind`` onto the macro models fails its design
-  check (item ``bench/inside``, tried with a ``bind``). The mutant check sets
-  such mutants aside (reads that no output uses, a clock gate's test pin)
-  where its analysis finishes, which it does not on this design. So they
-  stay survivors.
+  never use. The main bench cannot see this, as it may reach the design at
+  its ports alone. The mutant check sets such mutants aside (reads that no
+  output uses, a clock gate's test pin) where its analysis finishes, which
+  it does not on this design. The enable checker fails on each in the first
+  quiet cycle of the run, during the TAP reset after power-on (``SE`` of
+  the gate, ``ren_in`` of the context macro, ``ce_in`` of header macro 2 at
+  1 in cycle 48 of ``test=latency``).
+
+The survivor of both benches:
+
 - The core reset of the written-half-line bits. It changes nothing at the
   ports, because no rule reads a written bit before it is loaded afresh:
 

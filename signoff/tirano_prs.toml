@@ -46,6 +46,28 @@ name = "fakeregfile_32x46"
 model = ["views/fakeregfile_32x46.v"]
 lib = { typical = "$macro_lib_dir/fakeregfile_32x46.lib" }
 
+# ENABLE CHECKER
+# The main bench with a checker bound to the macros and clock gates. It counts
+# for the coverage and mutant checks, not at a release.
+[[extra_bench]]
+top = "tb_tirano_prs"
+files = ["model/prs_model.sv", "tb/prs_graph_pkg.sv", "tb/tb_tirano_prs.sv", "tb/enable_checker.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=workload",
+    "+test=latency",
+    "+test=bist",
+    "+test=bist_fault +fault_fakeregfile_32x46",
+    "+test=stacks128",
+    "+test=stacks256",
+    "+test=random +seed=1",
+    "+test=random +seed=2",
+    "+test=tables",
+    "+test=resets",
+    "+test=bist_traffic",
+    "+test=slot_reuse",
+]
+
 # PORT DRIVERS, LOADS AND SCAN BUDGETS
 [[timing.port]]
 name = ["scan_in", "scan_en"]

@@ -620,6 +620,29 @@ module tb_tirano_prs;
     presetn_before = presetn;
   end
 
+  // QUIET BLOCK
+  // block_idle is 1 after QUIET_CYCLES core cycles in a row with no packet in
+  // flight, no APB transfer, BIST deselected, every reset released and scan_en
+  // at 0. It is judged at the falling edge of clk, once the bench's own inputs
+  // for the cycle have moved, and holds over the rising edge that ends it.
+  localparam int QUIET_CYCLES = 8;                 // covers the core reset synchronizer
+
+  bit bist_selected = 1'b0;
+  int quiet_count = 0;
+  bit block_idle = 1'b0;
+
+  always @(negedge trst_n)
+    bist_selected = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst_n || !presetn || !trst_n || scan_en || bist_selected || psel || in_valid
+        || has_current || expected.size() > 0)
+      quiet_count = 0;
+    else if (quiet_count < QUIET_CYCLES)
+      quiet_count++;
+    block_idle = quiet_count == QUIET_CYCLES;
+  end
+
   typedef struct {
     logic        write;
     logic [11:0] address;
@@ -788,8 +811,12 @@ module tb_tirano_prs;
 
   task automatic bist_select(logic value);
     logic [31:0] unused;
+    if (value)
+      bist_selected = 1'b1;
     tap_ir(IR_BIST_CTRL);
     tap_dr(1, {31'd0, value}, unused);
+    if (!value)
+      bist_selected = 1'b0;
   endtask
 
   // Polls bit 0 of BIST_STATUS with one-bit scans, from Run-Test/Idle
@@ -1500,8 +1527,8 @@ module tb_tirano_prs;
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
-    // Nothing may leave after the drain
-    wait_cycles(50);
+    // Nothing may leave after the drain, and the block ends quiet
+    wait_cycles(QUIET_CYCLES + 50);
     note($sformatf("%0d packets accepted, %0d results checked, %0d errors", packets_accepted, results_seen, errors));
     if (errors == 0)
       $display("BENCH PASS");
