@@ -115,10 +115,11 @@ names = ["paddr[0]", "paddr[1]"]
 reason = "APB registers are 32-bit words, so the byte offset within a word is ignored"
 
 # CROSSINGS
-# The chain's last pclk flop drives scan_out, which is timed against clk.
+# The last pclk flop of chain 15 drives scan_out, which is timed against clk.
+# It is named from the stitching record, so a new stitching order renews it.
 [[crossing]]
 scheme = "static"
-from = ["u_apb_regs.request_data"]
+from = ["u_apb_regs.u_status_sync.stable[0]"]
 to = ["scan_out"]
 reason = "scan_out is observed only while shifting, when clk and pclk run in phase"
 
