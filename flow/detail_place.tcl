@@ -21,6 +21,14 @@ foreach port [get_ports scan_in*] {
     insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] \
         -buffer_name scan_in_buffer -net_name scan_in_buffered
 }
+
+# Slew and capacitance limits hold in every mode, so the nets that the
+# functional constraints hold constant (scan enable, scan inputs, test mode)
+# are repaired too, with their wires estimated afresh. One such net, from the
+# TAP to the reset bypass, ran 145 um from a single small inverter.
+unset_case_analysis [get_ports {scan_en scan_in*}]
+unset_case_analysis [get_pins -of_objects [get_cells u_tap.mode_bit*] -filter "direction == output"]
+estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT

@@ -76,10 +76,11 @@ set port_buffer_cell BUFx3_ASAP7_75t_L
 # CLOCK TREE
 set clock_layers M4-M7
 set clock_estimate_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# SLVT buffers keep the insertion under its limit with gated branches added.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_tree_skew 40              ;# ps, half the budget, the rest for the macros and routing
 set macro_clock_pins {clk wclk rclk}
-set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_SL
 set macro_clock_window 60            ;# ps a macro's clock may come before the latest register's
 set macro_delay_buffer BUFx2_ASAP7_75t_L
 set macro_delay_stages 3
