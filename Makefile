@@ -28,7 +28,7 @@ else \
 fi
 endef
 
-.PHONY: handoff synth floorplan place cts route final picture ci-flow constraints equivalence targets targets-final \
+.PHONY: handoff synth floorplan place cts route final picture ir-maps ci-flow constraints equivalence targets targets-final \
     clocks clocks-final
 
 # SYNTHESIS
@@ -79,6 +79,12 @@ final: route
 	    $(LAYOUT) flow/final.tcl > $(FLOW_DIR)/6_final.log 2>&1 \
 	    && klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$(FLOW_DIR)/final.gds \
 	       > $(FLOW_DIR)/6_gds.log 2>&1)
+
+# Drop maps of both rails from the whole sign-off run
+ir-maps:
+	@for net in VDD VSS; do \
+	    python3 flow/ir_map.py $(BUILD)/signoff/$(TOP)/ir/$$net.voltage.csv $(FLOW_DIR)/ir_$$net.png || exit 1; \
+	done
 
 picture: final
 	@DEF_IN=$(FLOW_DIR)/final.def PNG_OUT=$(FLOW_DIR)/final.png \

@@ -22,6 +22,13 @@ foreach port [get_ports scan_in*] {
         -buffer_name scan_in_buffer -net_name scan_in_buffered
 }
 
+# Every port but the clocks keeps the buffer it now has. Timing repair after
+# the clock tree once wired trst_n straight to the TAP flops again.
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_name $port] in {clk pclk tck}} continue
+    set_dont_touch [get_nets -of_objects $port]
+}
+
 # Slew and capacitance limits hold in every mode, so the nets that the
 # functional constraints hold constant (scan enable, scan inputs, test mode)
 # are repaired too, with their wires estimated afresh. One such net, from the
