@@ -83,8 +83,10 @@ checkerboard bump reading (``make signoff-checkerboard``). It stops when
 either run is missing, lacks a figure, or read another DEF than the final
 one.
 
-The files listed here were produced by the layout of run [run name] at
-commit [commit], and the IR reports by its sign-off runs [run names].
+For release 1.0 the files listed here come from the layout that ``make
+signoff`` built from a clean checkout of commit ``f12396a`` (run record r10),
+and the IR reports from its whole sign-off run ``out2`` and its checkerboard
+run.
 
 .. list-table::
    :header-rows: 1

@@ -458,7 +458,8 @@ queues, which one pass per cycle on multi-beat traffic needs, added about
 2,660 registers and their multiplexers, so synthesis now gives 60,947 cells
 and 9,286 um2 of standard cells. Registers are about 29% of the cells. Scan
 swap, the clock tree, hold buffers and repair bring the placed and routed
-count to about 83,000 cells without fill, some 15,000 of them hold buffers.
+count to 84,497 cells without fill in release 1.0, about 14,600 of them hold
+buffers.
 
 At a starting utilization of 54% the core would be (9,286 + 7,803) / 0.54 =
 31,650 um2. The outline was fixed at freeze from the placed cell and macro

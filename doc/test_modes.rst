@@ -183,7 +183,7 @@ placement in placement order, from north to south, into sixteen chains from
 ``scan_in[i]`` to ``scan_out[i]``.
 
 The chain lengths and the lockup latch given here are those of the stitching
-record of the layout of run [run name].
+record of the release 1.0 layout (run record r10).
 
 ======  ======  ======================  =================================================
 chain   length  ``scan_out`` against    clocks

@@ -17,4 +17,10 @@ r03    216f9d0     route        final        +3.2    0       +7.6    1 edge    0
 r04    45d1399     sign-off     full1        +5.2    0       +6.2    ..        0      20,710
 r05    26898b9     sign-off     IR readings  ..      ..      ..      ..        ..     20,710
 r07    8dd97ff     sign-off     full2        +5.2    0       +6.2    ..        0      20,710
+r08    6053c8d     placement    grid study   ..      ..      ..      2 to 9    ..     19,139
+r09    31ad37f     route        lay3         +20.2   0       +6.2    23 edges  0      20,691
+r09    31ad37f     sign-off     out1         +48.4   0       +6.0    ..        0      20,578
+r09    04f33a6     route        lay5         +20.8   0       +3.2    ..        0      ..
+r10    f12396a     route        lay6         +22.5   0       +5.3    38 edges  0      20,880
+r10    f12396a     sign-off     out2         +16.7   0       +6.5    ..        0      20,766
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======

@@ -4,16 +4,16 @@ tirano_prs,bench_packet_mpps,595.5
 tirano_prs,bench_passes_per_kcycle,1000
 tirano_prs,bench_reentry_latency_cycles,4
 tirano_prs,bench_result_latency_cycles,18
-tirano_prs,cell_area_um2,12792.1
-tirano_prs,core_area_um2,32174.5
-tirano_prs,die_area_um2,33775
-tirano_prs,excepted_endpoints,10464
-tirano_prs,exceptions,46
-tirano_prs,hold_slack_ns,0.006183
+tirano_prs,cell_area_um2,12963
+tirano_prs,core_area_um2,24616.2
+tirano_prs,die_area_um2,33804
+tirano_prs,excepted_endpoints,5588
+tirano_prs,exceptions,48
+tirano_prs,hold_slack_ns,0.006477
 tirano_prs,max_delays_ns,35.943
 tirano_prs,period_ns,0.943
-tirano_prs,power_mw,111.67
-tirano_prs,setup_slack_ns,0.005224
+tirano_prs,power_mw,111.794
+tirano_prs,setup_slack_ns,0.016704
 tirano_prs,synth_cells,60934
-tirano_prs,timed_endpoints,150534
-tirano_prs,wire_length_um,724863
+tirano_prs,timed_endpoints,150428
+tirano_prs,wire_length_um,740183
