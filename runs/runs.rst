@@ -23,4 +23,5 @@ r09    31ad37f     sign-off     out1         +48.4   0       +6.0    ..        0
 r09    04f33a6     route        lay5         +20.8   0       +3.2    ..        0      ..
 r10    f12396a     route        lay6         +22.5   0       +5.3    38 edges  0      20,880
 r10    f12396a     sign-off     out2         +16.7   0       +6.5    ..        0      20,766
+r10    f12396a     release      rel1         +16.7   0       +6.5    ..        0      20,766
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======
