@@ -104,20 +104,31 @@ of both rails are ``ir_vdd.png`` and ``ir_vss.png``.
 Worst paths
 -----------
 
-Setup at SS binds in func, capture and bist alike, at +16.7 ps, from
-``u_header_buffer.zero_entry_q`` to the write data of header macro 1
-(``wd_in[104]``). The flop selects which of the two held first beats is
-written as line 0, so it drives the select of a 512-bit multiplexer in front
-of the write data of all four header macros. The path is mostly the buffer
-tree of that fanout and the macro's setup, which carries the 10% derate of a
-typical-only view. The port path from ``rst_n`` to ``in_ready`` keeps +89 ps.
-Hold binds at FF at +6.5 ps in every mode, from ``pwdata[21]`` to its APB
-register, an input with a minimum input delay of 0 and one buffer before its
-flop. Shift mode has 4.3 ns of setup to spare.
+======================  ======  =======================================  ======================================  ======
+check                   slack   start                                    end                                     stages
+======================  ======  =======================================  ======================================  ======
+setup, SS, func         +16.7   ``u_header_buffer.zero_entry_q``         header macro 1, ``wd_in[104]``          18
+setup, SS, capture      +16.7   the same                                 the same                                18
+setup, SS, bist         +16.7   the same                                 the same                                18
+setup, SS, shift        +4287   ``paddr[11]``                            ``u_apb_regs.read_word[9]``             22
+hold, FF, every mode    +6.5    ``pwdata[21]``                           ``u_apb_regs.state_low[21]``            7
+======================  ======  =======================================  ======================================  ======
 
-For more setup margin we would next let timing repair copy ``zero_entry_q``
-once per macro pair, which the sign-off RTL check would then have to be told
-of, or make that copy in the RTL with its own review.
+Slack in ps; stages are the cells of the data path, from sign-off's path
+reports. The setup path binds in func, capture and bist alike.
+``zero_entry_q`` selects which of the two held first beats is written as
+line 0, so it drives the select of a 512-bit multiplexer in front of the
+write data of all four header macros. Of its 18 stages, 8 are the buffer tree
+of that fanout, 5 are logic, and the last 5 are hold buffers that the macro's
+50 ps input hold asks for, so the margin is taken by the macro's hold window
+and the 10% derate of its typical-only view. The port path from ``rst_n`` to
+``in_ready`` keeps +89 ps. Hold binds on an APB input with a minimum input
+delay of 0 and one buffer before its flop.
+
+For more setup margin we would next clock the header macros a little earlier
+than their registers, so that their write data needs fewer hold buffers, and
+let timing repair copy ``zero_entry_q`` once per macro pair, which the
+sign-off RTL check would then have to be told of.
 
 Not run or not checked here: the release run (below) adds only the release
 bars; the extra bench does not count at a release, so its mutant figure is
