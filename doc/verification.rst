@@ -247,16 +247,23 @@ The flow adds three checks of its own on the placed and the final layout:
 ========================  ====================================================  ===============================
 check                     what it does                                          seen to fail on
 ========================  ====================================================  ===============================
-floorplan and scan        utilization, keep-outs, pin sides and layers, macro   the floorplan database, before
-targets                   orientation, signal layers M2 to M7, SLVT share,      scan swap and stitching
-                          chain lengths within one flop, steps of 50 um or
-                          less (``make targets``, ``make targets-final``)
+floorplan and scan        die 3:2 within a row, utilization, keep-outs, pin     the floorplan database, before
+targets                   sides and layers, macro orientation, signal layers    scan swap and stitching; a 1.4
+                          M2 to M7, SLVT share, chain lengths within one        aspect for the die (release
+                          flop, steps of 50 um or less (``make targets``,       layout)
+                          ``make targets-final``)
 clock insertion and skew  clk in func and capture at SS and FF, every register  a 1 ps limit
                           and macro clock pin, against 350 ps and 80 ps
                           (``make clocks-final``)
 constraints               every mode's SDC read strictly, nothing unmatched,    a port name that matches nothing
                           ``check_setup`` empty (``make constraints``)          (``scan_enable``)
 ========================  ====================================================  ===============================
+
+``make signoff`` runs the whole sign-off and then every own check, and fails
+if any of them fails. It was seen to fail on the layout of run out1, whose
+sign-off run failed crossings and electrical. The IR reports of the hand-off
+fail on a missing run folder, figure, voltage file or rail, and when the run
+read another DEF than the final one.
 
 The design is one flat level, so the sign-off timing on the flat layout is
 the flat timing; no separate flat run is needed.
