@@ -160,4 +160,5 @@ sign-off's +16.7 and +6.5 ps.
 
 CI (``bash .ci/run``) passed from a fresh clone of ``f12396a`` with an empty
 HOME, 4 passed and 0 failed, in about 24 minutes while the release run shared
-the machine, somewhat over the 20 minutes aimed at.
+the machine, and again from a fresh clone of ``eacc018`` on an idle machine
+in about 16 minutes.
