@@ -9,6 +9,7 @@ ir_drop_pct = 2.4              # 3% per rail at 1.25 times the workload's power
 
 [power]
 mode = "func"
+corner = "SS"                  # the targets are stated at SS, 0.63 V, 100 C
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeregfile_64x64 = 1.5
 macro_mw.fakeregfile_32x46 = 0.8
