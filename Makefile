@@ -136,3 +136,5 @@ ci-flow: constraints equivalence targets
 include tests/tests.mk
 
 include flow/handoff.mk
+
+include eco/eco.mk

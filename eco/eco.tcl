@@ -1,0 +1,3 @@
+source eco/netlist.tcl
+source eco/route.tcl
+source eco/final.tcl
