@@ -82,6 +82,7 @@ address      name                 access  reset        meaning
 0x000        ID                   RO      0x5052_5301  block identifier
 0x004        CONTROL              RW      0x0000_0001  bit 0 STOP; write 0 to start the core
 0x008        STATUS               RO      see below    core state, synchronized to ``pclk``
+0x00C        EVENTS               RO      0x0000_0000  end reasons seen since the last read
 0x100+8i     TRANS_LO[i]          RW      ..           transition entry i, bits 31:0
 0x104+8i     TRANS_HI[i]          RW      ..           transition entry i, bits 47:32 in 15:0
 0x200+8i     STATE_LO[i]          RW      ..           state entry i, bits 31:0
@@ -100,10 +101,22 @@ bit  name             meaning
 4    BIST_ACTIVE      the March owns the macros
 ===  ===============  ==============================================================
 
+EVENTS, added in release 1.1:
+
+=====  ===============  ============================================================
+bit    name             meaning
+=====  ===============  ============================================================
+0      MISS             a result with end reason 2 was taken
+1      LAYER_LIMIT      a result with end reason 4 was taken
+2      WINDOW_ERROR     a result with end reason 5 was taken
+31:3   ..               read 0
+=====  ===============  ============================================================
+
 - ID and STATUS are served on the ``pclk`` side and never end with an error.
-- CONTROL and the tables are served by the core. Each transfer waits for a
-  handshake with ``clk`` (``pready`` low for about 3 to 8 ``pclk`` cycles,
-  longer for a state-table read under load).
+- CONTROL, EVENTS and the tables are served by the core. Each transfer waits
+  for a handshake with ``clk`` (``pready`` low for about 3 to 8 ``pclk``
+  cycles, longer for a state-table read under load). CONTROL and EVENTS are
+  served while the core is stopped and during BIST.
 - A write of a LO word stages it on the ``pclk`` side, one staging register
   per table, and ends at once. A write of a HI word sends the HI word with the
   staged LO word to entry i. So an entry is always written LO first, then HI.
@@ -111,19 +124,31 @@ bit  name             meaning
   addressed word. Reserved bits read 0 in the transition table; the state
   table's bits 45:42 read back as written.
 - CONTROL reads the stop bit. Writing bit 0 as 1 sets it, as 0 clears it.
+- EVENTS lets software learn whether any packet ended in error since its
+  last read, without taking every result. A bit is set in the core cycle in
+  which a result with its end reason is taken (``res_valid`` and
+  ``res_ready`` both 1). ACCEPT and DATA_END set no bit.
+- A read of EVENTS returns the bits and clears them in the core cycle in
+  which the core takes the request. A result taken in any earlier cycle is
+  returned by this read. One taken in that same cycle sets its bit for the
+  next read.
+- A write to EVENTS is ignored, as a write to STATUS is. It goes through the
+  handshake like a CONTROL write and ends with ``pslverr`` 0 and ``prdata``
+  0.
+- A core reset clears the EVENTS bits. ``presetn`` alone does not.
 - The transition table's ``valid`` bits are 0 after a core reset. The state
   table has no reset: its contents are undefined after power-up and zero
   after a completed BIST run, and must be loaded before traffic.
 
 Errors (``pslverr`` with ``pready``):
 
-=================================================  ===============================
-case                                               outcome
-=================================================  ===============================
-unlisted address                                   error, write ignored, read 0
-CONTROL or a table while the core is in reset      error at once, no effect
-state table while BIST owns the macros             error, write ignored, read 0
-=================================================  ===============================
+======================================================  ===============================
+case                                                    outcome
+======================================================  ===============================
+unlisted address                                        error, write ignored, read 0
+CONTROL, EVENTS or a table while the core is in reset   error at once, no effect
+state table while BIST owns the macros                  error, write ignored, read 0
+======================================================  ===============================
 
 ``pslverr`` is 0 whenever ``pready`` is 0, except while ``presetn`` is low and
 in the first ``pclk`` cycle after its release.
@@ -150,6 +175,13 @@ state-table read or write while the core is stopped       served, without a gran
 BIST selected under traffic                               new packets refused; open packet and re-entries
                                                           finish; March starts when all slots are free
 state-table access while BIST owns the macros             ``pslverr``
+EVENTS read and a result taken in the read's clear cycle  the read does not return the result's bit, which
+                                                          stays set for the next read
+EVENTS read cut short by ``presetn``                      the core may already have cleared the bits, and
+                                                          then they are lost. Otherwise the next read
+                                                          returns them
+EVENTS bits set when a reset comes                        ``rst_n`` clears them, ``presetn`` alone keeps
+                                                          them
 access in the first ``clk`` cycle after ``rst_n`` rises   ``in_ready`` is 0; ingress and APB see the core
                                                           stopped until software clears STOP
 APB access in the first ``pclk`` cycle after ``presetn``  served normally; the synchronizer holds

@@ -162,7 +162,7 @@ unit (module)               job
 ``prs_result_assembly``     masked record writes into the result store, done
                             queue, output buffer
 ``prs_apb_regs``            APB registers, table writes and reads across to
-                            ``clk``, stop bit, status
+                            ``clk``, stop bit, status, EVENTS bits
 ``prs_mbist``               March C- on all 13 macros
 ``prs_tap``                 IEEE 1149.1 controller
 ==========================  ====================================================
@@ -337,12 +337,14 @@ reset          effect
                transferred on the edge where the reset asserts. After release
                the ingress drops beats until the next ``in_sop``. Tables must
                be loaded and the stop bit cleared before traffic flows. An
-               APB transfer to a table or to CONTROL while the core is in reset
-               ends at once with ``pslverr``.
+               APB transfer to a table, to CONTROL or to EVENTS while the core
+               is in reset ends at once with ``pslverr``. The EVENTS bits are
+               cleared.
 ``presetn``    Clears the APB side: staged words, a pending handshake and the
-               bus outputs. The core goes on parsing. A table write whose
-               handshake was cut by the reset may or may not have reached the
-               core. ``pready`` is 0 during the reset.
+               bus outputs. The core goes on parsing and keeps the EVENTS
+               bits. A table write whose handshake was cut by the reset may or
+               may not have reached the core, and an EVENTS read so cut may
+               have cleared the bits. ``pready`` is 0 during the reset.
 ``trst_n``     Clears the TAP directly (no clock needed): Test-Logic-Reset,
                IDCODE selected, BIST select 0, test mode 0. A BIST run that
                was selected is aborted.
@@ -362,6 +364,20 @@ by a core reset and when a BIST March starts, and cleared by software through
 CONTROL. So after every core reset and after every BIST run (completed or
 aborted) the core stays stopped until software has loaded both tables and
 cleared the bit.
+
+End-reason events
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the read-only register EVENTS (0x00C), so that the line
+card's health monitor can learn whether any packet ended in error since
+software last read, without taking every result. It holds a sticky bit for
+each of the end reasons MISS, LAYER_LIMIT and WINDOW_ERROR, set in the core
+cycle in which a result with that reason is taken at the result port. A read
+goes through the CONTROL handshake and is served by the core in the cycle in
+which it takes the request. In that cycle the bits are returned and cleared,
+and a result taken in the same cycle sets its bit again for the next read, so
+no error is missed between two reads. The bits and the access rules are in the
+interface description.
 
 Modes
 ~~~~~
