@@ -29,23 +29,23 @@ State table
 every packet. Each parse step has its own copy of the table in its own macro,
 so a write goes to every copy in the same core cycle.
 
-=========  ================  =================================================
-bits       field             meaning
-=========  ================  =================================================
-6:0        ``hdr_type``      header type written into the layer record
-14:7       ``fixed_len``     fixed part of the header length, in bytes
-20:15      ``len_off``       byte of the header that holds the length field
-22:21      ``len_mode``      0 fixed length, 1 low nibble, 2 high nibble,
-                             3 whole byte at ``len_off``
-24:23      ``len_shift``     the length field is shifted left by this
-30:25      ``sel_off``       first byte of the 16-bit select field
-                             (big-endian, bytes ``sel_off`` and ``sel_off+1``)
-35:31      ``default_next``  next state when no transition matches
-36         ``default_valid`` ``default_next`` is used on a miss
-37         ``accept``        accepting state: parsing ends after this header
-41:38      ``flag_set``      class flags set in the result by this header
-45:42      reserved          stored and read back, no effect
-=========  ================  =================================================
+=========  =================  =================================================
+bits       field              meaning
+=========  =================  =================================================
+6:0        ``hdr_type``       header type written into the layer record
+14:7       ``fixed_len``      fixed part of the header length, in bytes
+20:15      ``len_off``        byte of the header that holds the length field
+22:21      ``len_mode``       0 fixed length, 1 low nibble, 2 high nibble,
+                              3 whole byte at ``len_off``
+24:23      ``len_shift``      the length field is shifted left by this
+30:25      ``sel_off``        first byte of the 16-bit select field
+                              (big-endian, bytes ``sel_off`` and ``sel_off+1``)
+35:31      ``default_next``   next state when no transition matches
+36         ``default_valid``  ``default_next`` is used on a miss
+37         ``accept``         accepting state: parsing ends after this header
+41:38      ``flag_set``       class flags set in the result by this header
+45:42      reserved           stored and read back, no effect
+=========  =================  =================================================
 
 The header length is ``fixed_len + (field << len_shift)``, where ``field`` is
 the selected nibble or byte (0 when ``len_mode`` is 0). For example IPv4 is
@@ -95,6 +95,7 @@ The window check comes first so that the outcome depends only on the packet.
 Every byte of a window below its end is received before the pass is granted,
 unless the packet is complete, so the second check never needs a byte that
 is still on its way.
+
 #. Otherwise the header is parsed. A layer record ``{hdr_type, o[7:0]}`` is
    written at index ``n``, ``n`` is incremented and ``flag_set`` is ORed into
    the class flags. Then:
@@ -653,3 +654,90 @@ gave 47,916 against the plan's 52,000. The held beats and deeper write queues
 added about 5,800 cells later, so 3 would now lie nearer the plan. We keep 4,
 since a step fewer would put a quarter fewer headers in each pass and raise
 the re-entry rate that the throughput goal rests on.
+
+Release 1.1 by ECO
+------------------
+
+Release 1.1 adds EVENTS and spare cells to the routed, filled 1.0 layout. The
+1.0 sources, scripts and sign-off configuration are kept, so the 1.0 database
+can be rebuilt and signed off as before. The RTL change is a patch that the
+build applies to a copy of the sources, and the layout change is a script on
+the 1.0 database that adds cells, rewires pins and reroutes only the nets that
+it touches. No 1.0 cell moves or changes.
+
+Logic change
+~~~~~~~~~~~~
+
+In the RTL, EVENTS is served as a control-kind request whose index (bit 3 of
+the address) is 1, and CONTROL is the same request with index 0. The netlist
+change follows that form, so that only a few cells of the 1.0 logic get new
+inputs:
+
+- The APB decode sees 0x00C as 0x004. A new gate clears ``paddr[3]`` for the
+  decode alone when the address is 0x004 or 0x00C, and the request index
+  keeps the true bit.
+- The answer of a control-kind read returns bits 2:1 of the answer register
+  as well, which are 0 for CONTROL. Two OR gates join this term to the read
+  word's bits 1 and 2.
+- In the cycle in which the core executes a control-kind read with index 1,
+  the answer register takes the three flags, and the flags are cleared. A
+  control-kind write with index 1 writes the stop bit's own value back.
+- The three flags sit by the result port and take the port's taken strobe
+  from the flop that already registers it, with the end reason from the
+  output register.
+
+The flags are scan flops on the ungated ``clk`` leaf of the output valid
+flop. That leaf is open in every cycle, as the flags can load in any cycle,
+and its registers already lie in the port window, since they read
+``res_ready``. Each flag joined a chain that was one flop short, between two
+``clk`` flops, at the gap that adds the least wire (see the test mode notes).
+A new register pin that came out under 10 ps of hold at the fast corner got
+delay buffers, which was the case for one scan input.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare-cell clusters lie on a 27 um grid that starts 13.5 um from the die's
+lower left corner. A grid point gets a cluster where a free site lies within
+4 um of it, which leaves out the macros and their halos. The 33 clusters hold
+759 cells, 0.9% of the 85,320 standard cells (taps and fill aside). Each
+cluster has:
+
+========  =====  ====================================================
+cell      count  use
+========  =====  ====================================================
+INVx2     3      inversion, small buffering
+BUFx2     3      buffering, delay for hold
+NAND2x1   3      two-input logic
+NOR2x1    3      two-input logic
+AOI21x1   2      and-or with inversion
+OAI21x1   2      or-and with inversion
+XOR2x1    2      parity, compare
+AO22x1    2      two-input select (the library has no 2-to-1 mux)
+SDFHx1    1      one register bit, scan type
+TIELOx1   2      the ties of the cluster's inputs, 24 pins at most each
+========  =====  ====================================================
+
+The cells were placed into the free sites nearest their grid point, and fill
+and decap cells were removed only under them. Inputs are tied low, outputs
+are open, and the flop's clock is tied low, so the spares draw only leakage.
+They count in power, IR drop and the SLVT share, and they are in the
+hand-off netlist. The spare flops are off the scan chains.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A later change that fits the spares is made in vias V1 and up and in metal M2
+to M7, the block's signal layers, with every cell in place. The cell layers,
+M1 inside the cells and the M8 and M9 grid stay. At a 27 um grid no point of
+the standard-cell area lies more than about 20 um from a cluster (half the
+grid's diagonal), so a spare adds at most about 40 um of wire to a path. The
+tie wire of each input
+that is used is cut, and the new connections are routed like any net.
+
+A spare flop that is used joins ``clk`` on the ungated leaf nearest to it,
+never on a leaf behind a clock gate, since a gated leaf takes no edge in the
+cycles in which the gate is closed. Its clock arrival is then that of the
+leaf's registers. If it reads or drives a port, that leaf must be one whose
+registers already lie in the port window. The flop stays off the chains
+unless the change also rewires a chain gap to it.

@@ -2,7 +2,7 @@ Tirano-PRS test modes
 =====================
 
 Tirano-PRS is tested through three structures. Full scan covers the standard
-cell logic with 17,622 scan flops in sixteen chains. A March C- engine tests
+cell logic with 17,625 scan flops in sixteen chains (17,622 at release 1.0). A March C- engine tests
 the 13 SRAM macros. An IEEE 1149.1 TAP sets test mode, selects the March and
 reads its result. The block is signed off in four modes, each with its own
 constraints: func, shift, capture and bist.
@@ -177,22 +177,34 @@ The TAP reset of the first table also leaves both modes at once, and so does
 Scan
 ----
 
-Apart from the 53 flops listed at the end of this section, every flop is an
+Apart from the 86 flops listed at the end of this section, every flop is an
 ASAP7 rising-edge scan flop (SDFH). The flops were stitched after global
 placement in placement order, from north to south, into sixteen chains from
 ``scan_in[i]`` to ``scan_out[i]``.
 
 The chain lengths and the lockup latch given here are those of the stitching
-record of the release 1.0 layout (run record r10).
+record of the release 1.1 layout (run record r11). The ECO of release 1.1
+added the three EVENTS flags (``u_apb_regs.events[2:0]``) to chains 1, 2 and
+3, which were one flop short at 1.0, each between two ``clk`` flops where it
+adds the least wire:
+
+=======================  =====  ========  ===============================
+flag                     chain  position  wire added
+=======================  =====  ========  ===============================
+``events[0]`` (MISS)     2      265       0.0 um
+``events[1]`` (LAYER)    1      521       5.6 um
+``events[2]`` (WINDOW)   3      350       16.2 um, three delay buffers on
+                                          its scan input for hold
+=======================  =====  ========  ===============================
 
 ======  ======  ======================  =================================================
 chain   length  ``scan_out`` against    clocks
                 ``scan_in``
 ======  ======  ======================  =================================================
 0       1101    inverted                ``clk``
-1       1101    inverted                ``clk``
-2       1101    inverted                ``clk``
-3       1101    inverted                ``clk``
+1       1102    same                    ``clk``
+2       1102    same                    ``clk``
+3       1102    same                    ``clk``
 4       1101    inverted                ``clk``
 5       1101    inverted                ``clk``
 6       1101    inverted                ``clk``
@@ -241,8 +253,8 @@ Shift
   ``scan_out`` in the second half of the cycle, up to the next rising edge.
   The constraints give ``scan_in``, ``scan_en`` and ``scan_out`` half a shift
   period.
-- A load or unload takes 1102 shift cycles (11.02 us). Chains 0 to 9 are one
-  flop shorter, so ATPG pads them with one bit at their head.
+- A load or unload takes 1102 shift cycles (11.02 us). Chains 0 and 4 to 9
+  are one flop shorter, so ATPG pads them with one bit at their head.
 
 Launch-on-capture
 ~~~~~~~~~~~~~~~~~
@@ -268,7 +280,7 @@ contents are undefined after scan.
 What is not scanned
 ~~~~~~~~~~~~~~~~~~~
 
-53 flops stay out of the chains:
+86 flops stay out of the chains:
 
 - 49 TAP flops on ``tck``: the controller state, the instruction and data
   shift registers, the instruction, BIST select, test mode, ``tdo`` and the
@@ -277,6 +289,9 @@ What is not scanned
   asynchronously by ``trst_n``.
 - 4 flops of the two reset synchronizers. They assert asynchronously, which
   ASAP7's scan flops cannot, and test mode bypasses their outputs anyway.
+- 33 spare flops (``spare_NN_sdfhx1_0``), one in each spare-cell cluster of
+  release 1.1. Their inputs and clock are tied low and their outputs are
+  open, so they hold no function until a metal change connects them.
 
 Scan does not test these flops. The TAP is tested through its own protocol
 (IDCODE, BYPASS and the registers above), and the synchronizers by a

@@ -25,35 +25,35 @@ default, truncation).
 Bench runs
 ----------
 
-=========================================  ===================================================================
-run                                        what it shows
-=========================================  ===================================================================
-``test=workload``                          64-byte packets back to back, 1.78 passes a packet; one pass per
-                                           cycle (``passes_per_kcycle``, ``packet_mpps``); power workload
-``test=latency``                           one, two and three passes without contention
-                                           (``result_latency_cycles``, ``reentry_latency_cycles``)
-``test=bist``                              IDCODE, BYPASS, scan-mode register, March on all 13 macros through
-                                           the TAP (``bist_cycles``), state words zero afterwards, reload
-``test=bist_fault +fault_fakeregfile_32x46``  a stuck bit planted through the macro model; fail bits 9 to 12 only
-``test=stacks128``, ``test=stacks256``     MPLS, inner Ethernet, IPv6 extension and SRv6 stacks at 400G with
-                                           stalls inside packets; the offered rate must be kept
-``test=random +seed=1``, ``+seed=2``       lengths 1 to 256 and beats past the fourth, loops, misses,
-                                           truncation, the layer limit, WINDOW_ERROR, random ``res_ready``,
-                                           a long result stall with all slots full, stalls longer than a pass
-``test=tables``                            read-back while stopped, reads of both tables under full load,
-                                           same-value rewrites forwarded into live steps, entries switched
-                                           in mid-traffic, unlisted addresses; eleven transfers back to back
-                                           (``psel`` kept at 1), errors next to core and local transfers
-``test=resets``                            each reset alone in mid-traffic and an access in the first cycle
-                                           after it; STOP set and transition entries invalid after ``rst_n``
-``test=bist_traffic``                      BIST selected with packets half received; drain, ``pslverr``
-                                           during the March, reload and resume
-``test=slot_reuse``                        a 16-layer packet and then a 2-layer one in every slot; 32 deep
-                                           packets that stall after their first beat; three rounds of 32
-                                           WIDE chains, each ending at the first select field in beat 1, 2
-                                           or 3, that beat held back until after the pass that needs it;
-                                           select field at byte 63 for lengths 1 to 256
-=========================================  ===================================================================
+==============================================  ===================================================================
+run                                             what it shows
+==============================================  ===================================================================
+``test=workload``                               64-byte packets back to back, 1.78 passes a packet; one pass per
+                                                cycle (``passes_per_kcycle``, ``packet_mpps``); power workload
+``test=latency``                                one, two and three passes without contention
+                                                (``result_latency_cycles``, ``reentry_latency_cycles``)
+``test=bist``                                   IDCODE, BYPASS, scan-mode register, March on all 13 macros through
+                                                the TAP (``bist_cycles``), state words zero afterwards, reload
+``test=bist_fault +fault_fakeregfile_32x46``    a stuck bit planted through the macro model; fail bits 9 to 12 only
+``test=stacks128``, ``test=stacks256``          MPLS, inner Ethernet, IPv6 extension and SRv6 stacks at 400G with
+                                                stalls inside packets; the offered rate must be kept
+``test=random +seed=1``, ``+seed=2``            lengths 1 to 256 and beats past the fourth, loops, misses,
+                                                truncation, the layer limit, WINDOW_ERROR, random ``res_ready``,
+                                                a long result stall with all slots full, stalls longer than a pass
+``test=tables``                                 read-back while stopped, reads of both tables under full load,
+                                                same-value rewrites forwarded into live steps, entries switched
+                                                in mid-traffic, unlisted addresses; eleven transfers back to back
+                                                (``psel`` kept at 1), errors next to core and local transfers
+``test=resets``                                 each reset alone in mid-traffic and an access in the first cycle
+                                                after it; STOP set and transition entries invalid after ``rst_n``
+``test=bist_traffic``                           BIST selected with packets half received; drain, ``pslverr``
+                                                during the March, reload and resume
+``test=slot_reuse``                             a 16-layer packet and then a 2-layer one in every slot; 32 deep
+                                                packets that stall after their first beat; three rounds of 32
+                                                WIDE chains, each ending at the first select field in beat 1, 2
+                                                or 3, that beat held back until after the pass that needs it;
+                                                select field at byte 63 for lengths 1 to 256
+==============================================  ===================================================================
 
 In every run the bench also holds ``pslverr`` to 0 in each ``pclk`` cycle in
 which ``pready`` is 0, except while ``presetn`` is low and in the cycle after

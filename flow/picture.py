@@ -27,8 +27,9 @@ legend = [
     ("u_mbist", {"u_mbist": "#393b79"}),
     ("u_tap", {"u_tap": "#ffbb78"}),
     ("u_*_reset", {"u_core_reset": "#000000", "u_apb_reset": "#000000"}),
+    ("spare cells", {"spare": "#ff00ff"}),
 ]
-spare_colours = ["#8c564b", "#637939", "#7b4173", "#3182bd", "#e6550d"]
+extra_colours = ["#8c564b", "#637939", "#7b4173", "#3182bd", "#e6550d"]
 unassigned_colour = "#c0c0c0"
 macro_shade = 0.55
 macro_key = "#a0a0a0"
@@ -100,6 +101,8 @@ with open(def_path) as stream:
 # of its drivers.
 def unit_of(name):
     name = name.replace("\\", "")
+    if name.startswith("spare_"):
+        return "spare"
     return name.split(".", 1)[0] if "." in name else None
 
 
@@ -137,11 +140,13 @@ spread(loads)
 
 colours = {unit: shade for _, members in legend for unit, shade in members.items()}
 for unit in sorted({unit for unit in label if unit and unit not in colours}):
-    colours[unit] = spare_colours[len(legend) % len(spare_colours)]
+    colours[unit] = extra_colours[len(legend) % len(extra_colours)]
     legend.append((unit, {unit: colours[unit]}))
 counts = Counter(label)
 for unit in list(colours) + [None]:
     print(f"{unit or 'unassigned':20s} {counts[unit]:7d}")
+# a unit with no cell in this layout, such as spare cells before the ECO, has no row
+legend = [(caption, members) for caption, members in legend if any(counts[unit] for unit in members)]
 if counts[None]:
     colours[None] = unassigned_colour
     legend.append(("unassigned", {None: unassigned_colour}))

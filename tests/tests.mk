@@ -4,7 +4,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 VIEW_FILES = $(sort $(wildcard views/*.v)) $(sort $(wildcard views/cells/*.v))
 
-.PHONY: four-state bench sim signoff signoff-early ci
+.PHONY: four-state bench sim signoff signoff-1.0 signoff-early ci
 
 # FOUR-STATE RESET CHECK
 four-state:
@@ -30,13 +30,20 @@ bench:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_3_place.def --out $(BUILD)/signoff/early
 
-# The level from a clean checkout to GDS, the whole sign-off run, then the
-# project's own checks. Every check runs, and the target fails if any fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
+# Release 1.0 and then the ECO of release 1.1, each from a clean checkout to
+# GDS with its whole sign-off run and the project's own checks. Every check
+# runs, and the target fails if any fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change of figures.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = four-state scan-shift clocks-final targets-final signoff-checkerboard
-signoff: final
+signoff-1.0: final
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
