@@ -61,6 +61,30 @@ Every input is driven by a BUFx4 in the views' timing and every output loads
 4 fF. ``tdo`` changes on the falling edge of ``tck``, so the top must capture
 it on the rising edge.
 
+APB hold at the top
+~~~~~~~~~~~~~~~~~~~
+
+The APB inputs have the least hold margin in the block, 6.5 ps at FF from
+``pwdata[21]`` to ``u_apb_regs.state_low[21]``. Sign-off has them change at
+the mean ``pclk`` arrival at the block's registers (minimum input delay 0),
+which at FF is 19.4 ps after ``pclk`` reaches the block's ``pclk`` pin. That
+counts from the latest ``pclk`` edge at its pin to the earliest change at the
+input pin, with a BUFx4 driving each. The worst input therefore needs
+12.9 ps. Flat timing at a top reads hold inside a block 4 to 6 ps worse than
+the block alone, and we keep 6 ps for that. The top must provide the
+following on ``paddr``, ``psel``, ``penable``, ``pwrite`` and ``pwdata`` at
+FF. The skew is what the margin leaves when the inputs change at the mean
+arrival, as signed off.
+
+====================  ======  ======================================================
+requirement           value   measured
+====================  ======  ======================================================
+minimum input delay   19 ps   from ``pclk`` rising at the block's ``pclk`` pin to
+                              the earliest change at the input pin
+``pclk`` skew         0.5 ps  ``pclk`` at the block's ``pclk`` pin later than the
+                              edge that launches the APB inputs
+====================  ======  ======================================================
+
 Power
 -----
 
@@ -80,13 +104,27 @@ Views and reports
 two sign-off runs on that same layout, which must be made first: the whole
 run (``make signoff``) and a run of power and IR drop alone under the
 checkerboard bump reading (``make signoff-checkerboard``). It stops when
-either run is missing, lacks a figure, or read another DEF than the final
-one.
+either run is missing, lacks a figure, read another DEF than the final one,
+or computed power at another corner than SS. It also stops when a timing
+report of the hand-off differs from sign-off's own figure by more than 1 ps
+for no listed reason.
 
-For release 1.0 the files listed here come from the layout that ``make
-signoff`` built from a clean checkout of commit ``f12396a`` (run record r10),
-and the IR reports from its whole sign-off run ``out2`` and its checkerboard
-run.
+The layout folder, the two runs and the target that builds the layout are
+make variables, which default to release 1.1. Another build, such as
+release 1.0, is handed off with its own, for example::
+
+    make handoff HANDOFF_LAYOUT=<layout folder> HANDOFF_RUN=<whole run> \
+        HANDOFF_CHECKERBOARD=<checkerboard run> HANDOFF_PREREQUISITES=<layout target> \
+        HANDOFF_DIR=<hand-off folder>
+
+The layout folder must hold ``final.odb``, ``final.def``, ``final.gds``,
+``final.v`` and ``scan_chains.txt``.
+
+For release 1.0 the layout is the one that ``make signoff`` built from a
+clean checkout of commit ``f12396a`` (run record r10), and the parasitics,
+views and timing reports come from its whole sign-off run ``out2``. That run
+computed power and drop at TT, before the limits moved them to SS, so the IR
+reports need a new whole run and checkerboard run at SS on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -103,14 +141,17 @@ run.
      - abstract LEF, pins and blockages of the occupied layers
      - view session, slow
    * - ``tirano_prs_slow.lib``, ``tirano_prs_fast.lib``
-     - Liberty timing models at SS and FF, func mode
+     - Liberty timing models at SS and FF, func mode, on the slow and fast
+       parasitics
      - view session of each corner
    * - ``tirano_prs.v``
      - netlist, without fill, decap and tap cells
      - final layout
-   * - ``tirano_prs.spef``
-     - extracted parasitics, one extraction for both corners
-     - final layout
+   * - ``tirano_prs_slow.spef``, ``tirano_prs_typical.spef``,
+       ``tirano_prs_fast.spef``
+     - the parasitics that sign-off extracted and timed at SS, TT and FF.
+       ASAP7 has one set of extraction rules, so the three are equal.
+     - whole sign-off run
    * - ``tirano_prs_func.sdc``
      - func constraints as the timer read them for the Liberty views,
        without driving cells, written out flat
@@ -121,13 +162,19 @@ run.
      - copied from the project
    * - ``timing/tirano_prs_<mode>_<corner>.rpt``
      - for one mode at one corner: worst setup and hold slack, total negative
-       slack and failing endpoints for each clock, the five worst endpoints
-       and the worst path of each path group, and slew, capacitance and
-       fanout violators
+       slack and failing endpoints for each clock, the worst slack of each
+       kind of check, the register that each clock's port budgets count
+       from, the five worst endpoints and the worst path of each path group,
+       and slew, capacitance and fanout violators
      - timing session of that mode and corner
    * - ``timing/summary.rpt``
      - one line of setup and hold slack for each mode, corner and clock
      - the eight timing sessions
+   * - ``timing/against_signoff.rpt``
+     - worst setup and hold of each mode and corner beside sign-off's own
+       figures, and the checks and reasons behind each difference over 1 ps
+     - ``flow/timing_check.py``, from the timing reports and the whole
+       sign-off run
    * - ``tirano_prs_ir_per_rail.rpt``
      - static drop of VDD and VSS under the per-rail bump reading (the one
        signed off), the worst points with their coordinates, and the total
@@ -146,15 +193,24 @@ run.
 
 Each Liberty view and each timing report is made in a session of its own,
 with one corner loaded, since with both corners in one session the fast
-corner can take the slow corner's delays. The Liberty views come from
-constraints without driving cells, since a driving cell on the clock port
-would be counted into every arc. The timing reports use the signed-off
-constraints as they are, with a BUFx4 on every input. All times are in ps.
+corner can take the slow corner's delays. Both read the slow or fast SPEF of
+the sign-off run and time as sign-off does, with the inputs of a gate that
+carry one signal timed one at a time. The Liberty views come from constraints without driving cells,
+since a driving cell on the clock port would be counted into every arc. The
+timing reports use the signed-off constraints as they are, with a BUFx4 on
+every input. All times are in ps.
+
+The timing reports of release 1.0 agree with sign-off within 1 ps in every
+mode and corner but one. In capture mode at FF the hand-off reads setup
+5.8 ps worse, at ``scan_out[0]``, because the layout tool takes the early
+arrival of the port budget's reference register as the capture edge of an
+output, less reconvergence pessimism, where sign-off's timer takes the late
+one. ``timing/against_signoff.rpt`` gives the figures.
 
 The IR reports take the drop of each rail from the sign-off run's voltage
 files, counting logic cells and macros as the run does, and check that their
-worst point gives the run's own figure. The drop is computed at the typical
-corner's 0.7 V.
+worst point gives the run's own figure. The drop is computed at the slow
+corner's 0.63 V, where the specification states its targets.
 
 The macros' views are the kit's typical-only views, so every figure that
 rests on them is an estimate. The mode constraints refer the port budgets to

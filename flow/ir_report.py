@@ -97,7 +97,8 @@ def main():
     parser.add_argument("run", type=Path, help="folder of the sign-off run")
     parser.add_argument("-o", "--output", type=Path, required=True)
     parser.add_argument("--reading", required=True, help="the bump reading, in words")
-    parser.add_argument("--supply", type=float, required=True, help="supply at the power corner, V")
+    parser.add_argument("--corner", required=True, help="the corner that the run must have computed power at")
+    parser.add_argument("--supply", type=float, required=True, help="supply at that corner, V")
     parser.add_argument("--layout", type=Path, required=True, help="the DEF that the run must have read")
     parser.add_argument("--points", type=int, default=10)
     parser.add_argument("--spacing", type=float, default=10.0, help="um between listed points")
@@ -124,6 +125,8 @@ def main():
     basis = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", total.get("text", ""))
     if not basis:
         fail(f"power:total does not say its workload, mode and corner: {total.get('text')!r}")
+    if basis[3] != args.corner:
+        fail(f"the run in {args.run} computed power at corner {basis[3]}, not {args.corner}")
     cells = logic_cells(args.run)
 
     lines = [

@@ -39,6 +39,15 @@ if {[info exists ::env(SPEF)]} {
     set wires "estimated from the placement"
 }
 
+# ANALYSIS
+# As sign-off times: on-chip variation with pessimism removal, recovery and
+# removal checks, and gating checks.
+set_operating_conditions -analysis_type on_chip_variation
+set sta_crpr_enabled 1
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+source tools/timing_hook.tcl
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc constraints/${top}_$mode.sdc
@@ -76,6 +85,51 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     lassign [slack_summary $clock min] hold_worst hold_total hold_failing
     puts $report [format $row $clock $setup_worst $setup_total $setup_failing $hold_worst $hold_total $hold_failing]
     puts "TIMING $mode $corner $clock setup $setup_worst ps ($setup_failing failing), hold $hold_worst ps ($hold_failing failing)"
+}
+puts $report ""
+
+# WORST BY CHECK
+# Over every endpoint, by the kind of check, so that each can be set beside
+# sign-off's own. Every path to an output counts as an output check, also one
+# under set_max_delay, as sign-off counts it.
+set worst {}
+foreach {side word} {max setup min hold} {
+    foreach end [find_timing_paths -path_delay $side -group_path_count 100000000] {
+        set check [$end check_role]
+        if {[[$end pin] is_top_level_port]} {
+            set check "output $word"
+        }
+        set slack [get_property $end slack]
+        if {![dict exists $worst $check] || $slack < [lindex [dict get $worst $check] 1]} {
+            dict set worst $check [list $side $slack [get_full_name [get_property $end endpoint]] \
+                [get_full_name [get_property $end startpoint]]]
+        }
+    }
+}
+puts $report "Worst slack by check, ps"
+puts $report [format "%-14s %4s %11s  %s  %s" check side slack endpoint startpoint]
+dict for {check found} $worst {
+    lassign $found side slack endpoint startpoint
+    puts $report [format "%-14s %4s %+11.3f  %s  %s" $check $side $slack $endpoint $startpoint]
+}
+puts $report ""
+
+# PORT REFERENCES
+# The register of each clock from whose arrival the port budgets count, with
+# its early and late arrival of the rising edge.
+puts $report "Port budgets count from, ps"
+puts $report [format "%-6s %9s %9s  %s" clock early late register]
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+        continue
+    }
+    set pin [get_full_name [lindex $words $at+1]]
+    with_output_to_variable text { report_arrival -digits 3 [get_pins $pin] }
+    if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+        puts $report [format "%-6s %9.3f %9.3f  %s" $clock $early $late $pin]
+    }
 }
 puts $report ""
 close $report

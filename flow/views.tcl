@@ -27,6 +27,8 @@ source $platform_dir/setRC.tcl
 read_db $::env(DESIGN_DB)
 read_spef $::env(SPEF)
 
+source tools/timing_hook.tcl
+
 # No driving cell on the ports, since the view would count the clock port's
 # driver into every arc.
 set port_drivers 0
