@@ -4,6 +4,9 @@ source flow/read_kit.tcl
 source eco/place.tcl
 
 set eco_dir build/eco/flow
+if {[info exists ::env(ECO_LAYOUT_DIR)]} {
+    set eco_dir $::env(ECO_LAYOUT_DIR)
+}
 read_db $build_dir/final.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -321,7 +324,8 @@ set set_net(2) [gate AND4x1 eco_events_set2 [list A $taken B $reason(2) C $q_bar
 set clock_net [pin_net $head_valid CLK]
 set scan_enable [pin_net $head_valid SE]
 foreach bit {0 1 2} {
-    set name "$regs.events\[$bit\]\$_DFF_P_"
+    # brackets escaped, as in every other register's name
+    set name "$regs.events\\\[$bit\\\]\$_DFF_P_"
     set flag [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] $name]
     lappend added $flag
     set flag_bar [odb::dbNet_create $block eco_events_flag${bit}_bar]

@@ -18,9 +18,32 @@ write_db $eco_dir/2_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set sta_crpr_enabled 1
+source tools/timing_hook.tcl
 set hold_target 10.0
 set hold_buffer BUFx2_ASAP7_75t_L
 set hold_buffer_delay 8.0
+# The APB inputs had the least hold margin of the 1.0 layout (6.5 ps at the
+# fast corner), and a chip-level timing of the block reads hold inside it a
+# few ps worse. A delay buffer after the port buffer of each input under the
+# port target adds margin for every path from it.
+set port_hold_target 12.0
+
+# The wires of a split net stay on the pins that moved to the new net, and
+# the router then shorts the two: both sides of a new buffer are routed anew.
+proc clear_wires {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+set apb_inputs {}
+foreach port [get_ports {paddr* pwdata* pwrite psel penable}] {
+    lappend apb_inputs [get_full_name $port]
+}
 set new_pins {}
 foreach inst $added {
     if {[[$inst getMaster] isSequential]} {
@@ -45,9 +68,52 @@ for {set round 1} {$round <= 3} {incr round} {
             lappend short $name [expr {int(ceil(($hold_target - $slack) / $hold_buffer_delay))}]
         }
     }
-    if {![llength $short]} { break }
+    set short_ports {}
+    foreach name $apb_inputs {
+        # paddr[1:0] are not read
+        set path [find_timing_paths -from [get_ports $name] -path_delay min -corner fast]
+        if {![llength $path]} { continue }
+        set slack [get_property $path slack]
+        if {$slack < $port_hold_target} {
+            puts [format "ECO hold round %d: port %s %.2f ps" $round $name $slack]
+            lappend short_ports $name [expr {int(ceil(($port_hold_target - $slack) / $hold_buffer_delay))}]
+        }
+    }
+    if {![llength $short] && ![llength $short_ports]} { break }
     global_route -start_incremental
     index_rows
+    foreach {name count} $short_ports {
+        # halfway from the port buffer to its loads, out of the crowded pin
+        # access at the die's edge
+        set port_buffer_net [port_net $name]
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads 0
+        foreach iterm [$port_buffer_net getITerms] {
+            lassign [inst_center [$iterm getInst]] px py
+            if {[$iterm isOutputSignal]} {
+                set source [list $px $py]
+            } else {
+                set sum_x [expr {$sum_x + $px}]
+                set sum_y [expr {$sum_y + $py}]
+                incr loads
+            }
+        }
+        set x [expr {([lindex $source 0] + $sum_x / $loads) / 2}]
+        set y [expr {([lindex $source 1] + $sum_y / $loads) / 2}]
+        for {set k 0} {$k < $count} {incr k} {
+            set buffer [insert_buffer -buffer_cell $hold_buffer -net [get_nets [$port_buffer_net getName]] \
+                -buffer_name eco_port_hold_${round}_ -net_name eco_port_hold_${round}_]
+            if {[catch {$buffer getName} buffer_name]} {
+                set buffer_name [get_full_name $buffer]
+            }
+            set inst [$block findInst $buffer_name]
+            place_near $inst $x $y
+            lappend added $inst
+            clear_wires $inst
+            puts "ECO hold round $round: [$inst getName] after the port buffer of $name"
+        }
+    }
     foreach {name count} $short {
         for {set k 0} {$k < $count} {incr k} {
             set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] \
@@ -59,12 +125,13 @@ for {set round 1} {$round <= 3} {incr round} {
             lassign [inst_center [find_inst [string range $name 0 [string last / $name]-1]]] x y
             place_near $inst $x $y
             lappend added $inst
+            clear_wires $inst
             puts "ECO hold round $round: [$inst getName] before $name"
         }
     }
     filler_placement -prefix ECO_FILL_${round}_ $fill_cells
     route_change $round
 }
-if {[llength $short]} {
-    puts "ECO hold: pins still short after three rounds: $short"
+if {[llength $short] || [llength $short_ports]} {
+    puts "ECO hold: still short after three rounds: $short $short_ports"
 }
