@@ -22,7 +22,7 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_crpr_enabled 1
 source tools/timing_hook.tcl
 set hold_target 10.0
-set hold_buffer BUFx2_ASAP7_75t_L
+set hold_buffer_cell BUFx2
 set hold_buffer_delay 8.0
 # The APB inputs had the least hold margin of the 1.0 layout (6.5 ps at the
 # fast corner), and a chip-level timing of the block reads hold inside it a
@@ -30,15 +30,24 @@ set hold_buffer_delay 8.0
 # port target adds margin for every path from it.
 set port_hold_target 12.0
 
-# The wires of a split net stay on the pins that moved to the new net, and
-# the router then shorts the two: both sides of a new buffer are routed anew.
-proc clear_wires {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# A delay buffer between a net and some of its loads. The wires of the split
+# net stay on the pins that moved, and the router then shorts the two nets,
+# so both are routed anew.
+set buffers 0
+proc delay_buffer {name net loads} {
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    set out [gate $::hold_buffer_cell $name [list A $net]]
+    foreach iterm $loads {
+        $iterm connect $out
+    }
+    foreach side [list $net $out] {
+        if {[$side getWire] ne "NULL"} {
+            odb::dbWire_destroy [$side getWire]
         }
     }
+    return [lindex $::added end]
 }
 set apb_inputs {}
 foreach port [get_ports {paddr* pwdata* pwrite psel penable}] {
@@ -88,7 +97,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set port_buffer_net [port_net $name]
         set sum_x 0.0
         set sum_y 0.0
-        set loads 0
+        set load_count 0
         foreach iterm [$port_buffer_net getITerms] {
             lassign [inst_center [$iterm getInst]] px py
             if {[$iterm isOutputSignal]} {
@@ -96,36 +105,26 @@ for {set round 1} {$round <= 3} {incr round} {
             } else {
                 set sum_x [expr {$sum_x + $px}]
                 set sum_y [expr {$sum_y + $py}]
-                incr loads
+                incr load_count
             }
         }
-        set x [expr {([lindex $source 0] + $sum_x / $loads) / 2}]
-        set y [expr {([lindex $source 1] + $sum_y / $loads) / 2}]
+        set x [expr {([lindex $source 0] + $sum_x / $load_count) / 2}]
+        set y [expr {([lindex $source 1] + $sum_y / $load_count) / 2}]
         for {set k 0} {$k < $count} {incr k} {
-            set buffer [insert_buffer -buffer_cell $hold_buffer -net [get_nets [$port_buffer_net getName]] \
-                -buffer_name eco_port_hold_${round}_ -net_name eco_port_hold_${round}_]
-            if {[catch {$buffer getName} buffer_name]} {
-                set buffer_name [get_full_name $buffer]
-            }
-            set inst [$block findInst $buffer_name]
+            set loads [lmap iterm [$port_buffer_net getITerms] {
+                expr {[$iterm isInputSignal] ? $iterm : [continue]}
+            }]
+            set inst [delay_buffer eco_port_hold_${round}_[incr buffers] $port_buffer_net $loads]
             place_near $inst $x $y
-            lappend added $inst
-            clear_wires $inst
             puts "ECO hold round $round: [$inst getName] after the port buffer of $name"
         }
     }
     foreach {name count} $short {
         for {set k 0} {$k < $count} {incr k} {
-            set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] \
-                -buffer_name eco_hold_${round}_ -net_name eco_hold_${round}_]
-            if {[catch {$buffer getName} buffer_name]} {
-                set buffer_name [get_full_name $buffer]
-            }
-            set inst [$block findInst $buffer_name]
-            lassign [inst_center [find_inst [string range $name 0 [string last / $name]-1]]] x y
-            place_near $inst $x $y
-            lappend added $inst
-            clear_wires $inst
+            set pin_inst [find_inst [string range $name 0 [string last / $name]-1]]
+            set iterm [$pin_inst findITerm [string range $name [string last / $name]+1 end]]
+            set inst [delay_buffer eco_hold_${round}_[incr buffers] [$iterm getNet] [list $iterm]]
+            place_near $inst {*}[inst_center $pin_inst]
             puts "ECO hold round $round: [$inst getName] before $name"
         }
     }
