@@ -59,8 +59,8 @@ eco-picture: eco
 # The whole sign-off run on the changed layout, then the project's own checks
 # on the patched sources and the changed netlist.
 ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)_eco
-ECO_OWN_CHECKS = eco-four-state eco-scan-shift eco-clocks-final eco-targets-final eco-signoff-checkerboard
-.PHONY: eco-signoff eco-bench $(ECO_OWN_CHECKS)
+ECO_OWN_CHECKS = eco-four-state eco-scan-shift eco-clocks-final eco-targets-final
+.PHONY: eco-signoff eco-bench $(ECO_OWN_CHECKS) eco-signoff-checkerboard
 
 eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
@@ -68,6 +68,8 @@ eco-bench: eco-src
 eco-signoff: eco eco-synth
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
+	$(MAKE) --no-print-directory eco-signoff-checkerboard > $(BUILD)/signoff/eco-signoff-checkerboard.log 2>&1 & \
+	checkerboard=$$!; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1; \
 	verdict=$$(grep '^SIGNOFF' $(ECO_SIGNOFF_OUT).log | tail -1); \
 	echo "ECO sign-off: $${verdict:-no verdict}"; \
@@ -79,6 +81,12 @@ eco-signoff: eco eco-synth
 	        echo "$$check: FAILED (see $(BUILD)/signoff/$$check.log)"; failed="$$failed $$check"; \
 	    fi; \
 	done; \
+	if wait $$checkerboard; then \
+	    echo "eco-signoff-checkerboard: passed"; \
+	else \
+	    echo "eco-signoff-checkerboard: FAILED (see $(BUILD)/signoff/eco-signoff-checkerboard.log)"; \
+	    failed="$$failed eco-signoff-checkerboard"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "ECO sign-off: failed:$$failed"; exit 1; fi; \
 	echo "ECO sign-off: every check passed"
 

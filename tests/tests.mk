@@ -42,10 +42,14 @@ signoff:
 
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = four-state scan-shift clocks-final targets-final signoff-checkerboard
+OWN_CHECKS = four-state scan-shift clocks-final targets-final
+# The checkerboard reading is a run of power and drop alone, so it goes on
+# beside the whole run.
 signoff-1.0: final
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
+	$(MAKE) --no-print-directory signoff-checkerboard > $(BUILD)/signoff/signoff-checkerboard.log 2>&1 & \
+	checkerboard=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	verdict=$$(grep '^SIGNOFF' $(SIGNOFF_OUT).log | tail -1); \
 	echo "sign-off: $${verdict:-no verdict}"; \
@@ -57,6 +61,12 @@ signoff-1.0: final
 	        echo "$$check: FAILED (see $(BUILD)/signoff/$$check.log)"; failed="$$failed $$check"; \
 	    fi; \
 	done; \
+	if wait $$checkerboard; then \
+	    echo "signoff-checkerboard: passed"; \
+	else \
+	    echo "signoff-checkerboard: FAILED (see $(BUILD)/signoff/signoff-checkerboard.log)"; \
+	    failed="$$failed signoff-checkerboard"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
