@@ -184,3 +184,79 @@ Second review
        ``pslverr``.
      - ``test=tables`` (read-back before STOP is cleared),
        ``test=bist_traffic`` (access during the March)
+
+Review of the release 1.1 change
+--------------------------------
+
+The change of release 1.1 (EVENTS by ECO, spare cells, and the findings on
+1.0) was reviewed the same way before it was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Editing the 1.0 RTL and sign-off configuration in place, and building
+       the ECO's start from an old work tree, leaves a checkout that can no
+       longer rebuild or sign off 1.0.
+     - blocks the release
+     - The 1.0 sources, scripts and configuration stay. The RTL and test
+       change is a patch in ``eco/`` applied to a copy in the build folder.
+       The ECO script runs on the 1.0 database that make rebuilds, under its
+       own configuration ``tirano_prs_eco`` with limits equal to the block's.
+     - ``make signoff`` from a clean checkout: 1.0 (run out3) and the ECO
+       (run eco1) both SIGNOFF PASS
+   * - E2
+     - An EVENTS flop on the nearest leaf at the east output sits behind the
+       output head's clock gate. A result taken while the head does not load
+       gives it no edge, so its bit is never set.
+     - blocks function
+     - The flags hang on the ungated leaf of the output valid flop, which is
+       open in every cycle and whose registers already lie in the port
+       window, since they read ``res_ready``.
+     - patched bench EVENTS checks; ``equiv`` and ``rtl`` on the ECO
+       netlist; sign-off ``clocks`` (port skew) in run eco1
+   * - E3
+     - Three new flops joined to the one nearest chain make it 1104 or 1105
+       long against 1101, and a ``clk`` flop among chain 15's ``pclk`` flops
+       makes crossings without a lockup latch.
+     - blocks test
+     - The flags sit by the result port on the northern chains. Each joins a
+       different chain among those one flop short, between two ``clk``
+       flops, with no step over 50 um. Chain 15's ``pclk`` segment is
+       untouched.
+     - ``make eco-scan-shift`` on the ECO netlist; ``make eco-targets-final``;
+       sign-off ``crossings`` in run eco1
+   * - E4
+     - With write-1-to-clear, a MISS taken between software's read and its
+       clear is wiped by the clear, and the next poll reads 0 although a
+       packet failed after the last look.
+     - blocks the stated purpose
+     - A read returns the bits and clears them in one core cycle. A set in
+       that cycle stays set, and writes are ignored.
+     - ``test=random`` (results released across a read's clear cycle, the
+       same-cycle set hit and counted), ``test=tables`` (ignored write)
+   * - E5
+     - Asking the ECO to bring the drop at SS from 2.30% to 2.1% needs new
+       straps on M5 to M7, which cut routed signal wires, so the frozen rule
+       and the 2 ps margin rule both break.
+     - contradictory requirement
+     - The ECO leaves the grid. The drop at SS is recorded against the 2.1%
+       aim, and the stronger grid goes into the next full layout. A grid
+       change is allowed only if 2.4% is missed, listed under ``except``
+       with its reason.
+     - sign-off ``power`` and ``ir`` at SS for 1.0 (out3) and 1.1 (eco1),
+       both bump readings
+   * - E6
+     - Recording the release run with ``--record`` is refused by the
+       sign-off command. Without a new record the release's record check
+       fails, because power and IR move under the SS corner and the ECO.
+     - blocks the release
+     - ``make signoff SIGNOFF_FLAGS=--record``, commit ``runs/signoff.csv``,
+       then the release run without ``--record``.
+     - the record check of the release run rel11

@@ -39,21 +39,58 @@ run                                             what it shows
                                                 stalls inside packets; the offered rate must be kept
 ``test=random +seed=1``, ``+seed=2``            lengths 1 to 256 and beats past the fourth, loops, misses,
                                                 truncation, the layer limit, WINDOW_ERROR, random ``res_ready``,
-                                                a long result stall with all slots full, stalls longer than a pass
+                                                a long result stall with all slots full, stalls longer than a pass;
+                                                from release 1.1 EVENTS read at random gaps under load and in the
+                                                long stall, and 36 bursts released across a read's clear cycle
 ``test=tables``                                 read-back while stopped, reads of both tables under full load,
                                                 same-value rewrites forwarded into live steps, entries switched
-                                                in mid-traffic, unlisted addresses; eleven transfers back to back
-                                                (``psel`` kept at 1), errors next to core and local transfers
+                                                in mid-traffic, unlisted addresses (0x0F4 among them); eleven
+                                                transfers back to back (``psel`` kept at 1), errors next to core
+                                                and local transfers; from 1.1 EVENTS written and read while stopped
 ``test=resets``                                 each reset alone in mid-traffic and an access in the first cycle
-                                                after it; STOP set and transition entries invalid after ``rst_n``
+                                                after it; STOP set and transition entries invalid after ``rst_n``;
+                                                from 1.1 EVENTS accessed in core reset, cleared by ``rst_n``, kept
+                                                by ``presetn``, and a read cut by ``presetn``
 ``test=bist_traffic``                           BIST selected with packets half received; drain, ``pslverr``
-                                                during the March, reload and resume
+                                                during the March, reload and resume; from 1.1 an EVENTS read during
+                                                the March
 ``test=slot_reuse``                             a 16-layer packet and then a 2-layer one in every slot; 32 deep
                                                 packets that stall after their first beat; three rounds of 32
                                                 WIDE chains, each ending at the first select field in beat 1, 2
                                                 or 3, that beat held back until after the pass that needs it;
                                                 select field at byte 63 for lengths 1 to 256
 ==============================================  ===================================================================
+
+EVENTS
+------
+
+Release 1.1 adds EVENTS. Its bench checks come with the patch of the
+release, so they run on the patched sources only. The core clears the bits
+in the cycle in which it takes a read, which the ports do not show. The
+model therefore keeps every clear cycle that fits the reads so far and the
+results taken since, bounded by the ``clk`` cycles in which ``psel`` rose and
+``pready`` came, and each read must fit at least one of them. A read that
+pins its clear to one cycle, in which a result was taken whose bit the read
+did not return, is a hit of the same-cycle set, and the next read must
+return that bit. The random runs hold back a MISS, a WINDOW_ERROR and a
+LAYER_LIMIT result and release them during a read, one cycle later in each
+of 36 rounds, so that the release sweeps the span in which the clear lands.
+A run fails if it has no hit. The sign-off build hit the same-cycle set 7
+times with seed 1 and 6 with seed 2, and the simulator 9 times each.
+
+Three copies of the RTL were seen to fail:
+
+- a read that loses a set in its own cycle fails both random runs ("EVENTS
+  reads 00000006 (after a burst), which fits no clear");
+- a clear one cycle late fails the same two runs;
+- a write that clears the bits fails ``test=tables``.
+
+Background reads alone do not catch the lost set, since later results of
+the same reason hide it, so that check rests on the bursts. The sweep of 4 to
+9 cycles after ``psel`` rises follows the handshake's timing and must move
+with it. A read cut by ``presetn`` cleared the bits in every case that the
+runs made, so the other outcome is accepted by the model but never seen.
+EVENTS is not among the back-to-back transfers.
 
 In every run the bench also holds ``pslverr`` to 0 in each ``pclk`` cycle in
 which ``pready`` is 0, except while ``presetn`` is low and in the cycle after
@@ -260,10 +297,17 @@ constraints               every mode's SDC read strictly, nothing unmatched,    
 ========================  ====================================================  ===============================
 
 ``make signoff`` runs the whole sign-off and then every own check, and fails
-if any of them fails. It was seen to fail on the layout of run out1, whose
-sign-off run failed crossings and electrical. The IR reports of the hand-off
-fail on a missing run folder, figure, voltage file or rail, and when the run
-read another DEF than the final one.
+if any of them fails, first for release 1.0 and then for the ECO of release
+1.1, whose own checks run on the patched sources and the ECO netlist
+(``make eco-four-state``, ``eco-scan-shift``, ``eco-clocks-final``,
+``eco-targets-final``, ``eco-signoff-checkerboard``). It was seen to fail on
+the layout of run out1, whose sign-off run failed crossings and electrical.
+The IR reports of the hand-off fail on a missing run folder, figure, voltage
+file or rail, when the run read another DEF than the final one, and when it
+computed power at another corner than SS. The hand-off's timing comparison
+(``flow/timing_check.py``) was seen to fail on a doctored slack (2 ps off
+for no listed reason), on an unreadable number, on a missing check row and
+on a missing sign-off figure.
 
 The design is one flat level, so the sign-off timing on the flat layout is
 the flat timing; no separate flat run is needed.
