@@ -7,6 +7,27 @@ placement between a port's packet buffer (west) and its match-action stage
 clocks and resets, power, the timing views and their constraints, and the
 test modes.
 
+Release 1.1
+-----------
+
+Release 1.1 is the 1.0 layout with an ECO. For the top, it differs from 1.0
+in these ways:
+
+- The APB map has EVENTS at 0x00C (``doc/interface.rst``). No port changes.
+- Outline, pins, pin order and every 1.0 cell's place are the same (the
+  sign-off run checks them against the 1.0 database). The abstract LEF is
+  therefore unchanged.
+- The netlist has 48 cells of the change, 18 delay buffers for hold and
+  759 spare cells (``spare_*``), whose inputs are tied low and whose outputs
+  are open. The spares count in power and IR drop.
+- The APB inputs that had under 12 ps of hold at FF now pass through a delay
+  buffer after their port buffer, so the hold that the top must leave them
+  is smaller (below).
+- Chains 1, 2 and 3 are one flop longer (1102), which changes the scan chain
+  file and the inversion of those chains' ``scan_out``.
+- The parasitics are sign-off's own, one SPEF per corner, and the Liberty
+  views and timing reports are made from them. The IR reports are at SS.
+
 Outline and pins
 ----------------
 
@@ -64,26 +85,36 @@ it on the rising edge.
 APB hold at the top
 ~~~~~~~~~~~~~~~~~~~
 
-The APB inputs have the least hold margin in the block, 6.5 ps at FF from
-``pwdata[21]`` to ``u_apb_regs.state_low[21]``. Sign-off has them change at
-the mean ``pclk`` arrival at the block's registers (minimum input delay 0),
-which at FF is 19.4 ps after ``pclk`` reaches the block's ``pclk`` pin. That
-counts from the latest ``pclk`` edge at its pin to the earliest change at the
-input pin, with a BUFx4 driving each. The worst input therefore needs
-12.9 ps. Flat timing at a top reads hold inside a block 4 to 6 ps worse than
-the block alone, and we keep 6 ps for that. The top must provide the
-following on ``paddr``, ``psel``, ``penable``, ``pwrite`` and ``pwdata`` at
-FF. The skew is what the margin leaves when the inputs change at the mean
-arrival, as signed off.
+Sign-off has the APB inputs change at the mean ``pclk`` arrival at the
+block's registers (minimum input delay 0), which at FF is 19.4 ps after
+``pclk`` reaches the block's ``pclk`` pin. That counts from the latest
+``pclk`` edge at its pin to the earliest change at the input pin, with a
+BUFx4 driving each. In release 1.0 the worst APB input had 6.5 ps of hold at
+FF (``pwdata[21]`` to ``u_apb_regs.state_low[21]``), so it needed 12.9 ps
+and left the top almost nothing. Release 1.1 puts a delay buffer after the
+port buffer of each APB input that had under 12 ps, and the worst is now
+``paddr[7]`` to ``u_apb_regs.request_index[4]`` with 12.8 ps (run eco1's
+fast-corner parasitics, timed as sign-off times), so it needs 6.6 ps. Flat
+timing at a top reads hold inside a block 4 to 6 ps worse than the block
+alone, and we keep 6 ps for that. The top must provide the following on
+``paddr``, ``psel``, ``penable``, ``pwrite`` and ``pwdata`` at FF. The skew
+is what the margin leaves when the inputs change at the mean arrival, as
+signed off.
 
-====================  ======  ======================================================
-requirement           value   measured
-====================  ======  ======================================================
-minimum input delay   19 ps   from ``pclk`` rising at the block's ``pclk`` pin to
-                              the earliest change at the input pin
-``pclk`` skew         0.5 ps  ``pclk`` at the block's ``pclk`` pin later than the
-                              edge that launches the APB inputs
-====================  ======  ======================================================
+====================  =======  =====================================================
+requirement           value    measured
+====================  =======  =====================================================
+minimum input delay   12.6 ps  from ``pclk`` rising at the block's ``pclk`` pin to
+                               the earliest change at the input pin
+``pclk`` skew         6.8 ps   ``pclk`` at the block's ``pclk`` pin later than the
+                               edge that launches the APB inputs
+====================  =======  =====================================================
+
+In 1.0 these were 19 ps and 0.5 ps. The TAP's data input is now the input
+with the least hold: ``tdi`` to ``u_tap.data_shift[31]`` has 6.9 ps at FF.
+It was not buffered in this ECO, so the top must launch ``tdi`` and ``tms``
+from the falling edge of ``tck``, as IEEE 1149.1 does, which gives them half
+a ``tck`` period.
 
 Power
 -----
@@ -120,11 +151,11 @@ release 1.0, is handed off with its own, for example::
 The layout folder must hold ``final.odb``, ``final.def``, ``final.gds``,
 ``final.v`` and ``scan_chains.txt``.
 
-For release 1.0 the layout is the one that ``make signoff`` built from a
-clean checkout of commit ``f12396a`` (run record r10), and the parasitics,
-views and timing reports come from its whole sign-off run ``out2``. That run
-computed power and drop at TT, before the limits moved them to SS, so the IR
-reports need a new whole run and checkerboard run at SS on the same layout.
+For release 1.1 the files listed here come from the ECO layout that ``make
+signoff`` built in a clean clone of commit ``778403f`` (run record r11), and
+the parasitics, views, timing reports and IR reports from its whole sign-off
+run ``eco1`` and its checkerboard run. Release 1.0's hand-off comes from the
+same build with the make line above, from run ``out3``.
 
 .. list-table::
    :header-rows: 1
@@ -200,12 +231,14 @@ since a driving cell on the clock port would be counted into every arc. The
 timing reports use the signed-off constraints as they are, with a BUFx4 on
 every input. All times are in ps.
 
-The timing reports of release 1.0 agree with sign-off within 1 ps in every
-mode and corner but one. In capture mode at FF the hand-off reads setup
-5.8 ps worse, at ``scan_out[0]``, because the layout tool takes the early
-arrival of the port budget's reference register as the capture edge of an
-output, less reconvergence pessimism, where sign-off's timer takes the late
-one. ``timing/against_signoff.rpt`` gives the figures.
+The timing reports of release 1.1 agree with sign-off's run eco1 within
+1 ps in every mode and corner but one (release 1.0's with run out2 did the
+same). In capture mode at FF the hand-off reads setup 8.0 ps worse (5.8 ps at
+1.0), at ``scan_out[0]``, because the layout tool takes the early arrival of
+the port budget's reference register as the capture edge of an output, less
+reconvergence pessimism, where sign-off's timer takes the late one. The
+hand-off is the pessimistic side. ``timing/against_signoff.rpt`` gives the
+figures.
 
 The IR reports take the drop of each rail from the sign-off run's voltage
 files, counting logic cells and macros as the run does, and check that their

@@ -540,6 +540,18 @@ figure above, about 91 mW of macro power in all, so a grid that meets 2.4%
 under its count also meets the requirement with room. We size the grid for
 that count and aim at 2.1% per rail, to leave room for later changes.
 
+Power and drop are computed at SS, 0.63 V and 100 C, where the targets are
+stated. At that corner the 1.0 layout draws 109.8 mW (91.4 mW of it macros)
+and drops 1.26% (7.95 mV) on VDD and 2.30% (14.5 mV) on VSS, and 1.69% and
+2.25% under the checkerboard reading (runs out3 and its checkerboard run).
+VSS misses the 2.1% aim by 0.2 points but meets the limit. Its worst point is
+the result store at the east edge, 45 um from the nearest VSS bump column.
+The ECO of release 1.1 leaves the grid as it is, since new straps on M5 to M7
+would cut routed signal wires. The next full layout takes the stronger grid:
+the horizontal spreading near the east edge widened (M6 from 0.416 um, M8
+already at its widest) and M7 at half its pitch over the result store, to be
+sized with the grid estimate against 2.1% at SS before placement.
+
 Power grid
 ~~~~~~~~~~
 

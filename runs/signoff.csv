@@ -12,8 +12,26 @@ tirano_prs,exceptions,48
 tirano_prs,hold_slack_ns,0.006477
 tirano_prs,max_delays_ns,35.943
 tirano_prs,period_ns,0.943
-tirano_prs,power_mw,111.794
+tirano_prs,power_mw,109.786
 tirano_prs,setup_slack_ns,0.016704
 tirano_prs,synth_cells,60934
 tirano_prs,timed_endpoints,150428
 tirano_prs,wire_length_um,740183
+tirano_prs_eco,bench_bist_cycles,869
+tirano_prs_eco,bench_packet_mpps,595.5
+tirano_prs_eco,bench_passes_per_kcycle,1000
+tirano_prs_eco,bench_reentry_latency_cycles,4
+tirano_prs_eco,bench_result_latency_cycles,18
+tirano_prs_eco,cell_area_um2,13050.2
+tirano_prs_eco,core_area_um2,24616.2
+tirano_prs_eco,die_area_um2,33804
+tirano_prs_eco,excepted_endpoints,5600
+tirano_prs_eco,exceptions,48
+tirano_prs_eco,hold_slack_ns,0.006855
+tirano_prs_eco,max_delays_ns,35.943
+tirano_prs_eco,period_ns,0.943
+tirano_prs_eco,power_mw,109.801
+tirano_prs_eco,setup_slack_ns,0.016703
+tirano_prs_eco,synth_cells,60885
+tirano_prs_eco,timed_endpoints,150452
+tirano_prs_eco,wire_length_um,742146
