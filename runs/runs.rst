@@ -24,4 +24,8 @@ r09    04f33a6     route        lay5         +20.8   0       +3.2    ..        0
 r10    f12396a     route        lay6         +22.5   0       +5.3    38 edges  0      20,880
 r10    f12396a     sign-off     out2         +16.7   0       +6.5    ..        0      20,766
 r10    f12396a     release      rel1         +16.7   0       +6.5    ..        0      20,766
+r11    778403f     sign-off     out3, 1.0    +16.7   0       +6.5    ..        0      20,766
+r11    778403f     ECO route    eco          +21.9   0       +5.6    0 edges   0      20,854
+r11    778403f     sign-off     eco1         +16.7   0       +6.9    ..        0      20,854
+r11    778403f     release      rel11        +16.7   0       +6.9    ..        0      20,854
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======
