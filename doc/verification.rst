@@ -185,7 +185,10 @@ Of 30 mutants drawn over all modules, the main bench catches 27 (90%), and
 ``test=slot_reuse`` and the back-to-back transfers of ``test=tables`` added
 one each, as run full1, without them, caught 26 and 18. The enable checker
 catches the three that the main bench leaves in the draw over all modules.
-Only the main bench's figures count at a release.
+Only the main bench's figures count at a release. On the patched sources of
+release 1.1 (run eco1) coverage is 98.4% of lines and 94.7% of branches, and
+the draw gives the same figures: 30 of 30 with the enable checker, 27 of 30
+and 19 of 20 by the main bench, with the same survivor.
 
 ==============================  ===============  ==================
 bench                           all              control logic
