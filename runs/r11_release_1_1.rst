@@ -280,6 +280,16 @@ which the command does not judge. The draws overlap, so the five runs cover
 at most 370 window draws of the 368 windows, and some windows were not
 checked by any of them.
 
+CI
+--
+
+``bash .ci/run`` from a fresh clone of ``a0196a3`` with an empty HOME and an
+empty build folder printed "ci: 6 passed, 0 failed" in 756 s (12.6 minutes),
+while the last timing audits of rel11 still ran on the machine. It checks
+the lock and design of the frozen 1.0 sources, makes the patched copy, runs
+its bench, coverage and mutants, the 1.0 flow through placement with its
+checks and equivalence, the early sign-off and both four-state checks.
+
 Not checked
 -----------
 
