@@ -101,7 +101,7 @@ bit  name             meaning
 4    BIST_ACTIVE      the March owns the macros
 ===  ===============  ==============================================================
 
-EVENTS, added in release 1.1:
+EVENTS, added in release 1.1 (bits 2:0) and release 1.2 (bit 3):
 
 =====  ===============  ============================================================
 bit    name             meaning
@@ -109,7 +109,9 @@ bit    name             meaning
 0      MISS             a result with end reason 2 was taken
 1      LAYER_LIMIT      a result with end reason 4 was taken
 2      WINDOW_ERROR     a result with end reason 5 was taken
-31:3   ..               read 0
+3      BACKPRESSURE     the ingress refused an offered beat for want of a slot or
+                        of line room (release 1.2)
+31:4   ..               read 0
 =====  ===============  ============================================================
 
 - ID and STATUS are served on the ``pclk`` side and never end with an error.
@@ -135,6 +137,19 @@ bit    name             meaning
 - A write to EVENTS is ignored, as a write to STATUS is. It goes through the
   handshake like a CONTROL write and ends with ``pslverr`` 0 and ``prdata``
   0.
+- BACKPRESSURE (bit 3) is set in a core cycle in which the ingress refuses
+  an offered beat for want of a slot or of line room: ``in_valid`` is 1 and
+  ``in_ready`` is 0, and ``in_ready`` was decided while the core was started
+  (out of core reset, STOP 0) and BIST was not selected. ``in_ready`` is
+  registered, so the state that counts is the one of the cycle before.
+- ``in_ready`` rises one cycle after STOP is cleared. A refusal in that cycle
+  sets nothing, and neither does a refusal while the core is stopped, in
+  reset or with BIST selected.
+- A first beat that meets a re-entry grant is taken and held, so arbitration
+  alone never refuses a beat and never sets BACKPRESSURE.
+- BACKPRESSURE is read and cleared like bits 0 to 2: a read returns it and
+  clears it in the core cycle in which the core takes the request, and a
+  refusal in that same cycle sets it again for the next read.
 - A core reset clears the EVENTS bits. ``presetn`` alone does not.
 - The transition table's ``valid`` bits are 0 after a core reset. The state
   table has no reset: its contents are undefined after power-up and zero
@@ -167,21 +182,29 @@ APB state-table read under full load                      takes one grant; never
 APB table write against packets in flight                 order free: each step of a packet in flight sees
                                                           the old or the new entry, never a mix of the two
 new packet meeting a re-entry grant                       the first beat is taken and held; its first pass is
-                                                          granted in the next cycle without a re-entry
+                                                          granted in the next cycle without a re-entry, and
+                                                          BACKPRESSURE is not set
 results of packets with different depth                   leave out of arrival order, each with its tag
 ``res_ready`` low                                         results wait in the result store; when all 32
-                                                          slots hold a packet, ``in_ready`` falls
+                                                          slots hold a packet, ``in_ready`` falls, and
+                                                          each beat then refused sets BACKPRESSURE
 state-table read or write while the core is stopped       served, without a grant
 BIST selected under traffic                               new packets refused; open packet and re-entries
                                                           finish; March starts when all slots are free
 state-table access while BIST owns the macros             ``pslverr``
 EVENTS read and a result taken in the read's clear cycle  the read does not return the result's bit, which
                                                           stays set for the next read
-EVENTS read cut short by ``presetn``                      the core may already have cleared the bits, and
-                                                          then they are lost. Otherwise the next read
-                                                          returns them
+EVENTS read and a refused beat in the read's clear cycle  the read does not return BACKPRESSURE, which
+                                                          stays set for the next read
+EVENTS read cut short by ``presetn``                      the core may already have cleared the bits,
+                                                          BACKPRESSURE included, and then they are lost.
+                                                          A read cut before the core took the request
+                                                          leaves them for the next read
 EVENTS bits set when a reset comes                        ``rst_n`` clears them, ``presetn`` alone keeps
                                                           them
+beat waiting while STOP is cleared                        ``in_ready`` rises one cycle later; the refusal
+                                                          in between sets no BACKPRESSURE
+new packet refused while BIST is selected                 sets no BACKPRESSURE
 access in the first ``clk`` cycle after ``rst_n`` rises   ``in_ready`` is 0; ingress and APB see the core
                                                           stopped until software clears STOP
 APB access in the first ``pclk`` cycle after ``presetn``  served normally; the synchronizer holds
