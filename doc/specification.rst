@@ -380,6 +380,17 @@ and a result taken in the same cycle sets its bit again for the next read, so
 no error is missed between two reads. The bits and the access rules are in the
 interface description.
 
+Release 1.2 adds bit 3, BACKPRESSURE, which tells the health monitor that the
+line card has offered beats faster than the block could take them. It is set
+in a core cycle in which ``in_valid`` is 1 and ``in_ready`` is 0, and only
+when ``in_ready`` was decided with the core started and BIST not selected.
+``in_ready`` is registered, so that is the state of the cycle before, held in
+a register of its own (``started``). A refusal while stopped, in core reset,
+with BIST selected, or in the cycle after STOP is cleared therefore sets
+nothing. Refusals then come only from a lack of slots or of line room, since
+a first beat that meets a re-entry grant is taken and held. The bit is read
+and cleared exactly as bits 0 to 2.
+
 Modes
 ~~~~~
 
