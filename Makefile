@@ -138,3 +138,5 @@ include tests/tests.mk
 include flow/handoff.mk
 
 include eco/eco.mk
+
+include eco/eco2.mk

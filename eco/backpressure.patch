@@ -256,7 +256,7 @@ index 7367411..319f678 100644
  
      // INGRESS
 diff --git a/tb/tb_tirano_prs.sv b/tb/tb_tirano_prs.sv
-index df803c8..329c963 100644
+index df803c8..aad64ba 100644
 --- a/tb/tb_tirano_prs.sv
 +++ b/tb/tb_tirano_prs.sv
 @@ -366,6 +366,27 @@ module tb_tirano_prs;
@@ -672,7 +672,7 @@ index df803c8..329c963 100644
 +      '{1'b0, 12'h0f4,           32'h0,         32'h0,    1'b1},
 +      '{1'b0, A_EVENTS,          32'h0,         32'h0,    1'b0},
 +      '{1'b0, A_EVENTS,          32'h0,         32'h0,    1'b0},
-+      '{1'b0, A_ID,              32'h0,         BLOCK_ID, 1'b0},
++      '{1'b0, A_STATE + 12'h00c, 32'h0,         {18'd0, current_graph.states[1][45:32]}, 1'b0},
 +      '{1'b0, A_CONTROL,         32'h0,         32'h0,    1'b0},
 +      '{1'b0, A_EVENTS,          32'h0,         32'h0,    1'b0}});
 +    note($sformatf("%0d EVENTS reads back to back, %0d with BACKPRESSURE", chained_event_reads, chained_backpressure));

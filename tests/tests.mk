@@ -4,7 +4,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 VIEW_FILES = $(sort $(wildcard views/*.v)) $(sort $(wildcard views/cells/*.v))
 
-.PHONY: four-state bench sim signoff signoff-1.0 signoff-early ci
+.PHONY: four-state bench sim signoff signoff-1.0 signoff-1.1 signoff-early ci
 
 # FOUR-STATE RESET CHECK
 four-state:
@@ -30,15 +30,18 @@ bench:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_3_place.def --out $(BUILD)/signoff/early
 
-# Release 1.0 and then the ECO of release 1.1, each from a clean checkout to
-# GDS with its whole sign-off run and the project's own checks. Every check
-# runs, and the target fails if any fails. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv after a change of figures.
+# Release 1.2 from a clean checkout: 1.0 and the ECO of 1.1 are rebuilt to
+# GDS on the way, and 1.2 gets its whole sign-off run and the project's own
+# checks. The final DEF hashes of the three releases close the output.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
+# signoff-1.0 and signoff-1.1 sign off the earlier releases on their own.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory def-hashes || status=1; \
 	exit $$status
+
+signoff-1.1: eco-signoff
 
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
