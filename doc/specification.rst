@@ -764,3 +764,72 @@ cycles in which the gate is closed. Its clock arrival is then that of the
 leaf's registers. If it reads or drives a port, that leaf must be one whose
 registers already lie in the port window. The flop stays off the chains
 unless the change also rewires a chain gap to it.
+
+Release 1.2 by a metal-only ECO
+-------------------------------
+
+Release 1.2 adds BACKPRESSURE (EVENTS bit 3) to the routed 1.1 layout with
+spare cells alone. No cell is added, removed, moved or resized, fill and decap
+included, and only signal wiring on M2 to M7 with its vias V1 to V6 changes.
+The 1.0 and 1.1 sources, scripts and configurations are kept, so both can be
+rebuilt and signed off as before. The RTL, model and bench change is a second
+patch applied after the 1.1 patch, and the layout change is a script on the
+1.1 database.
+
+Logic change
+~~~~~~~~~~~~
+
+The two new registers are spare SDFHx1 flops, which have no reset pin and
+only a QN output. Each stores the true value of its register, so the core
+reset enters as logic ahead of D, as the RTL's synchronous reset describes,
+and QN gives the inverse. The sign-off equivalence check matches the RTL's
+registers to the spare instances, which keep their names:
+
+==========================  ======================  ===========================
+RTL register                instance                D
+==========================  ======================  ===========================
+``u_apb_regs.started``      ``spare_24_sdfhx1_0``   out of core reset, STOP 0
+                                                    and BIST not selected
+``u_apb_regs.events[3]``    ``spare_25_sdfhx1_0``   set by a counted refusal,
+                                                    held until the clearing
+                                                    read, 0 in core reset
+==========================  ======================  ===========================
+
+The refusal is taken as ``in_valid`` with the inverse of the registered
+``in_ready`` flop, since ``in_ready`` differs from that flop only in core
+reset, which clears the flag anyway. STOP and the BIST drain state come from
+copies of those registers that already reach the ingress, and the clear
+strobe from the EVENTS logic of 1.1. The flag's way to the answer register in
+the south runs through three spare buffers on the column between, and the
+clear strobe through one more. The answer register's bit 3 takes the flag in
+the clearing read, and the read word's bit 3 takes bit 3 of the answer for a
+control-kind read, each through a spare AO22 with its inputs paired.
+
+Each flop joins the nearest ungated ``clk`` leaf among those whose registers
+already read the ingress ports, if every register arrival on that leaf lies
+at least 5 ps inside the port-register window at both corners. A new sink
+comes a little late on its leaf, and the three leaves nearest to the ingress
+flops hold registers at the window's edge, so the started flop hangs on a
+leaf 32 um away. Each flop joined a chain one flop short, at the gap that
+adds the least wire, and takes its scan enable from the flop after it (see
+the test mode notes). Scan inputs that came out under 10 ps of hold at the
+fast corner got spare buffers, two on each.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+=======  ================================================  ==================
+cluster  cells used                                        use
+=======  ================================================  ==================
+24       SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 BUFx2              started state,
+                                                           refusal, hold
+25       SDFHx1, 3 NOR2x1, 2 BUFx2                         flag, hold
+21       2 BUFx2                                           clear strobe, flag
+16, 7    1 BUFx2 each                                      flag to the south
+2        2 NOR2x1, 2 AO22x1                                answer and read
+                                                           word bit 3
+=======  ================================================  ==================
+
+The change used 19 of the 660 spare gates and 2 of the 33 spare flops, so 641
+gates and 31 flops remain, with some in every cluster. Cluster 25 has no NOR2
+left and cluster 2 no AO22.
