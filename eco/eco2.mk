@@ -132,5 +132,5 @@ eco2-masks: eco2
 # Drop maps of both rails from the whole sign-off run of 1.2
 eco2-ir-maps:
 	@for net in VDD VSS; do \
-	    python3 flow/ir_map.py $(ECO2_SIGNOFF_OUT)/ir/$$net.voltage.csv $(ECO2_FLOW_DIR)/ir_$$net.png || exit 1; \
+	    python3 flow/ir_map.py --supply $(IR_SUPPLY) $(ECO2_SIGNOFF_OUT)/ir/$$net.voltage.csv $(ECO2_FLOW_DIR)/ir_$$net.png || exit 1; \
 	done

@@ -35,3 +35,21 @@ tirano_prs_eco,setup_slack_ns,0.016703
 tirano_prs_eco,synth_cells,60885
 tirano_prs_eco,timed_endpoints,150452
 tirano_prs_eco,wire_length_um,742146
+tirano_prs_eco2,bench_bist_cycles,869
+tirano_prs_eco2,bench_packet_mpps,595.5
+tirano_prs_eco2,bench_passes_per_kcycle,1000
+tirano_prs_eco2,bench_reentry_latency_cycles,4
+tirano_prs_eco2,bench_result_latency_cycles,18
+tirano_prs_eco2,cell_area_um2,13050.2
+tirano_prs_eco2,core_area_um2,24616.2
+tirano_prs_eco2,die_area_um2,33804
+tirano_prs_eco2,excepted_endpoints,5608
+tirano_prs_eco2,exceptions,48
+tirano_prs_eco2,hold_slack_ns,0.006855
+tirano_prs_eco2,max_delays_ns,35.943
+tirano_prs_eco2,period_ns,0.943
+tirano_prs_eco2,power_mw,109.745
+tirano_prs_eco2,setup_slack_ns,0.016691
+tirano_prs_eco2,synth_cells,60808
+tirano_prs_eco2,timed_endpoints,150468
+tirano_prs_eco2,wire_length_um,742634
