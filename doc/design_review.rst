@@ -260,3 +260,27 @@ The change of release 1.1 (EVENTS by ECO, spare cells, and the findings on
      - ``make signoff SIGNOFF_FLAGS=--record``, commit ``runs/signoff.csv``,
        then the release run without ``--record``.
      - the record check of the release run rel11
+   * - M1
+     - The draft set BACKPRESSURE on ``in_valid`` and not ``in_ready`` while
+       STOP is 0. ``in_ready`` is registered and rises one cycle after STOP
+       is cleared, so with a beat waiting the bit would set at every start.
+       Whether arbitration refuses first beats was also asked: the interface
+       takes and holds a first beat that meets a re-entry grant, but nothing
+       tested that for the new bit.
+     - wrong function
+     - The bit counts only refusals decided with the core started and BIST
+       not selected in the cycle before, held by a second spare flop
+       (``started``).
+     - ``test=bist_traffic`` and ``test=resets`` (a beat waiting across a
+       STOP clear), ``test=latency`` (a first beat meeting a re-entry grant),
+       ``test=random`` (saturated workload); sign-off ``equiv`` and ``rtl`` on
+       the 1.2 netlist in run eco2
+   * - M2
+     - An APB reset during an EVENTS read can come after the core has
+       cleared the bits and before the answer returns, so a BACKPRESSURE set
+       is lost unread. Bits 0 to 2 behave the same since 1.1.
+     - low
+     - The interface states the loss for bit 3 as for bits 0 to 2. A
+       lossless clear needs new RTL and waits for a full release.
+     - ``test=resets``: a read cut after the core took it (bits lost) and one
+       cut before (bits kept)

@@ -7,6 +7,29 @@ placement between a port's packet buffer (west) and its match-action stage
 clocks and resets, power, the timing views and their constraints, and the
 test modes.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 layout with a metal-only ECO. For the top, it differs
+from 1.1 in these ways:
+
+- EVENTS has bit 3, BACKPRESSURE (``doc/interface.rst``). No port changes.
+- Outline, pins, pin order and every cell, its master and its place are the
+  same as in 1.1, fill and decap included. Only signal wiring on M2 to M7
+  and vias V1 to V6 changed, so the abstract LEF and the cell layers are
+  unchanged, and M1, M8 and M9 keep their shapes.
+- The netlist has the same instances. 21 spare cells (``spare_*``) are now
+  connected, and two of them are the registers of the change (see the
+  specification). The rest of the spares stay tied.
+- ``in_valid`` also feeds the new flag through two gates, and the flag's
+  register hangs on a ``clk`` leaf of the port registers, so the input's
+  window stays within the budget that the constraints give it.
+- Chains 4 and 5 are one flop longer (1102), which changes the scan chain
+  file and makes those chains' ``scan_out`` no longer inverted against
+  ``scan_in``.
+- The SPEF differs only on the rerouted nets, and the Liberty views and
+  timing reports are made from sign-off's SPEF as at 1.1.
+
 Release 1.1
 -----------
 
@@ -141,7 +164,7 @@ report of the hand-off differs from sign-off's own figure by more than 1 ps
 for no listed reason.
 
 The layout folder, the two runs and the target that builds the layout are
-make variables, which default to release 1.1. Another build, such as
+make variables, which default to release 1.2. Another build, such as
 release 1.0, is handed off with its own, for example::
 
     make handoff HANDOFF_LAYOUT=<layout folder> HANDOFF_RUN=<whole run> \

@@ -177,13 +177,13 @@ The TAP reset of the first table also leaves both modes at once, and so does
 Scan
 ----
 
-Apart from the 86 flops listed at the end of this section, every flop is an
+Apart from the 84 flops listed at the end of this section, every flop is an
 ASAP7 rising-edge scan flop (SDFH). The flops were stitched after global
 placement in placement order, from north to south, into sixteen chains from
 ``scan_in[i]`` to ``scan_out[i]``.
 
 The chain lengths and the lockup latch given here are those of the stitching
-record of the release 1.1 layout (run record r11). The ECO of release 1.1
+record of the release 1.2 layout (run record r12). The ECO of release 1.1
 added the three EVENTS flags (``u_apb_regs.events[2:0]``) to chains 1, 2 and
 3, which were one flop short at 1.0, each between two ``clk`` flops where it
 adds the least wire:
@@ -197,6 +197,18 @@ flag                     chain  position  wire added
                                           its scan input for hold
 =======================  =====  ========  ===============================
 
+The metal-only ECO of release 1.2 joined its two spare flops to chains 4 and
+5, which were one flop short at 1.1, in the same way. Each takes its scan
+enable from the flop after it, and each got two spare buffers on its scan
+input for hold:
+
+===============  =======================  =====  ========  ==========
+register         instance                 chain  position  wire added
+===============  =======================  =====  ========  ==========
+``started``      ``spare_24_sdfhx1_0``    4      105       6.5 um
+``events[3]``    ``spare_25_sdfhx1_0``    5      179       31.4 um
+===============  =======================  =====  ========  ==========
+
 ======  ======  ======================  =================================================
 chain   length  ``scan_out`` against    clocks
                 ``scan_in``
@@ -205,8 +217,8 @@ chain   length  ``scan_out`` against    clocks
 1       1102    same                    ``clk``
 2       1102    same                    ``clk``
 3       1102    same                    ``clk``
-4       1101    inverted                ``clk``
-5       1101    inverted                ``clk``
+4       1102    same                    ``clk``
+5       1102    same                    ``clk``
 6       1101    inverted                ``clk``
 7       1101    inverted                ``clk``
 8       1101    inverted                ``clk``
@@ -253,7 +265,7 @@ Shift
   ``scan_out`` in the second half of the cycle, up to the next rising edge.
   The constraints give ``scan_in``, ``scan_en`` and ``scan_out`` half a shift
   period.
-- A load or unload takes 1102 shift cycles (11.02 us). Chains 0 and 4 to 9
+- A load or unload takes 1102 shift cycles (11.02 us). Chains 0 and 6 to 9
   are one flop shorter, so ATPG pads them with one bit at their head.
 
 Launch-on-capture
@@ -280,7 +292,7 @@ contents are undefined after scan.
 What is not scanned
 ~~~~~~~~~~~~~~~~~~~
 
-86 flops stay out of the chains:
+84 flops stay out of the chains:
 
 - 49 TAP flops on ``tck``: the controller state, the instruction and data
   shift registers, the instruction, BIST select, test mode, ``tdo`` and the
@@ -289,9 +301,10 @@ What is not scanned
   asynchronously by ``trst_n``.
 - 4 flops of the two reset synchronizers. They assert asynchronously, which
   ASAP7's scan flops cannot, and test mode bypasses their outputs anyway.
-- 33 spare flops (``spare_NN_sdfhx1_0``), one in each spare-cell cluster of
-  release 1.1. Their inputs and clock are tied low and their outputs are
-  open, so they hold no function until a metal change connects them.
+- 31 spare flops (``spare_NN_sdfhx1_0``), one in each spare-cell cluster of
+  release 1.1 but clusters 24 and 25, whose flops release 1.2 uses. Their
+  inputs and clock are tied low and their outputs are open, so they hold no
+  function until a metal change connects them.
 
 Scan does not test these flops. The TAP is tested through its own protocol
 (IDCODE, BYPASS and the registers above), and the synchronizers by a

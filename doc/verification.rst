@@ -90,7 +90,109 @@ the same reason hide it, so that check rests on the bursts. The sweep of 4 to
 9 cycles after ``psel`` rises follows the handshake's timing and must move
 with it. A read cut by ``presetn`` cleared the bits in every case that the
 runs made, so the other outcome is accepted by the model but never seen.
-EVENTS is not among the back-to-back transfers.
+EVENTS is not among the back-to-back transfers. Release 1.2 adds both cases.
+
+BACKPRESSURE
+~~~~~~~~~~~~
+
+Release 1.2 adds EVENTS bit 3. Its checks come with the release's second
+patch and run on the twice-patched sources. The bench sees each refusal at
+the ports (``in_valid`` 1, ``in_ready`` 0) but not the core's state, so the
+model judges every refusal from the bench's own view of the cycle before and
+of its own cycle. A refusal counts when the bench knows the core started with
+BIST deselected and no CONTROL write in progress. It sets nothing while
+``rst_n`` is low, while the bench holds the core stopped, during a BIST
+selection past the 12 cycles that the select scan takes to reach the core,
+and during a start from idle before ``in_ready`` rises. Refusals during a
+stop write, the select scan or a change of the bench's view may set the bit
+or not. Each read must fit a clear cycle in which it returns every bit that
+surely counts and no bit that could not have been set, and every run ends
+with an EVENTS read.
+
+Single refusals are made by offering a beat without ``in_sop`` for one cycle
+while all 32 slots hold a result and the result port is closed. The block
+would drop such a beat between packets, so it cannot upset the traffic.
+
+===  ========================  ======================================================  ====================
+no.  run                       check                                                   hits (simulator /
+                                                                                       sign-off build)
+===  ========================  ======================================================  ====================
+1    ``random`` (both seeds),  the result port stays closed until all 32 slots fill    34 and 36 / 38 and
+     ``latency``               and a beat is refused, and the bit must read back;      36 reads; no refusal
+                               the latency run refuses nothing and reads 0             in ``latency``
+2    ``bist_traffic``,         a packet waits with ``in_valid`` 1 through the March,   15 and 30 refusals
+     ``resets``                the reload and the start, and the read after the        while starting
+                               start returns bit 3 at 0
+3    ``latency``               a 1-pass packet 8 to 40 cycles after a 2-pass and a     3 held first beats
+                               3-pass one meets a re-entry grant (one more cycle of
+                               latency); nothing is refused and EVENTS reads 0
+4    ``random`` (both seeds)   in 40 rounds a result and an orphan beat are released   8 and 9 / 7 and 6
+                               during a read, 3 to 10 cycles after ``psel`` rises; a
+                               read that returns MISS without BACKPRESSURE pins the
+                               refusal to its clear cycle, and the next read returns
+                               it
+5    ``bist_traffic``          the waiting packet is refused while BIST drains the     25 / 41 refusals
+                               core, and the read during the March returns bit 3 at 0
+6    ``resets``                beats refused when ``rst_n`` pulses read back 0; one    one of each, with
+                               refused before ``presetn`` reads back 1                 bit 3 pending
+7    ``resets``                with bit 3 pending, a read cut one ``pclk`` cycle       3 lost, 3 kept
+                               before ``pready`` loses the bits, and one cut 1 ns
+                               after ``psel`` rises keeps them
+8    ``tables``                nine back-to-back transfers: CONTROL read and write,    3 EVENTS reads, one
+                               an EVENTS write, an error, a state-table read and       returning bit 3
+                               three EVENTS reads, each checked against the model
+===  ========================  ======================================================  ====================
+
+Each check fails its run when its count is 0. The same-cycle set of results
+was hit 9 times with each seed in the simulator and 7 and 8 times in the
+sign-off build.
+
+Eleven copies of the RTL were each seen to fail, every one on all twelve runs
+in the simulator:
+
+=============================================  ======================  =================================================
+wrong copy                                     failing runs            first failure
+=============================================  ======================  =================================================
+refusal gated by this cycle's STOP and BIST    ``bist_traffic``        EVENTS reads 00000008 (after the start)
+drain, not the cycle before's
+started term dropped                           ``bist_traffic``,       EVENTS reads 0000000a (March running)
+                                               ``resets``
+BIST drain left out of the started state       ``bist_traffic``        EVENTS reads 0000000a (March running)
+first beat held for a re-entry sets bit 3      ``latency``, both       EVENTS reads 00000008 (after the re-entry
+                                               ``random``,             sweep)
+                                               ``bist_traffic``
+refusal in the read's clear cycle lost         both ``random``         EVENTS reads 00000000 (after a refusal)
+``presetn`` clears bit 3                       ``resets``              EVENTS reads 00000007 (after presetn)
+a read cut after service gives the bits back   ``resets``              EVENTS reads 00000008 (after a read cut once
+                                                                       served)
+any CONTROL read clears the bits               ``tables``, ``bist``    back-to-back EVENTS read (step 4) gave 00000000
+bit 3 returned as 0                            9 of 12 runs            EVENTS reads 00000003 (result port closed)
+core reset leaves bit 3                        ``resets``, and 5 more  EVENTS reads 00000008 (after core reset)
+                                               on an X at power-up
+a read does not clear bit 3                    both ``random``,        EVENTS reads 00000008 (to time a read)
+                                               ``resets``, ``tables``
+=============================================  ======================  =================================================
+
+Weak points of these checks:
+
+- A wrong started term that shows only during a stop write, a select scan
+  or a change of the bench's view would pass, since refusals there may set
+  the bit or not.
+- A start with packets in flight is accepted either way. The rule that a
+  start from idle sets nothing rests on ``in_ready`` rising one cycle after
+  STOP clears when nothing is in flight.
+- The late cut of check 7 is timed from the read before it. A longer
+  handshake would move it before the core takes the read, which shows as a
+  false failure, not as a missed fault.
+- Check 3 sees the held first beat only as one more cycle of latency, and
+  only 3 rounds hit it.
+- The orphan beats of checks 4, 6, 7 and 8 are legal at the interface but
+  rare upstream.
+- The sweep of check 4 (3 to 10 cycles after ``psel``) follows the
+  handshake's timing, like the 1.1 bursts.
+- The RTL takes "BIST selected" from the drain state. During the March the
+  core is stopped anyway, so only refusals during the drain tell the two
+  apart.
 
 In every run the bench also holds ``pslverr`` to 0 in each ``pclk`` cycle in
 which ``pready`` is 0, except while ``presetn`` is low and in the cycle after
