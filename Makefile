@@ -83,7 +83,7 @@ final: route
 # Drop maps of both rails from the whole sign-off run
 ir-maps:
 	@for net in VDD VSS; do \
-	    python3 flow/ir_map.py $(BUILD)/signoff/$(TOP)/ir/$$net.voltage.csv $(FLOW_DIR)/ir_$$net.png || exit 1; \
+	    python3 flow/ir_map.py --supply $(IR_SUPPLY) $(BUILD)/signoff/$(TOP)/ir/$$net.voltage.csv $(FLOW_DIR)/ir_$$net.png || exit 1; \
 	done
 
 picture: final

@@ -21,9 +21,16 @@ from 1.1 in these ways:
 - The netlist has the same instances. 21 spare cells (``spare_*``) are now
   connected, and two of them are the registers of the change (see the
   specification). The rest of the spares stay tied.
-- ``in_valid`` also feeds the new flag through two gates, and the flag's
-  register hangs on a ``clk`` leaf of the port registers, so the input's
-  window stays within the budget that the constraints give it.
+- ``in_valid`` also feeds the new flag through four gates, and both new
+  registers hang on ``clk`` leaves of the port registers, inside the
+  port-register window. The input's net was rerouted with the new branch,
+  so its Liberty arcs moved. In the tables' first entries, setup to ``clk``
+  grew by 7.6 ps and hold by 5.7 ps at FF (to 73.3 and 97.3 ps), and hold by
+  14 ps at SS. Within the block the input keeps 62.9 ps of setup at SS and 23.3 ps
+  of hold at FF against its budget (77.5 and 27.7 ps at 1.1).
+- The ``rst_n`` to ``in_ready`` arc is 7 ps longer at SS, since the copy of
+  the core reset that drives ``in_ready`` gained a spare load; the output
+  keeps 81.5 ps of its budget.
 - Chains 4 and 5 are one flop longer (1102), which changes the scan chain
   file and makes those chains' ``scan_out`` no longer inverted against
   ``scan_in``.
@@ -174,11 +181,11 @@ release 1.0, is handed off with its own, for example::
 The layout folder must hold ``final.odb``, ``final.def``, ``final.gds``,
 ``final.v`` and ``scan_chains.txt``.
 
-For release 1.1 the files listed here come from the ECO layout that ``make
-signoff`` built in a clean clone of commit ``778403f`` (run record r11), and
+For release 1.2 the files listed here come from the layout that ``make
+signoff`` built in a clean clone of commit ``2792044`` (run record r12), and
 the parasitics, views, timing reports and IR reports from its whole sign-off
-run ``eco1`` and its checkerboard run. Release 1.0's hand-off comes from the
-same build with the make line above, from run ``out3``.
+run ``eco2`` and its checkerboard run. Release 1.1's hand-off came from run
+``eco1`` in the same way (r11), and release 1.0's from run ``out3``.
 
 .. list-table::
    :header-rows: 1
@@ -254,10 +261,10 @@ since a driving cell on the clock port would be counted into every arc. The
 timing reports use the signed-off constraints as they are, with a BUFx4 on
 every input. All times are in ps.
 
-The timing reports of release 1.1 agree with sign-off's run eco1 within
-1 ps in every mode and corner but one (release 1.0's with run out2 did the
-same). In capture mode at FF the hand-off reads setup 8.0 ps worse (5.8 ps at
-1.0), at ``scan_out[0]``, because the layout tool takes the early arrival of
+The timing reports of release 1.2 agree with sign-off's run eco2 within
+1 ps in every mode and corner, 16 figures of 16. At 1.1 (run eco1) and 1.0
+(run out2) one figure did not: in capture mode at FF the hand-off read setup
+8.0 ps worse (5.8 ps at 1.0), at ``scan_out[0]``, because the layout tool takes the early arrival of
 the port budget's reference register as the capture edge of an output, less
 reconvergence pessimism, where sign-off's timer takes the late one. The
 hand-off is the pessimistic side. ``timing/against_signoff.rpt`` gives the

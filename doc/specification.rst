@@ -815,6 +815,17 @@ adds the least wire, and takes its scan enable from the flop after it (see
 the test mode notes). Scan inputs that came out under 10 ps of hold at the
 fast corner got spare buffers, two on each.
 
+Layers
+~~~~~~
+
+The change routes on M2 to M7, like every signal net of the block. A
+connection to a cell pin, which is on M1, needs a V1 via whose lower
+enclosure lies on the pin's M1 shape, so each net that gains or loses a
+spare pin has new vias that the sign-off frozen check counts as M1 changes.
+Those nets are listed in the configuration with this reason. The merged M1
+layer of the GDS is the same as at 1.1, as are V7, M8, V8 and M9
+(``make eco2-masks``), so the masks below V1 and above V6 do not change.
+
 Spares used and left
 ~~~~~~~~~~~~~~~~~~~~
 
