@@ -114,6 +114,22 @@ dict for {check found} $worst {
 }
 puts $report ""
 
+# SLACK BY INPUT
+# The worst setup and hold path from each data input, so that the top can set
+# the block's input arcs beside its own budget.
+puts $report "Slack by input, ps"
+puts $report [format "%-16s %11s %11s  %s" input setup hold "hold endpoint"]
+foreach port [lsort [lmap port [all_inputs -no_clocks] { get_full_name $port }]] {
+    set setup [find_timing_paths -from [get_ports $port] -path_delay max]
+    set hold [find_timing_paths -from [get_ports $port] -path_delay min]
+    if {![llength $setup] || ![llength $hold]} {
+        continue
+    }
+    puts $report [format "%-16s %+11.3f %+11.3f  %s" $port [get_property $setup slack] [get_property $hold slack] \
+        [get_full_name [get_property $hold endpoint]]]
+}
+puts $report ""
+
 # PORT REFERENCES
 # The register of each clock from whose arrival the port budgets count, with
 # its early and late arrival of the rising edge.
