@@ -27,7 +27,8 @@ from 1.1 in these ways:
   so its Liberty arcs moved. In the tables' first entries, setup to ``clk``
   grew by 17.3 ps and hold by 14.3 ps at SS (to 176.2 and 127.3 ps), and by
   7.6 and 5.7 ps at FF (to 73.3 and 97.3 ps). The hand-off's timing reports
-  give each input's slack against its budget (``Slack by input``).
+  give each input's slack against its budget (``Slack by input``): for
+  ``in_valid``, +62.9 ps of setup at SS and +23.3 ps of hold at FF.
 - The ``rst_n`` to ``in_ready`` arc is 7 ps longer at SS, since the copy of
   the core reset that drives ``in_ready`` gained a spare load; the output
   keeps 81.5 ps of its budget.

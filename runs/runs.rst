@@ -28,4 +28,7 @@ r11    778403f     sign-off     out3, 1.0    +16.7   0       +6.5    ..        0
 r11    778403f     ECO route    eco          +21.9   0       +5.6    0 edges   0      20,854
 r11    778403f     sign-off     eco1         +16.7   0       +6.9    ..        0      20,854
 r11    778403f     release      rel11        +16.7   0       +6.9    ..        0      20,854
+r12    2792044     ECO route    eco2 layout  +21.9   0       +8.0    ..        0      20,854
+r12    2792044     sign-off     eco2         +16.7   0       +6.9    ..        0      20,854
+r12    2792044     release      rel12        +16.7   0       +6.9    ..        0      20,854
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======
