@@ -21,7 +21,7 @@ eco2       whole sign-off of 1.2, recorded               SIGNOFF PASS, 29 checks
                                                          passed
 rel12      release run of 1.2                            SIGNOFF PASS, 30 checks, the record
                                                          check among them
-seed5..10  ``--only drc --seed N`` on the 1.2 layout     each SIGNOFF PARTIAL with drc
+seed5..14  ``--only drc --seed N`` on the 1.2 layout     each SIGNOFF PARTIAL with drc
                                                          PASS, 0 violations
 =========  ============================================  ======================================
 
@@ -275,8 +275,9 @@ DRC coverage
 
 The drc folder names each window only by its draw order (``window0.gds``
 to ``window73.gds``), not by its place, so we took the review's second
-branch: more seeds with their own ``--out``, here six (seeds 5 to 10) on the
-1.2 layout. Every one passed with 0 violations.
+branch: more seeds, each with its own ``--out``. We ran ten (seeds 5 to 14)
+on the 1.2 layout, while the machine had cores to spare. Every one passed
+with 0 violations.
 
 The places can still be recovered. A clip keeps every shape that touches its
 window, so the grid's M7 straps give its column and the M6 straps its row
@@ -289,42 +290,43 @@ draws                                  windows  layout
 =====================================  =======  ==========================
 default (eco2, rel12)                  74       1.2
 seeds 5 to 10                          +159     1.2
-default and seeds 5 to 10              233      1.2
-and seeds 1 to 4 of r11                255      1.1 for seeds 1 to 4
+seeds 11 to 14                         +25      1.2
+default and seeds 5 to 14              258      1.2
+and seeds 1 to 4 of r11                268      1.1 for seeds 1 to 4
 =====================================  =======  ==========================
 
-The draw is not uniform: eleven uniform draws of 74 would leave about 31
-windows out, and these left 113. Of those, 76 lie in the four western
+The draw is not uniform: fifteen uniform draws of 74 would leave about 13
+windows out, and these left 100. Of those, 70 lie in the four western
 columns (the die's margin and the header macros, which are black boxes
-here), 21 in the eastern column (the result macros and the east pins), 11 at
-the top and bottom edges (rows 0, 21 and 22), and 5 inside ((7,1), (9,1),
-(12,11), (10,15) and (14,15) as column and row). More seeds would add few
-new windows, so full DRC coverage stays open. The map, with ``#`` for a
-drawn window and north up::
+here), 20 in the eastern column (the result macros and the east pins), 7 on
+the top and bottom rows, and 3 inside ((7,1), (12,11) and (14,15) as column
+and row). Seeds 11 to 14 added 25 windows, so more seeds would add few.
+Full DRC coverage stays open. The map, with ``#`` for a drawn window and
+north up::
 
-    .......####.###.
-    .....##########.
-    ..#############.
-    ....###########.
-    ....###########.
-    ...############.
-    ...############.
-    ...#######.###..
-    ....###########.
+    .......########.
     ....###########.
     ..#############.
-    ...#########.##.
+    ....###########.
+    ....###########.
+    .#.############.
+    ..#############.
+    ...###########..
+    ....###########.
+    ...############.
+    ..#############.
+    #..#########.##.
     ...############.
     ...############.
     ....############
-    ....###########.
+    ...############.
     #.#############.
     ...############.
     ...#############
-    .#..###########.
-    ....###########.
-    ....###.#.#####.
-    ........#####...
+    .#.############.
+    ....############
+    ....###.#######.
+    ......#.#####.#.
 
 What is open or was not checked
 -------------------------------
@@ -342,5 +344,6 @@ What is open or was not checked
 - ``tdi`` and ``tms`` keep +6.9 ps of hold at FF, unbuffered, as at 1.1.
 - The remaining spares were not tried in a change; 21 of them are now in
   use and were tried by this one.
-- CI was run from a fresh clone with an empty HOME: ``bash .ci/run`` in a fresh clone of ``c934307`` printed "ci: 6
-  passed, 0 failed" in 15.5 minutes, beside the release run.
+- CI was run from fresh clones with an empty HOME: ``bash .ci/run``
+  printed "ci: 6 passed, 0 failed" for ``c934307`` in 15.5 minutes, beside
+  the release run, and for ``ff0a113`` in 13.9 minutes, beside DRC seeds.

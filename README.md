@@ -34,8 +34,8 @@ stands in `signoff/pending`. `make handoff` built the 1.2 hand-off from the
 same build, fast-forwarded to commit `ac76158` (hand-off scripts and notes
 only, so no stage ran again), and its timing reports agree with eco2 within
 1 ps in all 16 figures; `doc/integration.rst` lists what changed from 1.1.
-CI (`bash .ci/run`) passed from a fresh clone of `c934307` with an empty
-HOME, 6 of 6 steps in 15.5 minutes.
+CI (`bash .ci/run`) passed from fresh clones with an empty HOME, 6 of 6
+steps: `c934307` in 15.5 minutes and `ff0a113` in 13.9 minutes.
 
 Release 1.2 adds one change request to the routed 1.1 layout, in metal alone:
 
@@ -51,7 +51,7 @@ Release 1.2 adds one change request to the routed 1.1 layout, in metal alone:
   before the core took it and EVENTS among back-to-back transfers, which
   1.1 lacked; eleven wrong RTL copies were each seen to fail
   (`doc/verification.rst`).
-- **Drop maps** at SS on the 1.2 layout, and DRC drawn under ten window draws.
+- **Drop maps** at SS on the 1.2 layout, and DRC under ten more window draws, with the windows that each drew placed on the die (r12).
 
 The RTL, model and bench change is `eco/backpressure.patch`, applied after
 `eco/events.patch` to a copy in the build folder; the layout change is
@@ -92,7 +92,7 @@ above, unless a row names another source. Its main figures are recorded in
 | coverage | >= 90% lines and branches | 98.4% lines, 94.9% branches | `coverage` |
 | mutants | >= 85% and 70% (control) | 100% and 95% with the enable checker; 90% and 95% by the main bench, which binds at a release | `mutants` |
 | equivalence, 1.2 netlist to the twice-patched RTL and its synthesis | pass | pass (scan_en at 0), the spare flops matched to `started` and `events[3]` | `equiv`, `rtl` |
-| DRC, LVS, routing, placement | clean | clean, 0 router violations; DRC also clean under six more window draws (seeds 5 to 10) | `drc`, `lvs`, `routing`, `placement` |
+| DRC, LVS, routing, placement | clean | clean, 0 router violations; DRC also clean under ten more window draws (seeds 5 to 14) | `drc`, `lvs`, `routing`, `placement` |
 | cells | about 61,000 planned (specification, size) | 60,808 after synthesis of the twice-patched RTL; 85,322 placed, as at 1.1 | `size` |
 
 ### What is open
@@ -117,8 +117,8 @@ above, unless a row names another source. Its main figures are recorded in
   and the merged M1 mask of the GDS is unchanged.
 - DRC is sampled: 74 of the die's 368 windows a run. The drc folder names
   windows only by draw order; their places, recovered from the clips, show
-  233 windows drawn on the 1.2 layout and 255 with r11's seeds. The 113
-  never drawn are mostly over the macros and at the die's edges, and 5 lie
+  258 windows drawn on the 1.2 layout and 268 with r11's seeds. The 100
+  never drawn are mostly over the macros and at the die's edges, and 3 lie
   in the standard-cell area (r12).
 - The ECO moved two port paths by more than 2 ps against 1.1 (`in_valid`
   setup and hold, `rst_n` to `in_ready`); the margins left and the cause are
