@@ -39,6 +39,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# The constraints take the core period from CORE_PERIOD (ps), and an SDC line
+# that fails is only a warning here, so its absence stops the run.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD (the core period in ps) is not set"
+}
 read_rtl -top tirano_prs {*}$rtl_files
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
 

@@ -1,3 +1,0 @@
-source eco/netlist.tcl
-source eco/route.tcl
-source eco/final.tcl
