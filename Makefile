@@ -10,6 +10,10 @@ SDC_ALL = $(sort $(wildcard constraints/*.sdc))
 SDC_SYNTH = $(SDC_FUNC) constraints/$(TOP)_interface.sdc
 SDC_LAYOUT = $(SDC_SYNTH) constraints/$(TOP)_shift.sdc
 MODES = func shift capture bist
+# The core period in ps that the constraints read: the flow is timed at the
+# 1.2 GHz grade. The sign-off configurations give each grade's own.
+CORE_PERIOD ?= 833
+export CORE_PERIOD
 FLOW_COMMON = flow/settings.tcl flow/read_kit.tcl $(SDC_LAYOUT) tools/tools.mk
 
 include tools/tools.mk
@@ -137,6 +141,4 @@ include tests/tests.mk
 
 include flow/handoff.mk
 
-include eco/eco.mk
-
-include eco/eco2.mk
+include flow/releases.mk

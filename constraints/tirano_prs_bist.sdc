@@ -1,5 +1,9 @@
 # CLOCKS
-set clk_period 943
+# The core period in ps is the mode's: 833 for the 1.2 GHz grade, 943 for
+# 1.06 GHz. The sign-off configuration gives it as a mode variable and the
+# flow from make; without it the constraints stop.
+if {![info exists ::env(CORE_PERIOD)]} { error "CORE_PERIOD (the core period in ps) is not set" }
+set clk_period $::env(CORE_PERIOD)
 set pclk_period 5000
 set tck_period 20000
 create_clock -name clk -period $clk_period [get_ports clk]

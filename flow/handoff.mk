@@ -1,15 +1,11 @@
 # HAND-OFF VIEWS
-# The defaults hand off release 1.2, the metal-only ECO. Release 1.1 is handed
-# off with make handoff HANDOFF_LAYOUT=build/eco/flow
-# HANDOFF_RUN=build/signoff/tirano_prs_eco
-# HANDOFF_CHECKERBOARD=build/signoff/checkerboard_eco HANDOFF_PREREQUISITES=eco,
-# and 1.0 in the same way with build/flow, build/signoff/tirano_prs,
-# build/signoff/checkerboard and final.
+# The defaults hand off release 2.0 with the sign-off run of its 1.2 GHz
+# grade. Releases 1.0 to 1.2 are handed off from their own commit.
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_LAYOUT = $(ECO2_FLOW_DIR)
-HANDOFF_RUN = $(ECO2_SIGNOFF_OUT)
-HANDOFF_CHECKERBOARD = $(BUILD)/signoff/checkerboard_eco2
-HANDOFF_PREREQUISITES = eco2
+HANDOFF_LAYOUT = $(FLOW_DIR)
+HANDOFF_RUN = $(BUILD)/signoff/$(TOP)_1200
+HANDOFF_CHECKERBOARD = $(BUILD)/signoff/checkerboard
+HANDOFF_PREREQUISITES = final
 CHECKERBOARD_RUN = $(BUILD)/signoff/checkerboard
 
 # Power and drop are computed at the slow corner, 0.63 V.

@@ -148,4 +148,169 @@ package prs_model_pkg;
 
   endclass
 
+  // EVENTS REGISTER
+  // The core clears the bits in the cycle in which it takes a read, which the
+  // ports do not show. The model keeps every clear cycle that fits the reads
+  // so far and the events since, and a read must fit one of them.
+  // Cycles count rising clk edges, an event at the edge that ends its cycle.
+  // A refusal that may or may not set BACKPRESSURE (the core was starting,
+  // stopping or selecting BIST) is kept as a possible bit only.
+  localparam logic [3:0] EVENT_BACKPRESSURE = 4'b1000;
+
+  class event_register;
+
+    int         clear_cycles [$];                // possible clear cycles of the last read, ascending
+    int         taken_cycles [$];                // events that set or may set a bit, ascending
+    logic [3:0] taken_bits [$];
+    bit         taken_sure [$];
+    int         hits;                             // results taken in a read's own clear cycle
+    int         refusal_hits;                     // refusals in a read's own clear cycle
+    int         reads;
+
+    function new();
+      hits = 0;
+      refusal_hits = 0;
+      reads = 0;
+      core_reset(0);
+    endfunction
+
+    static function logic [3:0] reason_bits(logic [2:0] reason);
+      case (reason)
+        REASON_MISS:         return 4'b0001;
+        REASON_LAYER_LIMIT:  return 4'b0010;
+        REASON_WINDOW_ERROR: return 4'b0100;
+        default:             return 4'b0000;
+      endcase
+    endfunction
+
+    function void core_reset(int at);
+      clear_cycles = '{at};
+      taken_cycles.delete();
+      taken_bits.delete();
+      taken_sure.delete();
+    endfunction
+
+    function void add(int at, logic [3:0] bits, bit sure);
+      int last;
+      last = taken_cycles.size() - 1;
+      if (last >= 0 && taken_cycles[last] == at && taken_sure[last] == sure) begin
+        taken_bits[last] |= bits;
+        return;
+      end
+      taken_cycles.push_back(at);
+      taken_bits.push_back(bits);
+      taken_sure.push_back(sure);
+    endfunction
+
+    function void result_taken(int at, logic [2:0] reason);
+      logic [3:0] bits;
+      bits = reason_bits(reason);
+      if (bits != 4'b0000)
+        add(at, bits, 1'b1);
+    endfunction
+
+    function void refusal(int at, bit sure);
+      add(at, EVENT_BACKPRESSURE, sure);
+    endfunction
+
+    // Bits that every later read must return until one clears them
+    function logic [3:0] pending();
+      logic [3:0] bits;
+      bits = 4'b0000;
+      foreach (taken_cycles[index])
+        if (taken_cycles[index] >= clear_cycles[$] && taken_sure[index])
+          bits |= taken_bits[index];
+      return bits;
+    endfunction
+
+    // A read served with value, its clear somewhere in cycles first to last.
+    // Returns 0 when no clear cycle fits.
+    function bit read(int first, int last, logic [31:0] value);
+      bit fits [];
+      int found [$];
+
+      reads++;
+      fits = new[last - first + 1];
+      foreach (clear_cycles[start_index]) begin
+        int         start;
+        int         from;
+        int         index;
+        logic [3:0] sure;
+        logic [3:0] maybe;
+
+        start = clear_cycles[start_index];
+        from = (start + 1 > first) ? start + 1 : first;
+        sure = 4'b0000;
+        maybe = 4'b0000;
+        index = 0;
+        while (index < taken_cycles.size() && taken_cycles[index] < start)
+          index++;
+        for (int clear = from; clear <= last; clear++) begin
+          while (index < taken_cycles.size() && taken_cycles[index] < clear) begin
+            if (taken_sure[index])
+              sure |= taken_bits[index];
+            else
+              maybe |= taken_bits[index];
+            index++;
+          end
+          if (value[31:4] == 28'd0 && (value[3:0] & sure) == sure && (value[3:0] & ~(sure | maybe)) == 4'b0000)
+            fits[clear - first] = 1'b1;
+        end
+      end
+
+      foreach (fits[index])
+        if (fits[index])
+          found.push_back(first + index);
+
+      // An event in the one cycle that fits, with a bit this read lacks
+      if (found.size() == 1)
+        foreach (taken_cycles[index])
+          if (taken_cycles[index] == found[0] && taken_sure[index]) begin
+            if ((taken_bits[index][2:0] & ~value[2:0]) != 3'b000)
+              hits++;
+            if (taken_bits[index][3] && !value[3])
+              refusal_hits++;
+          end
+
+      if (found.size() == 0) begin
+        for (int clear = first; clear <= last; clear++)
+          found.push_back(clear);
+        forget_before(first);
+        clear_cycles = found;
+        return 1'b0;
+      end
+      forget_before(found[0]);
+      clear_cycles = found;
+      return 1'b1;
+    endfunction
+
+    // A read cut short may have cleared in any cycle up to last, or not at all
+    function void cut_read(int first, int last);
+      int merged [$];
+      merged = clear_cycles;
+      for (int clear = first; clear <= last; clear++)
+        merged.push_back(clear);
+      merged = merged.unique();
+      merged.sort();
+      clear_cycles = merged;
+    endfunction
+
+    // A read cut short after the core served it cleared in one of these cycles
+    function void lost_read(int first, int last);
+      clear_cycles.delete();
+      for (int clear = first; clear <= last; clear++)
+        clear_cycles.push_back(clear);
+      forget_before(first);
+    endfunction
+
+    function void forget_before(int at);
+      while (taken_cycles.size() > 0 && taken_cycles[0] < at) begin
+        void'(taken_cycles.pop_front());
+        void'(taken_bits.pop_front());
+        void'(taken_sure.pop_front());
+      end
+    endfunction
+
+  endclass
+
 endpackage

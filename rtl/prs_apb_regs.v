@@ -31,7 +31,10 @@ module prs_apb_regs (
     input  wire        stop_set,
     input  wire        core_idle,
     input  wire        bist_drain,
-    input  wire        bist_active
+    input  wire        bist_active,
+    input  wire        result_taken,
+    input  wire [2:0]  result_reason,
+    input  wire        beat_refused
 );
 
     localparam [31:0] BLOCK_ID = 32'h5052_5301;
@@ -39,6 +42,10 @@ module prs_apb_regs (
     localparam [1:0] KIND_CONTROL = 2'd0;
     localparam [1:0] KIND_TRANS   = 2'd1;
     localparam [1:0] KIND_STATE   = 2'd2;
+
+    localparam [2:0] REASON_MISS         = 3'd2;
+    localparam [2:0] REASON_LAYER_LIMIT  = 3'd4;
+    localparam [2:0] REASON_WINDOW_ERROR = 3'd5;
 
     // ------------------------------------------------------------------
     // PCLK SIDE
@@ -94,20 +101,22 @@ module prs_apb_regs (
     wire       is_id        = page_control && paddr[7:2] == 6'd0;
     wire       is_control   = page_control && paddr[7:2] == 6'd1;
     wire       is_status    = page_control && paddr[7:2] == 6'd2;
+    wire       is_events    = page_control && paddr[7:2] == 6'd3;
     wire       is_table     = page_trans || page_state;
     wire       is_high      = paddr[2];
-    wire       is_core      = is_control || is_table;
+    wire       is_command   = is_control || is_events;   // control kind, index 0 or 1
+    wire       is_core      = is_command || is_table;
     wire       stage_only   = is_table && !is_high && pwrite;
-    wire [1:0] kind         = is_control ? KIND_CONTROL : (page_trans ? KIND_TRANS : KIND_STATE);
+    wire [1:0] kind         = is_command ? KIND_CONTROL : (page_trans ? KIND_TRANS : KIND_STATE);
 
     // entry sent with a HI write
-    wire [47:0] write_entry = is_control ? {47'd0, pwdata[0]} :
+    wire [47:0] write_entry = is_command ? {47'd0, pwdata[0]} :
                               page_trans ? {pwdata[15:0], trans_low} :
                                            {2'd0, pwdata[13:0], state_low};
 
     // word returned by a core read
     wire [31:0] core_word = result_error                 ? 32'd0 :
-                            request_kind == KIND_CONTROL ? {31'd0, result_data[0]} :
+                            request_kind == KIND_CONTROL ? {28'd0, result_data[3:0]} :
                             request_high                 ? {16'd0, result_data[47:32]} :
                                                            result_data[31:0];
 
@@ -211,6 +220,8 @@ module prs_apb_regs (
     reg         withdrawn;                      // request dropped by presetn while in work
     reg  [1:0]  active_kind;
     reg         active_write;
+    reg  [3:0]  events;                         // BACKPRESSURE, WINDOW_ERROR, LAYER_LIMIT, MISS
+    reg         started;                        // started and BIST not selected, one cycle back
 
     wire        request_clk;
 
@@ -225,6 +236,7 @@ module prs_apb_regs (
     wire read_trans    = execute && active_kind == KIND_TRANS && !active_write;
     wire read_control  = execute && active_kind == KIND_CONTROL && !active_write;
     wire write_control = execute && active_kind == KIND_CONTROL && active_write;
+    wire read_events   = read_control && tt_wr_index[0];
     wire state_done    = c_state == C_STATE_READ && st_rd_done;
     wire load_result   = read_trans || read_control || state_done;
 
@@ -261,6 +273,8 @@ module prs_apb_regs (
             end
             if (read_trans)
                 result_data <= tt_rd_data;
+            else if (read_events)
+                result_data <= {44'd0, events};
             else if (read_control)
                 result_data <= {47'd0, stop};
             else if (state_done)
@@ -283,6 +297,28 @@ module prs_apb_regs (
         st_wr_valid = c_state == C_STATE_WRITE && !bist_active;
     end
 
+    // EVENTS
+    // A read clears the bits that it returns, and a result taken in the same cycle
+    // sets its bit again for the next read.
+    // BACKPRESSURE counts a beat refused while in_ready was decided with the
+    // core started and BIST not selected. in_ready is registered, so that is
+    // the state of the cycle before, which 'started' holds. Both flops are
+    // spare scan flops without a reset pin, so the core reset is synchronous.
+    wire [3:0]  event_set = {beat_refused && started,
+                             result_taken && result_reason == REASON_WINDOW_ERROR,
+                             result_taken && result_reason == REASON_LAYER_LIMIT,
+                             result_taken && result_reason == REASON_MISS};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            events <= 4'd0;
+            started <= 1'b0;
+        end else begin
+            events <= (read_events ? 4'd0 : events) | event_set;
+            started <= !stop && !bist_drain;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             c_state <= C_IDLE;
@@ -298,7 +334,7 @@ module prs_apb_regs (
 
             if (stop_set)
                 stop <= 1'b1;
-            else if (write_control)
+            else if (write_control && !tt_wr_index[0])
                 stop <= tt_wr_data[0];
 
             if (accept)

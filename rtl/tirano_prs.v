@@ -134,6 +134,11 @@ module tirano_prs #(
     wire [45:0] st_rd_data;
     wire        stop;
 
+    // result taken at the port, with its end reason, for EVENTS
+    wire        result_taken = res_valid & res_ready;
+    // an offered beat refused at the ingress port, for EVENTS bit 3
+    wire        beat_refused = in_valid & ~in_ready;
+
     prs_apb_regs u_apb_regs (
         .pclk        (pclk),
         .preset_n    (rst_apb_n),
@@ -164,7 +169,10 @@ module tirano_prs #(
         .stop_set    (bist_stop_set),
         .core_idle   (core_idle),
         .bist_drain  (bist_drain),
-        .bist_active (bist_active)
+        .bist_active (bist_active),
+        .result_taken  (result_taken),
+        .result_reason (res_data[255:253]),
+        .beat_refused  (beat_refused)
     );
 
     // INGRESS

@@ -1,5 +1,3 @@
-# Tirano-PRS parser block, ASAP7, one flat level
-
 kind = "block"
 kit = "asap7"
 cells = 104000                 # ceiling: twice the planned 52,000 cells

@@ -10,6 +10,7 @@ module tb_tirano_prs;
   localparam logic [11:0] A_ID      = 12'h000;
   localparam logic [11:0] A_CONTROL = 12'h004;
   localparam logic [11:0] A_STATUS  = 12'h008;
+  localparam logic [11:0] A_EVENTS  = 12'h00c;
   localparam logic [11:0] A_TRANS   = 12'h100;
   localparam logic [11:0] A_STATE   = 12'h200;
   localparam logic [31:0] BLOCK_ID  = 32'h5052_5301;
@@ -182,6 +183,7 @@ module tb_tirano_prs;
   int           stall_later_beat = 0;
   int           accept_cycle_of [int];
   int           passes_of [int];
+  event_register event_model = new();
 
   // Traffic settings, changed by the runs
   typedef enum int {SOURCE_NONE, SOURCE_SATURATE, SOURCE_PACED} source_mode_t;
@@ -364,6 +366,27 @@ module tb_tirano_prs;
   logic [255:0] previous_data;
   logic [15:0]  previous_tag;
 
+  // BACKPRESSURE
+  // A refusal (in_valid 1, in_ready 0) sets the bit when the core was started
+  // with BIST deselected in the cycle before. The bench knows that state only
+  // between its own CONTROL writes and TAP scans, so a refusal inside one of
+  // those spans may or may not set the bit.
+  typedef enum int {REFUSAL_NONE, REFUSAL_MAYBE, REFUSAL_COUNTS} refusal_t;
+
+  bit       control_busy = 1'b0;                // CONTROL write under way
+  logic     control_value = 1'b0;
+  bit       control_from_idle = 1'b0;           // a start with no packet in flight
+  bit       started_seen = 1'b0;                // in_ready 1 since that write began
+  refusal_t refusal_before = REFUSAL_NONE;
+  int       refusals_counted = 0;
+  int       refusals_maybe = 0;
+  int       refusals_stopped = 0;
+  int       refusals_starting = 0;              // during a start, before in_ready rose
+  int       refusals_bist = 0;                  // BIST selected, core not yet stopped
+  int       probe_at = -1;                      // an orphan beat is offered after this edge
+  int       release_at = -1;                    // res_ready is 1 for the cycle after this edge
+  int       latency_of [int];
+
   function automatic void check_result(logic [15:0] tag, logic [255:0] data);
     pending_t entry;
     int       latency;
@@ -384,6 +407,7 @@ module tb_tirano_prs;
                entry.outcome.result[252:248], entry.outcome.passes, entry.outcome.result[243:240]);
     end
     results_seen++;
+    latency_of[entry.index] = latency;
     last_latency = latency;
     last_passes = int'(data[247:244]) + 1;
   endfunction
@@ -442,12 +466,17 @@ module tb_tirano_prs;
       else if (res_data !== previous_data || res_tag !== previous_tag)
         fail("res_data or res_tag changed while res_ready was low");
     end
-    if (rst_n && res_valid === 1'b1 && res_ready)
+    if (rst_n && res_valid === 1'b1 && res_ready) begin
       check_result(res_tag, res_data);
+      event_model.result_taken(cycle, res_data[255:253]);
+    end
     previous_valid = rst_n && res_valid === 1'b1;
     previous_ready = res_ready;
     previous_data = res_data;
     previous_tag = res_tag;
+
+    // Refusals
+    judge_refusal();
 
     // Ingress handshake
     if (presenting && in_ready === 1'b1) begin
@@ -505,17 +534,27 @@ module tb_tirano_prs;
       in_data <= noisy_fields ? {16{packet_builder::random_word()}} : '0;
     end
 
+    // Orphan beat for one cycle, between packets
+    if (cycle == probe_at && !presenting && !has_current) begin
+      in_valid <= 1'b1;
+      in_sop <= 1'b0;
+      in_eop <= 1'b0;
+    end
+
     // Result backpressure
     case (ready_mode)
       READY_ALWAYS: res_ready <= 1'b1;
       READY_LOW:    res_ready <= 1'b0;
       default:      res_ready <= packet_builder::random_below(100) < ready_percent;
     endcase
+    if (cycle == release_at)
+      res_ready <= 1'b1;
   end
 
   // A core reset drops every packet in flight
   always @(negedge rst_n) begin
     expected.delete();
+    event_model.core_reset(cycle);
     previous_valid = 1'b0;
     #(clk_period * 0.05);
     if ($realtime > 1.0) begin
@@ -566,16 +605,33 @@ module tb_tirano_prs;
   // must then start in the same instant, has its setup phase in the cycle
   // right after that access phase: back-to-back transfers, as APB allows.
   bit apb_chained = 1'b0;
+  int apb_first_cycle = 0;                         // clk cycles from psel to pready of the last transfer
+  int apb_last_cycle = 0;
+  realtime apb_select_time = 0.0;
+  realtime apb_ready_time = 0.0;
 
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error, input bit keep_select = 1'b0);
     int   waited;
     logic ready;
+    bit   control;
+
+    // The core may take a CONTROL write in any cycle until pready
+    control = write && address[11:2] == A_CONTROL[11:2];
+    if (control) begin
+      control_busy = 1'b1;
+      control_value = wdata[0];
+      control_from_idle = expected.size() == 0;
+      started_seen = 1'b0;
+    end
+
     if (!apb_chained) begin
       @(posedge pclk);
       #0.5;
     end
     apb_chained = 1'b0;
+    apb_first_cycle = cycle;
+    apb_select_time = $realtime;
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -590,6 +646,8 @@ module tb_tirano_prs;
       ready = pready;
       rdata = prdata;
       error = pslverr;
+      apb_last_cycle = cycle;
+      apb_ready_time = $realtime;
       @(posedge pclk);
       waited++;
     end while (ready !== 1'b1 && waited < APB_TIMEOUT && presetn);
@@ -599,6 +657,8 @@ module tb_tirano_prs;
       fail($sformatf("pready never came for %s of %h", write ? "write" : "read", address));
       error = 1'b1;
     end
+    if (control)
+      control_busy = 1'b0;
     #0.5;
     if (keep_select && ready === 1'b1 && presetn) begin
       apb_chained = 1'b1;
@@ -643,6 +703,58 @@ module tb_tirano_prs;
     block_idle = quiet_count == QUIET_CYCLES;
   end
 
+  // State of the cycle that ends at this edge, as far as the bench knows it
+  function automatic refusal_t refusal_state();
+    if (!rst_n)
+      return REFUSAL_NONE;
+    if (control_busy) begin
+      if (control_value)
+        return REFUSAL_MAYBE;
+      if (started_seen)
+        return REFUSAL_COUNTS;
+      return control_from_idle ? REFUSAL_NONE : REFUSAL_MAYBE;
+    end
+    if (bist_selected)
+      return (bist_refuse_after >= 0 && cycle > bist_refuse_after) ? REFUSAL_NONE : REFUSAL_MAYBE;
+    if (expect_stopped)
+      return REFUSAL_NONE;
+    return REFUSAL_COUNTS;
+  endfunction
+
+  // Called at each rising clk edge, after cycle has moved on. A refusal is
+  // judged by the state of the cycle before, and is taken as possible only
+  // when the bench's view changed across the two edges.
+  function automatic void judge_refusal();
+    refusal_t now;
+    refusal_t judged;
+
+    if (control_busy && in_ready === 1'b1)
+      started_seen = 1'b1;
+    now = refusal_state();
+    if (rst_n && in_valid === 1'b1 && in_ready !== 1'b1) begin
+      judged = (refusal_before == now) ? now : REFUSAL_MAYBE;
+      case (judged)
+        REFUSAL_COUNTS: begin
+          refusals_counted++;
+          event_model.refusal(cycle, 1'b1);
+        end
+        REFUSAL_MAYBE: begin
+          refusals_maybe++;
+          event_model.refusal(cycle, 1'b0);
+        end
+        default: begin
+          if (control_busy && !control_value)
+            refusals_starting++;
+          else if (bist_selected && !expect_stopped)
+            refusals_bist++;
+          else
+            refusals_stopped++;
+        end
+      endcase
+    end
+    refusal_before = now;
+  endfunction
+
   typedef struct {
     logic        write;
     logic [11:0] address;
@@ -651,8 +763,12 @@ module tb_tirano_prs;
     logic        error;                            // expected pslverr
   } apb_step_t;
 
+  int chained_event_reads = 0;
+  int chained_backpressure = 0;
+
   // Transfers back to back, psel at 1 from the first setup phase to the last
-  // access phase; each transfer must give its own outcome
+  // access phase; each transfer must give its own outcome. An EVENTS read is
+  // checked against the model, not against rdata.
   task automatic apb_back_to_back(apb_step_t steps [$]);
     logic [31:0] rdata;
     logic        error;
@@ -666,7 +782,14 @@ module tb_tirano_prs;
       if (error !== steps[index].error)
         fail($sformatf("back-to-back %s of %h (step %0d) ended with pslverr %b, expected %b",
                        kind, steps[index].address, index, error, steps[index].error));
-      else if (!steps[index].write && rdata !== steps[index].rdata)
+      else if (!steps[index].write && steps[index].address[11:2] == A_EVENTS[11:2]) begin
+        chained_event_reads++;
+        if (rdata[3])
+          chained_backpressure++;
+        if (!event_model.read(apb_first_cycle, apb_last_cycle, rdata))
+          fail($sformatf("back-to-back EVENTS read (step %0d) gave %h, which fits no clear in cycles %0d to %0d",
+                         index, rdata, apb_first_cycle, apb_last_cycle));
+      end else if (!steps[index].write && rdata !== steps[index].rdata)
         fail($sformatf("back-to-back read of %h (step %0d) gave %h, expected %h",
                        steps[index].address, index, rdata, steps[index].rdata));
     end
@@ -706,6 +829,158 @@ module tb_tirano_prs;
 
   task automatic status_read(output logic [31:0] value);
     reg_read(A_STATUS, value);
+  endtask
+
+  // EVENTS
+  int backpressure_reads = 0;                     // reads that returned a refusal known to count
+
+  task automatic events_read(input string where, output logic [31:0] value);
+    logic       error;
+    logic [3:0] pending;
+    pending = event_model.pending();
+    apb_access(1'b0, A_EVENTS, 32'd0, value, error);
+    if (error === 1'b0 && pending[3] && value[3] === 1'b1)
+      backpressure_reads++;
+    if (error !== 1'b0)
+      fail($sformatf("EVENTS read (%s) ended with pslverr", where));
+    else if (!event_model.read(apb_first_cycle, apb_last_cycle, value))
+      fail($sformatf("EVENTS reads %h (%s), which fits no clear in cycles %0d to %0d; %b was pending",
+                     value, where, apb_first_cycle, apb_last_cycle, pending));
+  endtask
+
+  task automatic events_check(string where);
+    logic [31:0] unused;
+    events_read(where, unused);
+  endtask
+
+  task automatic events_write(logic [31:0] value);
+    logic [31:0] rdata;
+    logic        error;
+    apb_access(1'b1, A_EVENTS, value, rdata, error);
+    if (error !== 1'b0 || rdata !== 32'd0)
+      fail($sformatf("write of %h to EVENTS ended with pslverr %b and prdata %h", value, error, rdata));
+  endtask
+
+  task automatic events_expect_pending(string where);
+    if (event_model.pending() == 4'b0000)
+      fail($sformatf("no EVENTS bit is pending %s", where));
+  endtask
+
+  // Reads EVENTS at random gaps until count packets are accepted
+  task automatic wait_accepted_reading(int count, int limit = 20000);
+    int start;
+    start = cycle;
+    while (packets_accepted < count && cycle - start < limit) begin
+      events_check("under traffic");
+      wait_cycles(packet_builder::random_range(0, 60));
+    end
+    if (packets_accepted < count)
+      fail($sformatf("only %0d of %0d packets accepted", packets_accepted, count));
+  endtask
+
+  // One result of each reason that sets a bit is held back, then the three
+  // leave while a read is under way, the first two back to back. The burst
+  // moves by a cycle a round over the span in which the clear falls (about 9
+  // cycles after psel rises), so that in some rounds the second result is
+  // taken in the clear cycle and the first shows that it was.
+  task automatic event_bursts(int rounds);
+    stack_kind_t   kinds [3] = '{STACK_ARP, STACK_PROBE, STACK_LOOP};
+    logic [2:0]    reasons [3] = '{REASON_MISS, REASON_WINDOW_ERROR, REASON_LAYER_LIMIT};
+    packet_image_t image;
+    tx_packet_t    packet;
+
+    for (int round = 0; round < rounds; round++) begin
+      ready_mode = READY_LOW;
+      foreach (kinds[index]) begin
+        image = packet_builder::build_stack(kinds[index]);
+        packet_builder::pad_to(image, 128);
+        packet = make_packet(image, 128);
+        if (packet.outcome.result[255:253] != reasons[index])
+          fail($sformatf("burst packet %0d ends with reason %0d", index, packet.outcome.result[255:253]));
+        send_queue.push_back(packet);
+      end
+      wait_accepted(packets_accepted + 3);
+      wait_cycles(100);
+      events_check("before a burst");
+
+      fork
+        events_check("during a burst");
+        begin
+          wait (psel === 1'b1);
+          wait_cycles(4 + round % 6);
+          ready_mode = READY_ALWAYS;
+        end
+      join
+      wait_drain();
+      events_check("after a burst");
+    end
+  endtask
+
+  // SLOTS FULL AND REFUSALS
+  // Waits for the source to empty, then closes the result port and tops up
+  // every slot with packets of one kind
+  task automatic fill_slots(stack_kind_t kind, logic [2:0] reason);
+    packet_image_t image;
+    tx_packet_t    packet;
+    int            missing;
+    int            start;
+
+    source_mode = SOURCE_NONE;
+    start = cycle;
+    while ((has_current || send_queue.size() > 0) && cycle - start < 4000)
+      @(posedge clk);
+    if (has_current || send_queue.size() > 0)
+      fail("source did not empty before the slots were filled");
+    ready_mode = READY_LOW;
+    wait_cycles(2);
+    missing = SLOTS - expected.size();
+    for (int index = 0; index < missing; index++) begin
+      image = packet_builder::build_stack(kind);
+      packet_builder::pad_to(image, 64);
+      packet = make_packet(image, 64);
+      if (packet.outcome.result[255:253] != reason)
+        fail($sformatf("filling packet ends with reason %0d, expected %0d", packet.outcome.result[255:253], reason));
+      send_queue.push_back(packet);
+    end
+    wait_accepted(packets_accepted + missing, 2000);
+    wait_cycles(4);
+    if (expected.size() != SLOTS)
+      fail($sformatf("%0d slots hold a packet, expected %0d", expected.size(), SLOTS));
+  endtask
+
+  // One orphan beat with every slot full, which must be refused. The result
+  // port stays closed.
+  task automatic refuse_once();
+    int counted;
+    fill_slots(STACK_ETH_IPV4_TCP, REASON_ACCEPT);
+    counted = refusals_counted;
+    probe_at = cycle + 1;
+    wait_cycles(4);
+    if (refusals_counted != counted + 1)
+      fail($sformatf("%0d refusals counted for one orphan beat with every slot full", refusals_counted - counted));
+  endtask
+
+  // With every slot holding a MISS result, one result leaves and one orphan
+  // beat is refused in the cycle after, while a read is under way. The pair
+  // moves by a cycle a round over the span in which the clear falls. In a
+  // round where the read returns MISS without BACKPRESSURE the refusal fell
+  // in the clear cycle, and the next read must return it.
+  task automatic refusal_bursts(int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      fill_slots(STACK_ARP, REASON_MISS);
+      events_check("before a refusal");
+      fork
+        events_check("during a refusal");
+        begin
+          wait (psel === 1'b1);
+          release_at = cycle + 3 + round % 8;
+          probe_at = release_at + 1;
+        end
+      join
+      events_check("after a refusal");
+    end
+    ready_mode = READY_ALWAYS;
+    wait_drain();
   endtask
 
   // TABLE ACCESS
@@ -969,6 +1244,54 @@ module tb_tirano_prs;
       fail($sformatf("result latency %0d is above 20", result_latency));
     if (reentry > 6)
       fail($sformatf("re-entry latency %0d is above 6", reentry));
+    reentry_meets_first(worst);
+  endtask
+
+  // A packet of two or three passes, then a one-pass packet whose first beat
+  // comes a cycle later each round. Its first pass would share a cycle with
+  // a re-entry when it comes 16 or 32 cycles after the other packet's. It is
+  // then taken and held, so it takes one cycle more, and nothing is refused.
+  task automatic reentry_meets_first(int latency [3]);
+    stack_kind_t   kinds [2] = '{STACK_QINQ_IPV4_TCP, STACK_MPLS4_CW_ETH_IPV4_TCP};
+    int            lengths [2] = '{64, 128};
+    packet_image_t image;
+    tx_packet_t    first;
+    tx_packet_t    second;
+    int            held;
+
+    events_check("before the re-entry sweep");
+    held = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 8; offset <= 40; offset++) begin
+        image = packet_builder::build_stack(kinds[kind]);
+        packet_builder::pad_to(image, lengths[kind]);
+        first = make_packet(image, lengths[kind]);
+        image = packet_builder::build_stack(STACK_ETH_IPV4_TCP);
+        packet_builder::pad_to(image, 64);
+        second = make_packet(image, 64);
+        send_queue.push_back(first);
+        wait_accepted(packets_accepted + 1, 200);
+        wait_cycles(offset);
+        send_queue.push_back(second);
+        wait_drain(2000);
+
+        if (latency_of[first.index] != latency[kind + 1])
+          fail($sformatf("%0d-pass packet took %0d cycles beside a new packet, expected %0d",
+                         kind + 2, latency_of[first.index], latency[kind + 1]));
+        if (latency_of[second.index] == latency[0] + 1)
+          held++;
+        else if (latency_of[second.index] != latency[0])
+          fail($sformatf("one-pass packet %0d cycles after a %0d-pass one took %0d cycles",
+                         accept_cycle_of[second.index] - accept_cycle_of[first.index], kind + 2,
+                         latency_of[second.index]));
+        wait_cycles(40);
+      end
+    events_check("after the re-entry sweep");
+    note($sformatf("%0d first beats held for a re-entry grant", held));
+    if (held == 0)
+      fail("no first beat met a re-entry grant");
+    if (refusals_counted + refusals_maybe > 0)
+      fail($sformatf("%0d beats refused without load", refusals_counted + refusals_maybe));
   endtask
 
   task automatic short_traffic(int count);
@@ -1079,6 +1402,7 @@ module tb_tirano_prs;
   task automatic run_random();
     int limit;
     int stall_start;
+    int counted;
 
     bring_up(TRAFFIC_RANDOM);
     noisy_fields = 1'b1;
@@ -1090,33 +1414,50 @@ module tb_tirano_prs;
     ready_mode = READY_RANDOM;
     ready_percent = 70;
     source_mode = SOURCE_SATURATE;
-    wait_accepted(200);
+    wait_accepted_reading(200);
 
-    // Long stall with the result port closed
+    // Long stall with the result port closed. A result that waits sets no bit.
     ready_mode = READY_LOW;
     stall_start = cycle;
     while (expected.size() < SLOTS && cycle - stall_start < 3000)
       @(posedge clk);
-    wait_cycles(200);
+    counted = refusals_counted;
+    while (refusals_counted == counted && cycle - stall_start < 3200)
+      @(posedge clk);
+    if (!event_model.pending()[3])
+      fail("no beat refused with every slot full");
+    events_check("result port closed");
+    events_check("result port closed");
+    wait_cycles(150);
     note($sformatf("result port stalled with %0d packets in flight", expected.size()));
     if (expected.size() < 16)
       fail($sformatf("only %0d packets in flight during the stall", expected.size()));
     ready_mode = READY_RANDOM;
 
-    wait_accepted(packets_accepted + 400);
+    wait_accepted_reading(packets_accepted + 400);
     gap_between_percent = 0;
     gap_inside_percent = 0;
     ready_mode = READY_ALWAYS;
-    wait_accepted(packets_accepted + 200);
+    wait_accepted_reading(packets_accepted + 200);
     wait_drain();
     note($sformatf("%0d packets checked, at most %0d in flight", results_seen, max_in_flight));
+
+    events_check("after the drain");
+    event_bursts(36);
+    if (event_model.hits == 0)
+      fail("no result was taken in the clear cycle of an EVENTS read");
+    refusal_bursts(40);
+    if (event_model.refusal_hits == 0)
+      fail("no beat was refused in the clear cycle of an EVENTS read");
+    if (backpressure_reads == 0)
+      fail("no EVENTS read returned BACKPRESSURE");
   endtask
 
   task automatic run_tables();
     int          live_states [9] = '{S_ETH, S_VLAN, S_MPLS, S_CW, S_IPV4, S_TCP, S_UDP, S_IPV6, S_HOPOPT};
     int          deep_states [4] = '{S_MPLS, S_IPV4, S_MPLS, S_ROUTING};
     logic [31:0] value;
-    logic [11:0] unlisted [6] = '{12'h00c, 12'h010, 12'h0fc, 12'h300, 12'h800, 12'hffc};
+    logic [11:0] unlisted [6] = '{12'h0f4, 12'h010, 12'h0fc, 12'h300, 12'h800, 12'hffc};
     parse_graph_t graph;
 
     power_on();
@@ -1135,7 +1476,7 @@ module tb_tirano_prs;
     // Back to back, errors next to core transfers that wait for the handshake
     // and to transfers that end at once: an error belongs to its own transfer
     apb_back_to_back('{
-      '{1'b0, 12'h00c,           32'h0,         32'h0,    1'b1},
+      '{1'b0, 12'h0f4,           32'h0,         32'h0,    1'b1},
       '{1'b0, A_CONTROL,         32'h0,         32'h1,    1'b0},
       '{1'b1, 12'h800,           32'h1234_5678, 32'h0,    1'b1},
       '{1'b0, A_ID,              32'h0,         BLOCK_ID, 1'b0},
@@ -1214,6 +1555,42 @@ module tb_tirano_prs;
     check_trans(T_SPARE);
     check_state(S_ETH);
     wait_drain();
+
+    // EVENTS while stopped. A write neither clears nor sets a bit.
+    reg_write(A_CONTROL, 32'd1);
+    expect_stopped = 1'b1;
+    events_expect_pending("after the traffic");
+    events_write(32'hffff_ffff);
+    events_read("stopped", value);
+    if (value == 32'd0)
+      fail("EVENTS reads 0 while stopped");
+    events_write(32'h0000_0007);
+    events_read("stopped, after a write", value);
+    if (value != 32'd0)
+      fail($sformatf("EVENTS reads %h after it was cleared", value));
+    start_core();
+
+    // EVENTS among transfers back to back, with BACKPRESSURE and MISS
+    // pending. No CONTROL access, write or error may clear a bit.
+    fill_slots(STACK_ARP, REASON_MISS);
+    refuse_once();
+    ready_mode = READY_ALWAYS;
+    wait_drain();
+    if (event_model.pending() !== 4'b1001)
+      fail($sformatf("EVENTS bits %b pending before the back-to-back reads, expected 1001", event_model.pending()));
+    apb_back_to_back('{
+      '{1'b0, A_CONTROL,         32'h0,         32'h0,    1'b0},
+      '{1'b1, A_CONTROL,         32'h0,         32'h0,    1'b0},
+      '{1'b1, A_EVENTS,          32'hffff_ffff, 32'h0,    1'b0},
+      '{1'b0, 12'h0f4,           32'h0,         32'h0,    1'b1},
+      '{1'b0, A_EVENTS,          32'h0,         32'h0,    1'b0},
+      '{1'b0, A_EVENTS,          32'h0,         32'h0,    1'b0},
+      '{1'b0, A_STATE + 12'h00c, 32'h0,         {18'd0, current_graph.states[1][45:32]}, 1'b0},
+      '{1'b0, A_CONTROL,         32'h0,         32'h0,    1'b0},
+      '{1'b0, A_EVENTS,          32'h0,         32'h0,    1'b0}});
+    note($sformatf("%0d EVENTS reads back to back, %0d with BACKPRESSURE", chained_event_reads, chained_backpressure));
+    if (chained_backpressure == 0)
+      fail("no back-to-back EVENTS read returned BACKPRESSURE");
   endtask
 
   // Core reset in mid-traffic, then reload
@@ -1221,6 +1598,7 @@ module tb_tirano_prs;
     logic [31:0] value;
     logic        error;
 
+    events_expect_pending("before the core reset");
     @(posedge clk);
     #(clk_period * 0.3);
     expect_stopped = 1'b1;
@@ -1228,6 +1606,8 @@ module tb_tirano_prs;
     repeat (4) @(posedge pclk);
     expect_slverr(1'b0, A_CONTROL, "core in reset");
     expect_slverr(1'b1, A_CONTROL, "core in reset");
+    expect_slverr(1'b0, A_EVENTS, "core in reset");
+    expect_slverr(1'b1, A_EVENTS, "core in reset");
     expect_slverr(1'b1, A_TRANS + 12'd4, "core in reset");
     expect_slverr(1'b0, A_STATE, "core in reset");
     status_read(value);
@@ -1243,6 +1623,9 @@ module tb_tirano_prs;
     if (!error && value[0] !== 1'b1)
       fail($sformatf("CONTROL reads %h right after core reset", value));
     reg_expect(A_CONTROL, 32'd1, 32'd1);
+    events_read("after core reset", value);
+    if (value != 32'd0)
+      fail($sformatf("EVENTS reads %h after core reset", value));
 
     // Every transition entry is invalid after a core reset
     for (int index = 0; index < 32; index++) begin
@@ -1254,11 +1637,18 @@ module tb_tirano_prs;
     start_core();
   endtask
 
+  int cuts_lost = 0;
+  int cuts_kept = 0;
+
   task automatic run_resets();
     logic [31:0] value;
     logic        error;
     logic [31:0] unused;
     logic [14:0] status;
+    logic [3:0]  pending;
+    int          counted;
+    int          start;
+    realtime     served;
 
     bring_up(TRAFFIC_RANDOM);
     gap_between_percent = 15;
@@ -1268,11 +1658,24 @@ module tb_tirano_prs;
     source_mode = SOURCE_SATURATE;
     wait_accepted(80);
 
-    // rst_n alone
+    // rst_n alone, with every slot full and beats refused
+    ready_mode = READY_LOW;
+    counted = refusals_counted;
+    start = cycle;
+    while (refusals_counted < counted + 20 && cycle - start < 2000)
+      @(posedge clk);
+    if (!event_model.pending()[3])
+      fail("BACKPRESSURE is not pending before the core reset");
     core_reset_pulse();
+    ready_mode = READY_RANDOM;
     wait_accepted(packets_accepted + 80);
 
-    // presetn alone, cutting a table write that changes nothing
+    // presetn alone, cutting a table write that changes nothing. Results and
+    // beats are held back meanwhile, so the EVENTS bits pending before must
+    // read back.
+    refuse_once();
+    if (!event_model.pending()[3])
+      fail("BACKPRESSURE is not pending before presetn");
     reg_write(A_TRANS + 12'd8, current_graph.transitions[1][31:0]);
     fork
       begin
@@ -1294,6 +1697,59 @@ module tb_tirano_prs;
     join
     reg_expect(A_ID, BLOCK_ID);
     check_trans(1);
+    events_read("after presetn", value);
+    if (value == 32'd0)
+      fail("EVENTS reads 0 after presetn");
+
+    // An EVENTS read cut by presetn after the core served it loses the bits.
+    // The cut comes one pclk cycle before pready would, which is later than
+    // the core takes the request by the acknowledge synchronizer's two
+    // cycles. The time is taken from a read just before.
+    for (int round = 0; round < 3; round++) begin
+      events_check("to time a read");
+      served = apb_ready_time - apb_select_time;
+      refuse_once();
+      pending = event_model.pending();
+      fork
+        apb_access(1'b0, A_EVENTS, 32'd0, unused, error);
+        begin
+          wait (psel === 1'b1);
+          #(served - 5.0);
+          presetn = 1'b0;
+          event_model.lost_read(apb_first_cycle, cycle);
+          repeat (4) @(posedge pclk);
+          @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      events_read("after a read cut once served", value);
+      if (pending[3] && value == 32'd0)
+        cuts_lost++;
+
+      // One cut in its setup phase, before the request can reach the core,
+      // leaves the bits for the next read
+      refuse_once();
+      pending = event_model.pending();
+      fork
+        apb_access(1'b0, A_EVENTS, 32'd0, unused, error);
+        begin
+          wait (psel === 1'b1);
+          #1.0;
+          presetn = 1'b0;
+          repeat (4) @(posedge pclk);
+          @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      events_read("after a read cut before the core took it", value);
+      if (pending[3] && value[3:0] == pending)
+        cuts_kept++;
+    end
+    note($sformatf("reads cut by presetn: %0d lost the bits, %0d kept them", cuts_lost, cuts_kept));
+    if (cuts_lost == 0 || cuts_kept == 0)
+      fail("a read cut by presetn was not seen to lose and to keep the bits");
+    ready_mode = READY_RANDOM;
+    source_mode = SOURCE_SATURATE;
     wait_accepted(packets_accepted + 60);
 
     // trst_n alone returns the TAP to IDCODE
@@ -1359,6 +1815,7 @@ module tb_tirano_prs;
     if (!hold_ingress)
       fail("no four-beat packet to hold");
     source_mode = SOURCE_NONE;
+    events_check("before BIST");
     bist_select(1'b1);
     bist_refuse_after = cycle + BIST_REFUSE_CYCLES;
     wait_cycles(60);
@@ -1367,6 +1824,10 @@ module tb_tirano_prs;
       fail($sformatf("STATUS %b while an open packet holds BIST back", value[4:0]));
     wait_cycles(100);
     hold_ingress = 1'b0;
+
+    // A new packet waits behind the open one through the drain, the March
+    // and the start. None of its refusals may set BACKPRESSURE.
+    send_queue.push_back(make_traffic_packet());
 
     value = 32'd0;
     for (int poll = 0; poll < 2000 && value[ST_BIST_ACTIVE] !== 1'b1; poll++)
@@ -1378,6 +1839,7 @@ module tb_tirano_prs;
       fail($sformatf("March started with %0d packets in flight", expected.size()));
     expect_slverr(1'b0, A_STATE + 12'h10, "March running");
     expect_slverr(1'b1, A_STATE + 12'h14, "March running");
+    events_check("March running");
 
     bist_wait_done(30000, done);
     bist_status(status);
@@ -1387,6 +1849,12 @@ module tb_tirano_prs;
     bist_refuse_after = -1;
     load_tables(main_graph());
     start_core();
+    wait_drain();
+    events_check("after the start");
+    if (refusals_bist == 0)
+      fail("no beat was refused while BIST drained the core");
+    if (refusals_starting == 0)
+      fail("no beat waited across the start");
     source_mode = SOURCE_PACED;
     wait_accepted(packets_accepted + 40);
     wait_drain();
@@ -1527,8 +1995,16 @@ module tb_tirano_prs;
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
+    // Every run ends with an EVENTS read against what it refused and took
+    if (rst_n)
+      events_check("at the end");
+
     // Nothing may leave after the drain, and the block ends quiet
     wait_cycles(QUIET_CYCLES + 50);
+    note($sformatf("%0d EVENTS reads checked, %0d results and %0d refusals in a read's own clear cycle",
+                   event_model.reads, event_model.hits, event_model.refusal_hits));
+    note($sformatf("refusals: %0d counted, %0d possible, %0d stopped, %0d starting, %0d in BIST; %0d reads returned a counted one",
+                   refusals_counted, refusals_maybe, refusals_stopped, refusals_starting, refusals_bist, backpressure_reads));
     note($sformatf("%0d packets accepted, %0d results checked, %0d errors", packets_accepted, results_seen, errors));
     if (errors == 0)
       $display("BENCH PASS");

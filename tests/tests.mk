@@ -1,10 +1,10 @@
-SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_CONFIG = signoff/$(TOP)_1200.toml
 SIM_DIR = $(BUILD)/sim
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 VIEW_FILES = $(sort $(wildcard views/*.v)) $(sort $(wildcard views/cells/*.v))
 
-.PHONY: four-state bench sim signoff signoff-1.0 signoff-1.1 signoff-early ci
+.PHONY: four-state bench sim signoff signoff-early
 
 # FOUR-STATE RESET CHECK
 four-state:
@@ -27,36 +27,29 @@ sim:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_3_place.def --out $(BUILD)/signoff/early
-
-# Release 1.2 from a clean checkout: 1.0 and the ECO of 1.1 are rebuilt to
-# GDS on the way, and 1.2 gets its whole sign-off run and the project's own
-# checks. The final DEF hashes of the three releases close the output.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
-# signoff-1.0 and signoff-1.1 sign off the earlier releases on their own.
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
-	$(MAKE) --no-print-directory def-hashes || status=1; \
-	exit $$status
-
-signoff-1.1: eco-signoff
-
+# Release 2.0 from a clean checkout: the 1.2 layout is rebuilt first from its
+# commit (the start of the grade's pin-place check), then the 2.0 layout to
+# GDS. The one layout gets a whole sign-off run at each grade, 1.2 GHz first,
+# and the project's own checks. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change of figures.
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
+SIGNOFF_GRADES = $(TOP)_1200 $(TOP)
 OWN_CHECKS = four-state scan-shift clocks-final targets-final
-# The checkerboard reading is a run of power and drop alone, so it goes on
-# beside the whole run.
-signoff-1.0: final
+# The checkerboard reading is a run of power and drop alone at 1.2 GHz, so it
+# goes on beside the whole runs.
+signoff: release-1.2-def final
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-checkerboard > $(BUILD)/signoff/signoff-checkerboard.log 2>&1 & \
 	checkerboard=$$!; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
-	verdict=$$(grep '^SIGNOFF' $(SIGNOFF_OUT).log | tail -1); \
-	echo "sign-off: $${verdict:-no verdict}"; \
-	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed="$$failed sign-off";; esac; \
+	for config in $(SIGNOFF_GRADES); do \
+	    out=$(BUILD)/signoff/$$config; \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $$out > $$out.log 2>&1; \
+	    verdict=$$(grep '^SIGNOFF' $$out.log | tail -1); \
+	    echo "sign-off $$config: $${verdict:-no verdict}"; \
+	    case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed="$$failed $$config";; esac; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then \
 	        echo "$$check: passed"; \
@@ -72,6 +65,12 @@ signoff-1.0: final
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
+
+# Early sign-off of both grades on the placed layout
+signoff-early: place
+	@for config in $(SIGNOFF_GRADES); do \
+	    signoff run signoff/$$config.toml --early $(FLOW_DIR)/3_3_place.def --out $(BUILD)/signoff/early_$$config; \
+	done
 
 # SCAN SHIFT ON THE FINAL NETLIST
 # make scan-shift [LAYOUT_DIR=build/flow]

@@ -1,0 +1,41 @@
+# RELEASES 1.0 TO 1.2
+# Releases 1.0, 1.1 and 1.2 are rebuilt from the commit of release 1.2: the
+# tree is exported with git archive into the build folder and built there by
+# its own make, apart from this checkout's variables. Its final DEF hashes
+# must equal the release record's.
+RELEASE_12_COMMIT = ac90856
+RELEASE_12_HASHES = b85d5270eabe 33938a25370c 6cd873f8468d
+RELEASE_12_DIR = $(BUILD)/release-1.2
+RELEASE_12_DEF = $(RELEASE_12_DIR)/build/eco2/flow/final.def
+RELEASE_12_MAKE = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u CORE_PERIOD $(MAKE) --no-print-directory -C $(RELEASE_12_DIR)
+
+.PHONY: release-1.2-tree release-1.2-def release-1.2
+
+release-1.2-tree:
+	@if [ "$$(cat $(RELEASE_12_DIR)/.commit 2>/dev/null)" != "$$(git rev-parse $(RELEASE_12_COMMIT))" ]; then \
+	    rm -rf $(RELEASE_12_DIR) && mkdir -p $(RELEASE_12_DIR) \
+	    && git archive $(RELEASE_12_COMMIT) | tar -x -C $(RELEASE_12_DIR) \
+	    && git rev-parse $(RELEASE_12_COMMIT) > $(RELEASE_12_DIR)/.commit \
+	    && echo "release-1.2: exported $(RELEASE_12_COMMIT) to $(RELEASE_12_DIR)"; \
+	else \
+	    echo "release-1.2: $(RELEASE_12_DIR) holds $(RELEASE_12_COMMIT)"; \
+	fi
+
+# The 1.2 layout alone, through its layout targets without its sign-off: the
+# start of the 1.2 GHz grade's pin-place check
+release-1.2-def: release-1.2-tree
+	@$(RELEASE_12_MAKE) eco2 > $(RELEASE_12_DIR).log 2>&1 || { tail -20 $(RELEASE_12_DIR).log; exit 1; }
+	@echo "release-1.2: DEF hash $$(sha256sum $(RELEASE_12_DEF) | cut -c1-12) $(RELEASE_12_DEF)"
+
+# The whole release 1.2 sign-off of that tree, then its three DEF hashes
+# against the release record's
+release-1.2: release-1.2-tree
+	@$(RELEASE_12_MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > $(RELEASE_12_DIR).signoff.log 2>&1; status=$$?; \
+	grep -E '^(1\.2 sign-off|eco2-|DEF hash)' $(RELEASE_12_DIR).signoff.log; \
+	hashes=$$(grep '^DEF hash' $(RELEASE_12_DIR).signoff.log | awk '{print $$3}' | tr '\n' ' ' | sed 's/ $$//'); \
+	if [ "$$hashes" = "$(RELEASE_12_HASHES)" ]; then \
+	    echo "release-1.2: DEF hashes equal the release record's ($(RELEASE_12_HASHES))"; \
+	else \
+	    echo "release-1.2: DEF hashes '$$hashes' differ from the release record's ($(RELEASE_12_HASHES))"; status=1; \
+	fi; \
+	exit $$status

@@ -1,0 +1,53 @@
+# Release 2.0 judged at its own grade, 1.2 GHz. The same layout is judged at
+# the requirements' 1.06 GHz by tirano_prs.
+include = ["signoff/tirano_prs_1200.limits.toml", "signoff/tirano_prs_common.toml", "flow/power_sources$bump_reading.toml"]
+design = "design.json"
+patience = 3
+
+[vars]
+bump_reading = ""              # "_checkerboard": both rails on one 50 um grid
+synth_dir = "build/synth"
+macro_lib_dir = "$FLOW_HOME/platforms/asap7/lib/NLDM"   # build/views: the same views without macro power
+layout_dir = "build/flow"
+release_12_dir = "build/release-1.2/build"   # release 1.2 rebuilt from its commit (make release-1.2-def)
+
+[files]
+synth = "$synth_dir/tirano_prs.v"
+def = "$layout_dir/final.def"
+gds = "$layout_dir/final.gds"
+
+# MODES
+# The core period in ps, which the constraints read
+[[mode]]
+name = "func"
+sdc = ["constraints/tirano_prs_func.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tirano_prs_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tirano_prs_capture.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tirano_prs_bist.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+# POWER
+# The bench takes its clock from the design file (943 ps), and a workload
+# clock slower than the constraints' is refused, so the power run gives the
+# bench the grade's period. The first period on the command line counts.
+[power]
+workload = "test=workload +period_ns=0.833"
+
+# PIN PLACES
+# The grade fits the chip's floorplan in place of release 1.2: the same
+# ports, pins, pin order and outline as the 1.2 layout rebuilt from its commit.
+[frozen]
+start = "$release_12_dir/eco2/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.2 GHz grade takes the place of release 1.2 in the chip's floorplan"

@@ -10,6 +10,31 @@ packet's tag. The block is one flat hardened level, `tirano_prs`, in ASAP7 at
 1.06 GHz, with 13 SRAM macros, full scan, March C- memory BIST and an
 IEEE 1149.1 TAP.
 
+Release 2.0 (in progress)
+-------------------------
+
+**Not signed off yet.** Release 2.0 is the block's second speed grade,
+1.2 GHz (833 ps), as a full new layout with the function of 1.2 on the same
+outline and pin places. Its one layout is judged twice:
+`signoff/tirano_prs_1200.toml` at 1.2 GHz and `signoff/tirano_prs.toml` at
+the requirements' 1.06 GHz. The constraints take the core period from the
+mode's variable `CORE_PERIOD` (833 or 943 ps); the flow is timed at 833 ps.
+
+Main now holds the sources of 1.2 with the EVENTS and BACKPRESSURE changes
+applied in place. The bench and its reference model are those of 1.2 and
+stay unchanged while the design is pushed to the grade.
+
+Releases 1.0 to 1.2 are rebuilt from the commit of release 1.2, `ac90856`:
+`make release-1.2` exports that tree with `git archive` into the build folder,
+runs its own `make signoff` there and compares its three final DEF hashes
+with the release record's (`b85d5270eabe`, `33938a25370c`, `6cd873f8468d`).
+`make release-1.2-def` builds only the 1.2 layout, which the grade's
+pin-place check starts from. The ECO scripts and the 1.x sign-off
+configurations stay in that tree.
+
+The sections on 1.2, 1.1 and 1.0 below describe those releases as built from
+`ac90856`; file names in them refer to that tree.
+
 ![placed cells by unit, spare cells and the macros, release 1.2 layout of run eco2](runs/layout.png)
 
 The picture is drawn from the final DEF of 1.2 (hash `6cd873f8468d`). Macros are drawn in a darker shade of their unit's colour, and the 33
@@ -131,7 +156,7 @@ above, unless a row names another source. Its main figures are recorded in
 Release 1.1
 -----------
 
-Release 1.1 is commit `30bbcbe` (tag `v1.1`): EVENTS bits 0 to 2 and 33
+Release 1.1 is commit `30bbcbe` : EVENTS bits 0 to 2 and 33
 spare-cell clusters added by ECO to the routed 1.0 layout. Its layout is
 rebuilt bit for bit by this checkout (final DEF hash `33938a25370c`). At
 r11 it was signed off in a clean clone of `778403f` (run `eco1`, SIGNOFF
@@ -143,7 +168,7 @@ PASS, 29 checks; release run `rel11`, 30 checks): setup +16.7 ps (SS), hold
 Release 1.0
 -----------
 
-Release 1.0 is commit `f12396a` (tag `v1.0`); its layout is rebuilt
+Release 1.0 is commit `f12396a` ; its layout is rebuilt
 bit for bit by this checkout (final DEF hash `b85d5270eabe`). Under the
 corrected limits, with power and drop at SS, the `make signoff` of r11 signed
 it off again before the ECO: run `out3` printed SIGNOFF PASS (28 checks) and
