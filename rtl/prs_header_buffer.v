@@ -27,12 +27,12 @@ module prs_header_buffer (
     output wire [11:0]   done_half,
     // macro outputs, macro m in bits 256m+255:256m
     output wire [1023:0] line_data,
-    // BIST
-    input  wire          bist_active,
+    // BIST, with select and data copied per macro
+    input  wire [3:0]    bist_active,
     input  wire          bist_we,
     input  wire          bist_re,
     input  wire [5:0]    bist_addr,
-    input  wire          bist_data,
+    input  wire [3:0]    bist_data,
     input  wire          bist_check,
     input  wire          bist_expect,
     output wire [3:0]    bist_mismatch
@@ -89,28 +89,15 @@ module prs_header_buffer (
     // Line 0 goes in the cycle after the first pass is granted, into both macros
     // of its bank. That grant was not a re-entry, so no window read competes. A
     // first pass granted at acceptance takes the data from the beat register, a
-    // held one from the first-beat copy.
-    reg       zero_q;
-    reg       zero_held_q;
-    reg       zero_entry_q;
+    // held one from the first-beat copy. The selects are registered per macro
+    // below, so that each macro's copy drives only its own write data.
     reg [4:0] zero_slot_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            zero_q <= 1'b0;
-        end else begin
-            zero_q <= first_valid;
-        end
-    end
-
-    always @(posedge clk) begin
-        zero_held_q <= first_held;
-        zero_entry_q <= first_entry;
         zero_slot_q <= first_slot;
     end
 
-    wire [5:0]   zero_addr = {zero_slot_q, 1'b0};
-    wire [511:0] zero_beat = first_data[512*zero_entry_q +: 512];
+    wire [5:0] zero_addr = {zero_slot_q, 1'b0};
 
     // BEAT TARGET
     wire       beat_store = beat_valid & ~beat_first & ~beat_line[2];
@@ -129,13 +116,33 @@ module prs_header_buffer (
             reg  [1:0]   tail;
             wire [5:0]   entry_addr [0:DEPTH-1];
             wire [255:0] entry_data [0:DEPTH-1];
+            wire [1:0]   index = m;
             wire [255:0] beat_half = beat_data[256*(m % 2) +: 256];
+
+            // line 0 selects of this macro
+            reg zero;                             // line 0 is written here
+            reg zero_held;                        // from the first-beat copy
+            reg zero_entry;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    zero <= 1'b0;
+                    zero_held <= 1'b0;
+                end else begin
+                    zero <= first_valid & (first_slot[0] == index[1]);
+                    zero_held <= first_valid & first_held & (first_slot[0] == index[1]);
+                end
+            end
+
+            always @(posedge clk) begin
+                zero_entry <= first_entry;
+            end
+
+            wire [511:0] zero_beat = first_data[512*zero_entry +: 512];
             wire [255:0] first_half = zero_beat[256*(m % 2) +: 256];
 
             // schedule: window read, else line 0, else oldest queued, else the beat itself
-            wire [1:0] index = m;
             wire here = beat_store & (beat_bank == index[1]);
-            wire zero = zero_q & (zero_slot_q[0] == index[1]);
             wire write_beat = ~read_q[m] & ~zero & here & (count == 3'd0);
             wire pop = ~read_q[m] & ~zero & (count != 3'd0);
             wire push = here & ~write_beat;
@@ -143,7 +150,7 @@ module prs_header_buffer (
             wire         ce = read_q[m] | zero | write_beat | pop;
             wire         we = zero | write_beat | pop;
             wire [5:0]   addr = read_q[m] ? read_addr_q[m] : zero ? zero_addr : write_beat ? beat_addr : entry_addr[head];
-            wire [255:0] wdata = (zero & zero_held_q) ? first_half : (zero | write_beat) ? beat_half : entry_data[head];
+            wire [255:0] wdata = zero_held ? first_half : (zero | write_beat) ? beat_half : entry_data[head];
 
             assign count_next[m] = count + {2'b00, push} - {2'b00, pop};
 
@@ -196,11 +203,11 @@ module prs_header_buffer (
                 .addr          (addr),
                 .wdata         (wdata),
                 .rdata         (line_data[256*m +: 256]),
-                .bist_active   (bist_active),
+                .bist_active   (bist_active[m]),
                 .bist_we       (bist_we),
                 .bist_re       (bist_re),
                 .bist_addr     (bist_addr),
-                .bist_data     (bist_data),
+                .bist_data     (bist_data[m]),
                 .bist_check    (bist_check),
                 .bist_expect   (bist_expect),
                 .bist_mismatch (bist_mismatch[m])

@@ -16,6 +16,10 @@ module prs_mbist (
     output reg         bist_data,
     output reg         bist_check,
     output reg         bist_expect,
+    // Each header macro takes these from copies of its own, which are placed at
+    // its write-data pins rather than fanning out across all four.
+    output reg  [3:0]  active_header,           // active, one copy per header macro
+    output reg  [3:0]  bist_data_header,        // bist_data, one copy per header macro
     input  wire [12:0] bist_mismatch
 );
 
@@ -99,6 +103,8 @@ module prs_mbist (
             bist_data <= 1'b0;
             bist_check <= 1'b0;
             bist_expect <= 1'b0;
+            active_header <= 4'd0;
+            bist_data_header <= 4'd0;
         end else begin
             stop_set <= 1'b0;
 
@@ -113,6 +119,7 @@ module prs_mbist (
                 state <= S_IDLE;
                 drain <= 1'b0;
                 active <= 1'b0;
+                active_header <= 4'd0;
                 bist_we <= 1'b0;
                 bist_re <= 1'b0;
                 bist_check <= 1'b0;
@@ -127,6 +134,7 @@ module prs_mbist (
                     S_DRAIN: begin
                         if (core_idle) begin
                             active <= 1'b1;
+                            active_header <= 4'hf;
                             stop_set <= 1'b1;
                             done <= 1'b0;
                             fail <= 13'd0;
@@ -136,6 +144,7 @@ module prs_mbist (
                             bist_we <= 1'b1;
                             bist_re <= 1'b0;
                             bist_data <= 1'b0;
+                            bist_data_header <= 4'd0;
                             state <= S_RUN;
                         end
                     end
@@ -153,6 +162,7 @@ module prs_mbist (
                             bist_we <= next_write;
                             bist_re <= !next_write;
                             bist_data <= next_value;
+                            bist_data_header <= {4{next_value}};
                         end
                     end
 
@@ -161,6 +171,7 @@ module prs_mbist (
                         phase <= 1'b1;
                         if (phase) begin
                             active <= 1'b0;
+                            active_header <= 4'd0;
                             done <= 1'b1;
                             state <= S_DONE;
                         end

@@ -74,6 +74,8 @@ module tirano_prs #(
     wire        bist_check;
     wire        bist_expect;
     wire [12:0] bist_mismatch;
+    wire [3:0]  bist_active_header;
+    wire [3:0]  bist_data_header;
 
     // the chains are stitched in the layout
     assign scan_out = 16'd0;
@@ -116,6 +118,8 @@ module tirano_prs #(
         .bist_data     (bist_data),
         .bist_check    (bist_check),
         .bist_expect   (bist_expect),
+        .active_header    (bist_active_header),
+        .bist_data_header (bist_data_header),
         .bist_mismatch (bist_mismatch)
     );
 
@@ -325,11 +329,11 @@ module tirano_prs #(
         .done_slot     (done_slot),
         .done_half     (done_half),
         .line_data     (line_data),
-        .bist_active   (bist_active),
+        .bist_active   (bist_active_header),
         .bist_we       (bist_we),
         .bist_re       (bist_re),
         .bist_addr     (bist_addr),
-        .bist_data     (bist_data),
+        .bist_data     (bist_data_header),
         .bist_check    (bist_check),
         .bist_expect   (bist_expect),
         .bist_mismatch (bist_mismatch[3:0])
