@@ -34,7 +34,8 @@ module prs_apb_regs (
     input  wire        bist_active,
     input  wire        result_taken,
     input  wire [2:0]  result_reason,
-    input  wire        beat_refused
+    input  wire        beat_offered,            // in_valid
+    input  wire        ingress_ready            // in_ready before the reset force
 );
 
     localparam [31:0] BLOCK_ID = 32'h5052_5301;
@@ -220,7 +221,8 @@ module prs_apb_regs (
     reg         withdrawn;                      // request dropped by presetn while in work
     reg  [1:0]  active_kind;
     reg         active_write;
-    reg  [3:0]  events;                         // BACKPRESSURE, WINDOW_ERROR, LAYER_LIMIT, MISS
+    reg  [2:0]  events;                         // WINDOW_ERROR, LAYER_LIMIT, MISS
+    reg         backpressure;                   // EVENTS bit 3
     reg         started;                        // started and BIST not selected, one cycle back
 
     wire        request_clk;
@@ -274,7 +276,7 @@ module prs_apb_regs (
             if (read_trans)
                 result_data <= tt_rd_data;
             else if (read_events)
-                result_data <= {44'd0, events};
+                result_data <= {44'd0, backpressure, events};
             else if (read_control)
                 result_data <= {47'd0, stop};
             else if (state_done)
@@ -300,23 +302,31 @@ module prs_apb_regs (
     // EVENTS
     // A read clears the bits that it returns, and a result taken in the same cycle
     // sets its bit again for the next read.
-    // BACKPRESSURE counts a beat refused while in_ready was decided with the
-    // core started and BIST not selected. in_ready is registered, so that is
-    // the state of the cycle before, which 'started' holds. Both flops are
-    // spare scan flops without a reset pin, so the core reset is synchronous.
-    wire [3:0]  event_set = {beat_refused && started,
-                             result_taken && result_reason == REASON_WINDOW_ERROR,
+    wire [2:0]  event_set = {result_taken && result_reason == REASON_WINDOW_ERROR,
                              result_taken && result_reason == REASON_LAYER_LIMIT,
                              result_taken && result_reason == REASON_MISS};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            events <= 4'd0;
+            events <= 3'd0;
             started <= 1'b0;
         end else begin
-            events <= (read_events ? 4'd0 : events) | event_set;
+            events <= (read_events ? 3'd0 : events) | event_set;
             started <= !stop && !bist_drain;
         end
+    end
+
+    // BACKPRESSURE
+    // It counts a beat refused while in_ready was decided with the core started
+    // and BIST not selected. in_ready is registered, so that is the state of the
+    // cycle before, which 'started' holds. in_valid comes late from the west
+    // port, so both outcomes are made from registers, the core reset included,
+    // and in_valid only selects one of them in the cycle of the refusal.
+    wire backpressure_kept = rst_n && backpressure && !read_events;
+    wire backpressure_refused = backpressure_kept || (rst_n && started && !ingress_ready);
+
+    always @(posedge clk) begin
+        backpressure <= beat_offered ? backpressure_refused : backpressure_kept;
     end
 
     always @(posedge clk) begin

@@ -5,7 +5,7 @@ module prs_ingress (
     input  wire         scan_en,
     // west port
     input  wire         in_valid,
-    output wire         in_ready,
+    output wire         ready,             // in_ready before the reset force
     input  wire [511:0] in_data,
     input  wire         in_sop,
     input  wire         in_eop,
@@ -38,6 +38,7 @@ module prs_ingress (
     output wire [287:0] slot_length,
     output wire [31:0]  slot_complete,
     output wire [255:0] slot_written,
+    output wire [31:0]  slot_drained,      // complete, and every needed half-line written
     // tag lookup
     input  wire [4:0]   tag_slot,
     output wire [15:0]  tag_data
@@ -45,6 +46,8 @@ module prs_ingress (
 
     integer s;
     integer m;
+    integer t;
+    integer h;
 
     // BEAT ACCEPT
     reg       ready_q;
@@ -52,32 +55,49 @@ module prs_ingress (
     reg [4:0] open_slot;
     reg [2:0] next_line;
 
-    assign in_ready = ready_q & rst_n;
+    assign ready = ready_q;
 
-    wire accept = in_valid & in_ready;
+    wire accept = in_valid & ready_q;
     assign claim = accept & ~in_packet & in_sop;
     wire continued = accept & in_packet;
 
     wire [6:0] last_bytes = (in_bytes == 7'd0 || in_bytes > 7'd64) ? 7'd64 : in_bytes;
 
-    // in_ready for the next cycle
     wire       packet_next = claim ? ~in_eop : (continued & in_eop) ? 1'b0 : in_packet;
     wire [4:0] slot_next = claim ? claim_slot : open_slot;
     wire [2:0] line_next = claim ? 3'd1 : (continued & ~next_line[2]) ? next_line + 3'd1 : next_line;
-    wire       bank_next = line_next[0] ^ slot_next[0];
-    wire       room_next = line_next[2] | bank_room[bank_next];
-    wire       new_ok = claim ? new_ok_claim : new_ok_idle;
-    wire       ready_next = ~stop & ~bist_active & (packet_next ? room_next : new_ok);
+
+    // in_ready for the next cycle
+    // The port's inputs arrive late, so the outcome of each kind of beat is made
+    // from registers first, the core reset included, and in_valid, in_sop and
+    // in_eop only select one. A beat without in_sop outside a packet is dropped.
+    wire       admit = rst_n & ~stop & ~bist_active;
+    wire [2:0] line_more = next_line[2] ? next_line : next_line + 3'd1;
+    wire       room_kept = next_line[2] | bank_room[next_line[0] ^ open_slot[0]];
+    wire       room_more = line_more[2] | bank_room[line_more[0] ^ open_slot[0]];
+    wire       room_claim = bank_room[~claim_slot[0]];
+
+    wire ready_kept = admit & (in_packet ? room_kept : new_ok_idle);
+    wire ready_last = admit & (in_packet ? new_ok_idle : new_ok_claim);
+    wire ready_open = admit & (in_packet ? room_more : room_claim);
+
+    // by {in_sop, in_eop}, for a beat offered while in_ready is high
+    wire [3:0] ready_taken = {ready_last, ready_open,
+                              in_packet ? ready_last : ready_kept,
+                              in_packet ? ready_open : ready_kept};
+    wire [3:0] ready_offered = ready_q ? ready_taken : {4{ready_kept}};
+
+    always @(posedge clk) begin
+        ready_q <= in_valid ? ready_offered[{in_sop, in_eop}] : ready_kept;
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            ready_q <= 1'b0;
             in_packet <= 1'b0;
             open_slot <= 5'd0;
             next_line <= 3'd0;
             beat_valid <= 1'b0;
         end else begin
-            ready_q <= ready_next;
             in_packet <= packet_next;
             open_slot <= slot_next;
             next_line <= line_next;
@@ -166,6 +186,41 @@ module prs_ingress (
         end
     end
 
+    reg [8:0]  length_next [0:31];
+    reg [31:0] complete_next;
+    reg [7:0]  written_next [0:31];
+    reg [31:0] drained_next;
+    reg [31:0] drained;
+
+    always @(*) begin
+        for (t = 0; t < 32; t = t + 1) begin
+            length_next[t] = length[t];
+            complete_next[t] = complete[t];
+            written_next[t] = written[t] | written_set[t];
+            if (beat_open && beat_slot == t[4:0]) begin
+                length_next[t] = beat_length;
+                complete_next[t] = beat_eop;
+                written_next[t] = written_set[t];
+            end else begin
+                if (beat_more && beat_slot == t[4:0] && !beat_line[2]) begin
+                    length_next[t] = length[t] + beat_length;
+                end
+                if (beat_more && beat_slot == t[4:0] && beat_eop) begin
+                    complete_next[t] = 1'b1;
+                end
+            end
+
+            // A slot's drained bit is decided a cycle ahead, so the arbiter's free
+            // list reads a flop instead of the length compares.
+            drained_next[t] = complete_next[t];
+            for (h = 0; h < 8; h = h + 1) begin
+                if (length_next[t] > 32 * h && !written_next[t][h]) begin
+                    drained_next[t] = 1'b0;
+                end
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             for (s = 0; s < 32; s = s + 1) begin
@@ -173,22 +228,14 @@ module prs_ingress (
                 written[s] <= 8'd0;
             end
             complete <= {32{1'b1}};
+            drained <= {32{1'b1}};
         end else begin
             for (s = 0; s < 32; s = s + 1) begin
-                if (beat_open && beat_slot == s[4:0]) begin
-                    length[s] <= beat_length;
-                    complete[s] <= beat_eop;
-                    written[s] <= written_set[s];
-                end else begin
-                    if (beat_more && beat_slot == s[4:0] && !beat_line[2]) begin
-                        length[s] <= length[s] + beat_length;
-                    end
-                    if (beat_more && beat_slot == s[4:0] && beat_eop) begin
-                        complete[s] <= 1'b1;
-                    end
-                    written[s] <= written[s] | written_set[s];
-                end
+                length[s] <= length_next[s];
+                written[s] <= written_next[s];
             end
+            complete <= complete_next;
+            drained <= drained_next;
         end
     end
 
@@ -210,5 +257,6 @@ module prs_ingress (
     endgenerate
 
     assign slot_complete = complete;
+    assign slot_drained = drained;
 
 endmodule

@@ -10,6 +10,7 @@ module prs_pass_arbiter (
     input  wire [287:0] slot_length,
     input  wire [31:0]  slot_complete,
     input  wire [255:0] slot_written,
+    input  wire [31:0]  slot_drained,
     // new packets
     input  wire         claim,
     output wire [4:0]   claim_slot,
@@ -33,6 +34,7 @@ module prs_pass_arbiter (
     output wire         grant_held,
     output wire         grant_entry,
     output wire         reentry,
+    output wire [4:0]   reentry_slot,      // grant_slot when reentry is set
     output wire [4:0]   grant_slot,
     output wire [8:0]   grant_base,
     output wire [8:0]   grant_length,
@@ -64,7 +66,6 @@ module prs_pass_arbiter (
     // read never needs forwarding from the write queues.
     wire [31:0] exit_hit;
     wire [31:0] ready_next;
-    wire [31:0] drained;
     wire [8:0]  base_next [0:31];
 
     assign exit_hit = (ex_valid && ex_reason == 3'd0) ? (32'd1 << ex_slot) : 32'd0;
@@ -85,7 +86,6 @@ module prs_pass_arbiter (
             end
 
             assign present = slot_written[8*g +: 8] | ({8{complete}} & ~needed);
-            assign drained[g] = complete & (&present);
 
             assign base_next[g] = exit_hit[g] ? ex_offset : base[g];
             assign present_ext = {{10{complete}}, present};
@@ -96,9 +96,9 @@ module prs_pass_arbiter (
 
     // FREE SLOTS
     wire [31:0] release_hot = release_q ? (32'd1 << release_slot_q) : 32'd0;
-    wire [31:0] free = ~busy & drained;
+    wire [31:0] free = ~busy & slot_drained;
     wire [31:0] claim_hot = free & ~(free - 32'd1);
-    wire [31:0] free_after = ~(busy & ~release_hot) & drained;
+    wire [31:0] free_after = ~(busy & ~release_hot) & slot_drained;
 
     reg [4:0] lowest_free;
 
@@ -145,6 +145,7 @@ module prs_pass_arbiter (
     assign grant_held = held & open_grant;
     assign grant_valid = reentry | grant_held | direct;
     assign grant_first = ~reentry;
+    assign reentry_slot = pick;
     assign grant_slot = reentry ? pick : held ? held_slot[read_entry] : lowest_free;
     assign grant_entry = read_entry;
     assign claim_entry = write_entry;

@@ -22,11 +22,15 @@ module prs_result_assembly #(
     output wire [4:0]           tag_slot,
     input  wire [15:0]          tag_data,
 
-    // east port
+    // east port, res_valid before the reset force
     output wire                 res_valid,
     input  wire                 res_ready,
     output wire [255:0]         res_data,
     output wire [15:0]          res_tag,
+
+    // result taken, with its end reason
+    output wire                 taken,
+    output wire [2:0]           taken_reason,
 
     // slot release
     output wire                 release_valid,
@@ -170,11 +174,12 @@ module prs_result_assembly #(
     reg  [255:0] head_data;
     reg  [15:0]  head_tag;
     reg  [4:0]   head_slot;
+    reg  [2:0]   head_reason;                   // copy of res_data[255:253] for EVENTS
     reg  [255:0] skid_data;
     reg  [15:0]  skid_tag;
     reg  [4:0]   skid_slot;
 
-    wire take      = res_valid & res_ready;
+    wire take      = head_valid & res_ready;
     wire head_load = (read_pending & (~head_valid | take)) | (take & skid_valid);
     wire skid_load = read_pending & head_valid;
 
@@ -186,13 +191,15 @@ module prs_result_assembly #(
 
     always @(posedge clock_head) begin
         if (skid_valid) begin
-            head_data <= skid_data;
-            head_tag  <= skid_tag;
-            head_slot <= skid_slot;
+            head_data   <= skid_data;
+            head_reason <= skid_data[255:253];
+            head_tag    <= skid_tag;
+            head_slot   <= skid_slot;
         end else begin
-            head_data <= read_data;
-            head_tag  <= tag_data;
-            head_slot <= read_slot;
+            head_data   <= read_data;
+            head_reason <= read_data[255:253];
+            head_tag    <= tag_data;
+            head_slot   <= read_slot;
         end
     end
 
@@ -212,9 +219,14 @@ module prs_result_assembly #(
         end
     end
 
-    assign res_valid = head_valid & rst_n;
+    // The port pins carry no other load, so the head registers can sit by the
+    // east edge.
+    assign res_valid = head_valid;
     assign res_data  = head_data;
     assign res_tag   = head_tag;
+
+    assign taken        = take;
+    assign taken_reason = head_reason;
 
     // ------------------------------------------------------------------
     // SLOT RELEASE

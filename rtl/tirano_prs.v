@@ -60,6 +60,16 @@ module tirano_prs #(
         .rst_out_n (rst_apb_n)
     );
 
+    // PORT FORCES
+    // in_ready and res_valid fall with rst_n through one gate each, taken from
+    // the pin rather than from the synchronizer and its tree. The registers
+    // behind them are clear until the synchronized release, because STOP is set.
+    wire ingress_ready;
+    wire result_valid;
+
+    assign in_ready = rst_n & ingress_ready;
+    assign res_valid = rst_n & result_valid;
+
     // TEST
     wire        bist_select;
     wire        bist_drain;
@@ -99,7 +109,7 @@ module tirano_prs #(
 
     // A cycle with in_ready high between packets may still claim a slot, so the
     // March waits for in_ready to fall as well.
-    wire bist_idle = core_idle & assembly_idle & ~in_ready;
+    wire bist_idle = core_idle & assembly_idle & ~ingress_ready;
 
     prs_mbist u_mbist (
         .clk           (clk),
@@ -138,10 +148,8 @@ module tirano_prs #(
     wire [45:0] st_rd_data;
     wire        stop;
 
-    // result taken at the port, with its end reason, for EVENTS
-    wire        result_taken = res_valid & res_ready;
-    // an offered beat refused at the ingress port, for EVENTS bit 3
-    wire        beat_refused = in_valid & ~in_ready;
+    wire        result_taken;
+    wire [2:0]  result_reason;
 
     prs_apb_regs u_apb_regs (
         .pclk        (pclk),
@@ -175,8 +183,9 @@ module tirano_prs #(
         .bist_drain  (bist_drain),
         .bist_active (bist_active),
         .result_taken  (result_taken),
-        .result_reason (res_data[255:253]),
-        .beat_refused  (beat_refused)
+        .result_reason (result_reason),
+        .beat_offered  (in_valid),
+        .ingress_ready (ingress_ready)
     );
 
     // INGRESS
@@ -200,6 +209,7 @@ module tirano_prs #(
     wire [287:0] slot_length;
     wire [31:0]  slot_complete;
     wire [255:0] slot_written;
+    wire [31:0]  slot_drained;
     wire [4:0]   tag_slot;
     wire [15:0]  tag_data;
 
@@ -208,7 +218,7 @@ module tirano_prs #(
         .rst_n         (rst_core_n),
         .scan_en       (scan_en),
         .in_valid      (in_valid),
-        .in_ready      (in_ready),
+        .ready         (ingress_ready),
         .in_data       (in_data),
         .in_sop        (in_sop),
         .in_eop        (in_eop),
@@ -236,6 +246,7 @@ module tirano_prs #(
         .slot_length   (slot_length),
         .slot_complete (slot_complete),
         .slot_written  (slot_written),
+        .slot_drained  (slot_drained),
         .tag_slot      (tag_slot),
         .tag_data      (tag_data)
     );
@@ -260,6 +271,7 @@ module tirano_prs #(
     wire         grant_held;
     wire         grant_entry;
     wire         reentry;
+    wire [4:0]   reentry_slot;
     wire [4:0]   grant_slot;
     wire [8:0]   grant_base;
     wire [8:0]   grant_length;
@@ -276,6 +288,7 @@ module tirano_prs #(
         .slot_length       (slot_length),
         .slot_complete     (slot_complete),
         .slot_written      (slot_written),
+        .slot_drained      (slot_drained),
         .claim             (claim),
         .claim_slot        (claim_slot),
         .claim_entry       (claim_entry),
@@ -294,6 +307,7 @@ module tirano_prs #(
         .grant_held        (grant_held),
         .grant_entry       (grant_entry),
         .reentry           (reentry),
+        .reentry_slot      (reentry_slot),
         .grant_slot        (grant_slot),
         .grant_base        (grant_base),
         .grant_length      (grant_length),
@@ -304,6 +318,8 @@ module tirano_prs #(
     );
 
     // HEADER BUFFER
+    // Window and context reads take their slot from the re-entry pick alone, which
+    // keeps the free-slot search off the macros' read addresses.
     wire [1023:0] line_data;
 
     prs_header_buffer u_header_buffer (
@@ -311,7 +327,7 @@ module tirano_prs #(
         .rst_n         (rst_core_n),
         .scan_en       (scan_en),
         .rd_valid      (reentry),
-        .rd_slot       (grant_slot),
+        .rd_slot       (reentry_slot),
         .rd_base       (grant_base),
         .rd_length     (grant_length),
         .first_valid   (grant_valid & grant_first),
@@ -356,7 +372,7 @@ module tirano_prs #(
         .ex_passes     (ex_passes),
         .ex_flags      (ex_flags),
         .rd_valid      (reentry),
-        .rd_slot       (grant_slot),
+        .rd_slot       (reentry_slot),
         .rd_state      (ctx_state),
         .rd_layers     (ctx_layers),
         .rd_passes     (ctx_passes),
@@ -605,10 +621,12 @@ module tirano_prs #(
         .ex_rec_index  (ex_rec_index),
         .tag_slot      (tag_slot),
         .tag_data      (tag_data),
-        .res_valid     (res_valid),
+        .res_valid     (result_valid),
         .res_ready     (res_ready),
         .res_data      (res_data),
         .res_tag       (res_tag),
+        .taken         (result_taken),
+        .taken_reason  (result_reason),
         .release_valid (release_valid),
         .release_slot  (release_slot),
         .idle          (assembly_idle),
