@@ -321,9 +321,10 @@ module prs_apb_regs (
     // and BIST not selected. in_ready is registered, so that is the state of the
     // cycle before, which 'started' holds. in_valid comes late from the west
     // port, so both outcomes are made from registers, the core reset included,
-    // and in_valid only selects one of them in the cycle of the refusal.
-    wire backpressure_kept = rst_n && backpressure && !read_events;
-    wire backpressure_refused = backpressure_kept || (rst_n && started && !ingress_ready);
+    // and in_valid only selects one of them in the cycle of the refusal. Both are
+    // kept as nets, so that synthesis does not fold in_valid back into them.
+    (* keep *) wire backpressure_kept = rst_n && backpressure && !read_events;
+    (* keep *) wire backpressure_refused = backpressure_kept || (rst_n && started && !ingress_ready);
 
     always @(posedge clk) begin
         backpressure <= beat_offered ? backpressure_refused : backpressure_kept;

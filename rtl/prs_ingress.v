@@ -77,15 +77,18 @@ module prs_ingress (
     wire       room_more = line_more[2] | bank_room[line_more[0] ^ open_slot[0]];
     wire       room_claim = bank_room[~claim_slot[0]];
 
-    wire ready_kept = admit & (in_packet ? room_kept : new_ok_idle);
     wire ready_last = admit & (in_packet ? new_ok_idle : new_ok_claim);
     wire ready_open = admit & (in_packet ? room_more : room_claim);
+
+    // Both values are kept as nets, so that synthesis does not fold the port's
+    // inputs back into the logic behind them.
+    (* keep *) wire ready_kept = admit & (in_packet ? room_kept : new_ok_idle);
 
     // by {in_sop, in_eop}, for a beat offered while in_ready is high
     wire [3:0] ready_taken = {ready_last, ready_open,
                               in_packet ? ready_last : ready_kept,
                               in_packet ? ready_open : ready_kept};
-    wire [3:0] ready_offered = ready_q ? ready_taken : {4{ready_kept}};
+    (* keep *) wire [3:0] ready_offered = ready_q ? ready_taken : {4{ready_kept}};
 
     always @(posedge clk) begin
         ready_q <= in_valid ? ready_offered[{in_sop, in_eop}] : ready_kept;
