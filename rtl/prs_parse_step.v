@@ -60,10 +60,10 @@ module prs_parse_step #(
     output wire                 st_rd_done,
     output wire [45:0]          st_rd_data,
 
-    // transition lookup, C cycle
+    // transition lookup, key in the B cycle and result in the C cycle
     output wire [20:0]          tt_key,
     input  wire                 tt_hit,
-    input  wire [4:0]           tt_next,
+    input  wire [4:0]           tt_next,          // zero without a hit
 
     // BIST
     input  wire                 bist_active,
@@ -86,6 +86,21 @@ module prs_parse_step #(
     localparam [2:0] DATA_END     = 3'd3;
     localparam [2:0] LAYER_LIMIT  = 3'd4;
     localparam [2:0] WINDOW_ERROR = 3'd5;
+
+    // one-hot value rotated up by a one-hot amount
+    function [7:0] rotate_hot;
+        input [7:0] value;
+        input [7:0] amount;
+        integer i, k;
+        begin
+            rotate_hot = 8'd0;
+            for (i = 0; i < 8; i = i + 1) begin
+                for (k = 0; k < 8; k = k + 1) begin
+                    rotate_hot[i] = rotate_hot[i] | (value[k] & amount[(i-k) & 7]);
+                end
+            end
+        end
+    endfunction
 
     // ------------------------------------------------------------------
     // A CYCLE: STATE-TABLE READ
@@ -221,17 +236,35 @@ module prs_parse_step #(
         end
     endgenerate
 
-    // The offsets come late from the macro, so they are decoded to one-hot
-    // first and then rotated by the relative offset, which is known a cycle
-    // early. A position past byte 63 wraps, and the window check discards it.
-    wire [63:0]  length_hot  = 64'd1 << length_offset_b;
-    wire [63:0]  select_hot  = 64'd1 << select_offset_b;
-    // verilator lint_off UNUSEDSIGNAL
-    wire [127:0] length_turn = {length_hot, length_hot} << relative_b;
-    wire [127:0] select_turn = {select_hot, select_hot} << relative_b;
-    // verilator lint_on UNUSEDSIGNAL
-    wire [63:0]  length_pick = length_turn[127:64];
-    wire [63:0]  select_pick = select_turn[127:64];
+    // The offsets come late from the macro, and the relative offset is known
+    // a cycle early. A byte position (offset + relative) mod 64 is taken as a
+    // row and a column of eight, each the offset's one-hot part rotated by the
+    // early part, and the row moves on by one where the column wraps. This
+    // keeps the late offsets off a 64-wide rotator. A position past byte 63
+    // wraps, and the window check discards it.
+    wire [7:0]  column_turn = 8'd1 << relative_b[2:0];
+    wire [7:0]  row_turn    = 8'd1 << relative_b[5:3];
+    wire [7:0]  column_wrap = column_turn - 8'd1;
+
+    wire [7:0]  length_column = rotate_hot(8'd1 << length_offset_b[2:0], column_turn);
+    wire [7:0]  length_row    = rotate_hot(8'd1 << length_offset_b[5:3], row_turn);
+    wire [7:0]  select_column = rotate_hot(8'd1 << select_offset_b[2:0], column_turn);
+    wire [7:0]  select_row    = rotate_hot(8'd1 << select_offset_b[5:3], row_turn);
+
+    wire [63:0] length_pick;
+    wire [63:0] select_pick;
+
+    genvar row, column;
+    generate
+        for (row = 0; row < 8; row = row + 1) begin : g_row
+            for (column = 0; column < 8; column = column + 1) begin : g_column
+                assign length_pick[8*row+column] = length_column[column] &
+                    (column_wrap[column] ? length_row[(row+7)%8] : length_row[row]);
+                assign select_pick[8*row+column] = select_column[column] &
+                    (column_wrap[column] ? select_row[(row+7)%8] : select_row[row]);
+            end
+        end
+    endgenerate
 
     reg  [7:0]   length_byte_b;
     reg  [15:0]  select_field_b;
@@ -245,6 +278,10 @@ module prs_parse_step #(
             select_field_b = select_field_b | ({16{select_pick[p]}} & window_pair[p]);
         end
     end
+
+    // data end, from the registered offset and length
+    wire       ended_b      = offset_b >= length_b;
+    wire [8:0] end_distance = length_b - offset_b - 9'd1;
 
     // ------------------------------------------------------------------
     // B TO C REGISTERS
@@ -266,7 +303,9 @@ module prs_parse_step #(
     reg         outside_c;
     reg  [41:0] entry_c;                          // reserved bits dropped
     reg  [7:0]  length_byte_c;
-    reg  [15:0] select_field_c;
+    reg         ended_c;                          // offset at or past the received length
+    reg         end_near_c;                       // last received byte within 63 of the offset
+    reg  [5:0]  end_distance_c;                   // from the offset to that byte
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -293,7 +332,9 @@ module prs_parse_step #(
         outside_c      <= outside_b;
         entry_c        <= entry_b[41:0];
         length_byte_c  <= length_byte_b;
-        select_field_c <= select_field_b;
+        ended_c        <= ended_b;
+        end_near_c     <= ~|end_distance[8:6];
+        end_distance_c <= end_distance[5:0];
     end
 
     // ------------------------------------------------------------------
@@ -311,23 +352,24 @@ module prs_parse_step #(
     wire       accept        = entry_c[37];
     wire [3:0] flag_set      = entry_c[41:38];
 
-    assign tt_key = {state_c, select_field_c};
+    // The table matches the state a cycle ahead and keeps its own copies of
+    // the field, so the key leaves in the B cycle.
+    assign tt_key = {state_b, select_field_b};
 
     // bytes the header needs
     wire       need_length = |len_mode;
     wire       need_select = ~accept;
 
     // data end, tested on each needed byte instead of on their maximum
-    wire [9:0] length_end  = {1'b0, offset_c} + {4'd0, len_off};
-    wire [9:0] select_end  = {1'b0, offset_c} + {4'd0, sel_off} + 10'd1;
+    wire       length_end = len_off > end_distance_c;
+    wire       select_end = sel_off >= end_distance_c;
 
-    wire       data_end = complete_c & ((offset_c >= length_c) |
-                                        (need_length & (length_end >= {1'b0, length_c})) |
-                                        (need_select & (select_end >= {1'b0, length_c})));
+    wire       data_end = complete_c & (ended_c | (end_near_c & ((need_length & length_end) |
+                                                                 (need_select & select_end))));
 
-    // window check
-    wire       length_past = ({1'b0, relative_c} + {1'b0, len_off}) > 7'd63;
-    wire       select_past = ({1'b0, relative_c} + {1'b0, sel_off}) >= 7'd63;
+    // window check, against the bytes left after the relative offset (63 - relative)
+    wire       length_past = len_off > ~relative_c;
+    wire       select_past = sel_off >= ~relative_c;
 
     wire       window_miss = outside_c | (need_length & length_past) | (need_select & select_past);
 
@@ -348,9 +390,7 @@ module prs_parse_step #(
     wire [11:0] offset_sum     = {3'd0, offset_c} + header_length;
     wire [8:0]  offset_next    = (|offset_sum[11:9]) ? 9'd511 : offset_sum[8:0];
 
-    // next state and layer count
-    wire [4:0] state_next  = tt_hit ? tt_next : default_next;
-    wire       lookup_miss = ~tt_hit & ~default_valid;
+    // layer count
     wire [4:0] layers_next = layers_c + 5'd1;
 
     // outcome
@@ -358,25 +398,30 @@ module prs_parse_step #(
     wire parse     = active & ~window_miss & ~data_end;
     wire cut_short = active & window_miss;
 
-    reg  [2:0] reason_next;
+    reg  [2:0] reason_hit;                        // with a table hit
 
     always @* begin
         if (!active) begin
-            reason_next = reason_c;
+            reason_hit = reason_c;
         end else if (window_miss) begin
-            reason_next = (STEP == 1) ? WINDOW_ERROR : 3'd0;
+            reason_hit = (STEP == 1) ? WINDOW_ERROR : 3'd0;
         end else if (data_end) begin
-            reason_next = DATA_END;
+            reason_hit = DATA_END;
         end else if (accept) begin
-            reason_next = ACCEPT;
-        end else if (lookup_miss) begin
-            reason_next = MISS;
+            reason_hit = ACCEPT;
         end else if (layers_next[4]) begin
-            reason_next = LAYER_LIMIT;
+            reason_hit = LAYER_LIMIT;
         end else begin
-            reason_next = 3'd0;
+            reason_hit = 3'd0;
         end
     end
+
+    // The table's hit arrives last, so it only selects between values that
+    // are settled without it.
+    wire       miss_open      = parse & ~accept & ~default_valid;
+    wire [2:0] reason_next    = (miss_open & ~tt_hit) ? MISS : reason_hit;
+    wire [4:0] state_fallback = parse ? default_next : state_c;
+    wire [4:0] state_next     = ({5{parse}} & tt_next) | ({5{~(parse & tt_hit)}} & state_fallback);
 
     // ------------------------------------------------------------------
     // C TO OUT REGISTERS
@@ -399,7 +444,7 @@ module prs_parse_step #(
         out_first    <= first_c;
         out_base     <= base_c;
         out_offset   <= parse ? offset_next : offset_c;
-        out_state    <= parse ? state_next : state_c;
+        out_state    <= state_next;
         out_layers   <= parse ? layers_next : layers_c;
         out_passes   <= passes_c;
         out_flags    <= parse ? (flags_c | flag_set) : flags_c;
