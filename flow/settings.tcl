@@ -49,13 +49,17 @@ set bump_pitch 50.0
 set bump_offset 25.0                ;# VSS bumps from VDD bumps, in x and y
 set bump_pad 16.0
 set top_strap_width 2.0             ;# M8 and M9, the widest M8 allows
-set top_strap_pitch 6.25            ;# per net, so eight bump pitches hold whole periods
+set top_strap_step 3.125            ;# between neighbouring M8 or M9 straps
+set m8_strap_nets {VDD VSS VSS}     ;# VSS has two bump columns on the die to VDD's three
+set m9_strap_nets {VDD VSS}
 set m7_strap_width 0.544
 set m7_strap_pitch 4.32
 set m6_strap_width 0.416
 set m6_strap_pitch 2.16
 set m5_strap_width 0.12
 set macro_m5_strap_width 0.216
+set result_store_instances {^u_result_assembly\..*u_macro$}
+set result_m5_strap_width 0.408
 
 # SCAN
 set scan_exclude {u_tap.* u_core_reset.* u_apb_reset.*}
