@@ -51,7 +51,7 @@ floorplan: synth
 	    && $(LAYOUT) flow/scan_swap.tcl > $(FLOW_DIR)/2_3_scan.log 2>&1)
 
 # PLACEMENT AND SCAN STITCHING
-PLACE_INPUTS = $(STAMPS)/floorplan $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
     flow/picture.py flow/power_sources.py
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(FLOW_DIR)/3_3_place.def, \

@@ -19,10 +19,28 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
 }
 
 set report $build_dir/check_setup_$mode.rpt
-check_setup -verbose > $report
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops \
+    -generated_clocks -clock_gating > $report
 set channel [open $report]
 set findings [string trim [read $channel]]
 close $channel
+
+# The spare flops have their clock tied low on purpose, so they alone are
+# taken out of the unclocked pins.
+set clock_report $build_dir/check_setup_${mode}_no_clock.rpt
+check_setup -verbose -no_clock > $clock_report
+set channel [open $clock_report]
+set pins {}
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s+(\S+)$} $line -> pin] && ![string match $spare_pattern $pin]} {
+        lappend pins $pin
+    }
+}
+close $channel
+if {[llength $pins]} {
+    append findings "\n[llength $pins] register or latch clock pins without a clock:\n  [join $pins "\n  "]"
+    set findings [string trim $findings]
+}
 if {$findings ne ""} {
     error "check_setup in $mode mode:\n$findings"
 }

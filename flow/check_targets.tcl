@@ -305,6 +305,58 @@ if {$longest - $shortest > 1} {
     lappend misses "chain lengths from $shortest to $longest flops"
 }
 
+# SPARE CELLS
+# Every cluster is complete, its gates and ties held, its flop free for the
+# tree builder and off the chains, and every input tied low.
+set spare_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_(.+)_(\d+)$} [$inst getName] -> cluster kind index]} {
+        dict lappend spare_cells $cluster [list $kind $inst]
+    }
+}
+set expected_kinds [list tie 2]
+foreach {master count} $spare_mix {
+    lappend expected_kinds [string tolower $master] $count
+}
+dict for {cluster members} $spare_cells {
+    set kinds {}
+    foreach member $members {
+        lassign $member kind inst
+        dict incr kinds $kind
+        set master [[$inst getMaster] getName]
+        set flop [string match SDF* $master]
+        if {$flop && [$inst isDoNotTouch]} {
+            lappend misses "[$inst getName] is dont_touch"
+        }
+        if {!$flop && ![$inst isDoNotTouch]} {
+            lappend misses "[$inst getName] is not dont_touch"
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![string match spare_${cluster}_tie_*_low [$net getName]]} {
+                lappend misses "[$inst getName]/[[$iterm getMTerm] getName] is not tied in its cluster"
+            }
+        }
+        if {$kind eq "tie"} {
+            set loads [expr {[llength [[[$inst findITerm L] getNet] getITerms]] - 1}]
+            if {$loads > $spare_tie_fanout} {
+                lappend misses "[$inst getName] drives $loads inputs"
+            }
+        }
+    }
+    foreach {kind count} $expected_kinds {
+        set found [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+        if {$found != $count} {
+            lappend misses "spare cluster $cluster has $found of $count $kind"
+        }
+    }
+}
+puts "TARGETS [dict size $spare_cells] spare clusters"
+if {![dict size $spare_cells]} {
+    lappend misses "no spare clusters"
+}
+
 # SUPPLIES
 set open 0
 foreach inst [$block getInsts] {

@@ -26,4 +26,8 @@ foreach inst [$block getInsts] {
     incr pulled
 }
 puts "PLACE $pulled synchronizer first stages moved beside their second stages"
+
+# SPARE CELLS
+source flow/spares.tcl
+
 write_db $build_dir/3_1_global_place.odb

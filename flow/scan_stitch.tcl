@@ -52,6 +52,7 @@ proc elapsed {} {
 set domains {clk {} pclk {}}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match $spare_pattern [$inst getName]]} continue
     set clock [clock_source [[$inst findITerm CLK] getNet]]
     if {![dict exists $domains $clock]} {
         error "[$inst getName] is clocked from '$clock'"

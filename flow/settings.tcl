@@ -77,6 +77,13 @@ set place_density 0.62
 set signal_layers M2-M7
 set port_buffer_cell BUFx3_ASAP7_75t_L
 
+# SPARE CELLS
+set spare_pitch 27.0                ;# grid from half a pitch in, as in release 1.1
+set spare_mix {INVx2 3 BUFx2 3 NAND2x1 3 NOR2x1 3 AOI21x1 2 OAI21x1 2 XOR2x1 2 AO22x1 2 SDFHx1 1}
+set spare_tie_fanout 24
+set spare_reach 4.0                 ;# a grid point needs a row this near
+set spare_pattern spare_*
+
 # CLOCK TREE
 set clock_layers M4-M7
 set clock_estimate_layer M5
