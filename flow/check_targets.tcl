@@ -353,8 +353,8 @@ dict for {cluster members} $spare_cells {
     }
 }
 puts "TARGETS [dict size $spare_cells] spare clusters"
-if {![dict size $spare_cells]} {
-    lappend misses "no spare clusters"
+if {[dict size $spare_cells] != $spare_clusters} {
+    lappend misses "[dict size $spare_cells] spare clusters, not $spare_clusters"
 }
 
 # SUPPLIES

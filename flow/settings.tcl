@@ -82,6 +82,10 @@ set spare_pitch 27.0                ;# grid from half a pitch in, as in release 
 set spare_mix {INVx2 3 BUFx2 3 NAND2x1 3 NOR2x1 3 AOI21x1 2 OAI21x1 2 XOR2x1 2 AO22x1 2 SDFHx1 1}
 set spare_tie_fanout 24
 set spare_reach 4.0                 ;# a grid point needs a row this near
+# Release 1.1 found no free site at these points beside the macro pin faces,
+# so they stay empty and the clusters keep 1.1's places and numbers.
+set spare_skip {{40.5 121.5} {40.5 148.5} {67.5 148.5}}
+set spare_clusters 33
 set spare_pattern spare_*
 
 # CLOCK TREE

@@ -33,6 +33,7 @@ for {set gy [expr {$spare_pitch / 2}]} {$gy * $dbu < [$die yMax]} {set gy [expr 
             if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set blocked 1 }
         }
         if {$blocked} continue
+        if {[lsearch -exact $spare_skip [list $gx $gy]] >= 0} continue
 
         # The header corners have no rows, so a point there gets no cluster
         # either, as at release 1.1.
