@@ -49,13 +49,17 @@ set bump_pitch 50.0
 set bump_offset 25.0                ;# VSS bumps from VDD bumps, in x and y
 set bump_pad 16.0
 set top_strap_width 2.0             ;# M8 and M9, the widest M8 allows
-set top_strap_pitch 6.25            ;# per net, so eight bump pitches hold whole periods
+set top_strap_step 3.125            ;# between neighbouring M8 or M9 straps
+set m8_strap_nets {VDD VSS VSS}     ;# VSS has two bump columns on the die to VDD's three
+set m9_strap_nets {VDD VSS}
 set m7_strap_width 0.544
 set m7_strap_pitch 4.32
 set m6_strap_width 0.416
 set m6_strap_pitch 2.16
 set m5_strap_width 0.12
 set macro_m5_strap_width 0.216
+set result_store_instances {^u_result_assembly\..*u_macro$}
+set result_m5_strap_width 0.408
 
 # SCAN
 set scan_exclude {u_tap.* u_core_reset.* u_apb_reset.*}
@@ -72,6 +76,17 @@ set max_slvt_share 35.0             ;# percent of standard cells
 set place_density 0.62
 set signal_layers M2-M7
 set port_buffer_cell BUFx3_ASAP7_75t_L
+
+# SPARE CELLS
+set spare_pitch 27.0                ;# grid from half a pitch in, as in release 1.1
+set spare_mix {INVx2 3 BUFx2 3 NAND2x1 3 NOR2x1 3 AOI21x1 2 OAI21x1 2 XOR2x1 2 AO22x1 2 SDFHx1 1}
+set spare_tie_fanout 24
+set spare_reach 4.0                 ;# a grid point needs a row this near
+# Release 1.1 found no free site at these points beside the macro pin faces,
+# so they stay empty and the clusters keep 1.1's places and numbers.
+set spare_skip {{40.5 121.5} {40.5 148.5} {67.5 148.5}}
+set spare_clusters 33
+set spare_pattern spare_*
 
 # CLOCK TREE
 set clock_layers M4-M7
