@@ -102,7 +102,7 @@ set macro_delay_stages 3
 set max_insertion 350               ;# ps on clk, at every corner
 set max_skew 80                     ;# ps on clk, macro clock pins included
 set shift_sdc_file constraints/tirano_prs_shift.sdc
-set setup_margin 10                 ;# ps kept for routing
+set setup_margin 25                 ;# ps kept for routing and sign-off
 set hold_margin 5
 
 # ROUTING
@@ -110,7 +110,7 @@ set pin_access_layers M2-M3
 set pin_access_adjustment 0.25      ;# global route capacity held back for pin access
 set upper_layers M4-M7
 set upper_adjustment 0.10           ;# the detours over the central macros need these tracks
-set routed_setup_margin 3           ;# ps, on extracted wires
+set routed_setup_margin 12          ;# ps, on extracted wires
 set routed_hold_margin 3
 
 # FILL
