@@ -11,7 +11,7 @@ CLASSES = [
     ("header write data", r" u_header_buffer\.g_macro\[\d\]\.u_sram\.u_macro/wd_in"),
     ("header macro address and enables", r" u_header_buffer\.g_macro\[\d\]\.u_sram\.u_macro/"),
     ("parse step next state (C cycle)", r" g_step\[\d\]\.u_step\.out_"),
-    ("state table read to select and length (B cycle)", r"u_state_table\.u_macro/rdata_out\S* g_step"),
+    ("state table read to select and length (B cycle)", r"u_state_table\.u_macro/rdata_out\S* (g_step|u_transition_table)"),
     ("parse step, other", r"g_step\[\d\]\.u_step\.\S* g_step"),
     ("ingress input ports", r"^in_\S* "),
     ("ingress ready and slots", r" u_ingress\.ready_q|^u_ingress\.\S* u_ingress\."),
