@@ -21,11 +21,22 @@ release-1.2-tree:
 	    echo "release-1.2: $(RELEASE_12_DIR) holds $(RELEASE_12_COMMIT)"; \
 	fi
 
-# The 1.2 layout alone, through its layout targets without its sign-off: the
-# start of the 1.2 GHz grade's pin-place check
+RELEASE_12_DEFS = $(addprefix $(RELEASE_12_DIR)/build/,flow/final.def eco/flow/final.def eco2/flow/final.def)
+
+# The 1.0 to 1.2 layouts alone, through their layout targets without
+# sign-off: the start of the 1.2 GHz grade's pin-place check
 release-1.2-def: release-1.2-tree
 	@$(RELEASE_12_MAKE) eco2 > $(RELEASE_12_DIR).log 2>&1 || { tail -20 $(RELEASE_12_DIR).log; exit 1; }
-	@echo "release-1.2: DEF hash $$(sha256sum $(RELEASE_12_DEF) | cut -c1-12) $(RELEASE_12_DEF)"
+	@hashes=""; \
+	for def in $(RELEASE_12_DEFS); do \
+	    hash=$$(sha256sum $$def | cut -c1-12) || exit 1; \
+	    echo "release-1.2: DEF hash $$hash $$def"; hashes="$$hashes $$hash"; \
+	done; \
+	if [ "$${hashes# }" = "$(RELEASE_12_HASHES)" ]; then \
+	    echo "release-1.2: DEF hashes equal the release record's"; \
+	else \
+	    echo "release-1.2: DEF hashes differ from the release record's ($(RELEASE_12_HASHES))"; exit 1; \
+	fi
 
 # The whole release 1.2 sign-off of that tree, then its three DEF hashes
 # against the release record's
