@@ -22,7 +22,10 @@ for macro in fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46; do
     libs="$libs $lib_dir/$macro.lib"
 done
 
+# The RTL instantiates kit cells (clock gates, the reset bypass), so the
+# reference reads their libraries too.
 gatesyn ref --top tirano_prs --lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    --lib $(ls $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_2*.lib.gz) --lib $(ls $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_2*.lib.gz) \
     --lib $lib_dir/fakeram7_64x256.lib --lib $lib_dir/fakeregfile_64x64.lib --lib $lib_dir/fakeregfile_32x46.lib \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 cp "$synth_dir/tirano_prs.v" "$work/in/net.v"
