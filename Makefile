@@ -43,7 +43,8 @@ synth:
 	    && sed -e '/^source constraints/{r constraints/$(TOP)_interface.sdc' -e 'd;}' $(SDC_FUNC) > $(SYNTH_DIR)/$(TOP).sdc)
 
 # FLOORPLAN, POWER GRID AND SCAN SWAP
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/grid.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/pin_places_1_2.tcl flow/power_grid.tcl flow/grid.tcl \
+    flow/scan_swap.tcl
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_DIR)/2_3_scan.odb, \
 	    $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/2_1_floorplan.log 2>&1 \

@@ -146,30 +146,11 @@ foreach face $pin_faces {
 odb::dbStringProperty_create $block hold_strips $hold_strips
 
 # PINS
-set die_height [ord::dbu_to_microns [$die dy]]
-set clk_y [expr {$die_height / 2}]
-
-# The clock pin sits on the M4 track nearest mid-height, inside the die and
-# drawn like the placer's own pins, or the router flags it off grid.
-set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_horizontal]]
-set target [expr {round($clk_y * $dbu)}]
-set clk_track ""
-foreach y [$track_grid getGridY] {
-    if {$clk_track eq "" || abs($y - $target) < abs($clk_track - $target)} {
-        set clk_track $y
-    }
-}
-set pin_length 0.084
-place_pin -pin_name clk -layer $pin_layer_horizontal \
-    -location [list [expr {$pin_length / 2}] [ord::dbu_to_microns $clk_track]] -pin_size [list $pin_length 0.024]
-set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
-set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
-set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:*
-# The core reset forces in_ready low without a clock, within the port budget,
-# so the two pins stand together.
-set_io_pin_constraint -group -pin_names [get_ports {rst_n in_ready in_valid}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -exclude left:[expr {$clk_y - 1}]-[expr {$clk_y + 1}] -exclude top:*
+# Every pin keeps its place from release 1.2, so the chip's floorplan takes
+# either grade. Release 1.0 placed them with the clock on the M4 track
+# nearest mid-height, the west, east and south groups on their edges, and
+# rst_n, in_ready and in_valid side by side.
+source flow/pin_places_1_2.tcl
 
 # HEADER CORNERS
 # The corners above and below the header column are closed off by the macros
