@@ -19,7 +19,18 @@ module prs_reset_sync (
         end
     end
 
-    // test mode hands the reset to the tester
-    assign rst_out_n = bypass ? rst_in_n : stable;
+    // TEST BYPASS
+    // Test mode hands the reset to the tester. The bypass is built of kit
+    // gates, so that test mode held at 0 stops the reset input at the AND
+    // gate for timing. Synthesis merged a plain mux into a complex gate, which
+    // left the pin's way into every core flop timed in functional mode.
+    wire bypass_n;
+    wire tester_reset_n;
+    wire held_reset_n;
+
+    INVx1_ASAP7_75t_L u_bypass_invert (.A(bypass), .Y(bypass_n));
+    AND2x2_ASAP7_75t_L u_bypass_tester (.A(bypass), .B(rst_in_n), .Y(tester_reset_n));
+    AND2x2_ASAP7_75t_L u_bypass_held (.A(bypass_n), .B(stable), .Y(held_reset_n));
+    OR2x2_ASAP7_75t_L u_bypass_select (.A(tester_reset_n), .B(held_reset_n), .Y(rst_out_n));
 
 endmodule
