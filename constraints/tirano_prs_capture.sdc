@@ -18,9 +18,12 @@ set_case_analysis 0 [get_ports scan_en]
 # Scan inputs are read only while shifting
 set_case_analysis 0 [get_ports scan_in*]
 # The layout is read flat, so the TAP's test-mode register is found by name
-set test_mode_pin [get_pins -of_objects [get_cells u_tap.mode_bit*] -filter "direction == output"]
+set test_mode_pin [get_pins -of_objects [get_cells u_tap.mode_bit*] -filter "direction == output && name =~ Q*"]
+# The kit flop has only an inverted output, so the pin carries the
+# complement of test mode there.
+set test_mode_inverted [string equal [get_property $test_mode_pin name] QN]
 # Test mode is set, so the resets bypass their synchronizers
-set_case_analysis 1 $test_mode_pin
+set_case_analysis [expr {1 ^ $test_mode_inverted}] $test_mode_pin
 # The resets bypass their synchronizers in test mode, so the tester holds them
 # inactive while capturing and applies a reset only with the clocks stopped.
 set_case_analysis 1 [get_ports {rst_n presetn trst_n}]

@@ -18,9 +18,12 @@ set_case_analysis 0 [get_ports scan_en]
 # Scan inputs are read only while shifting
 set_case_analysis 0 [get_ports scan_in*]
 # The layout is read flat, so the TAP's test-mode register is found by name
-set test_mode_pin [get_pins -of_objects [get_cells u_tap.mode_bit*] -filter "direction == output"]
+set test_mode_pin [get_pins -of_objects [get_cells u_tap.mode_bit*] -filter "direction == output && name =~ Q*"]
+# The kit flop has only an inverted output, so the pin carries the
+# complement of test mode there.
+set test_mode_inverted [string equal [get_property $test_mode_pin name] QN]
 # Test mode is clear in functional operation
-set_case_analysis 0 $test_mode_pin
+set_case_analysis [expr {0 ^ $test_mode_inverted}] $test_mode_pin
 
 source constraints/tirano_prs_interface.sdc
 
