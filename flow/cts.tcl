@@ -162,6 +162,13 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
+# The top launches the APB and TAP inputs at the mean clock arrival, and its
+# flat timing reads hold 4 to 6 ps worse than the block alone, so these
+# inputs are repaired to port_hold_margin. Only this session sees the
+# earlier launch.
+set_input_delay {*}$pclk_edge -min [expr {$hold_margin - $port_hold_margin}] $apb_inputs
+set_input_delay {*}$tck_edge -min [expr {$hold_margin - $port_hold_margin}] [get_ports {tms tdi}]
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

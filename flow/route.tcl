@@ -38,7 +38,10 @@ check_wiring
 
 # POST-ROUTE REPAIR
 # Both corners are judged on extracted wires, setup at the slow one and hold
-# at the fast one.
+# at the fast one. The APB and TAP inputs keep their own hold margin, as in
+# the clock tree stage.
+set_input_delay {*}$pclk_edge -min [expr {$routed_hold_margin - $port_hold_margin}] $apb_inputs
+set_input_delay {*}$tck_edge -min [expr {$routed_hold_margin - $port_hold_margin}] [get_ports {tms tdi}]
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 check_wiring

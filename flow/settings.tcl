@@ -104,6 +104,7 @@ set max_skew 80                     ;# ps on clk, macro clock pins included
 set shift_sdc_file constraints/tirano_prs_shift.sdc
 set setup_margin 25                 ;# ps kept for routing and sign-off
 set hold_margin 5
+set port_hold_margin 12             ;# ps of hold kept on the APB and TAP inputs for the top
 
 # ROUTING
 set pin_access_layers M2-M3
