@@ -136,10 +136,5 @@ reason = "synchronized core reset into the pclk status synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn"]
-reason = "assertion only: the synchronized reset clears asynchronously and holds every flop it reaches for at least two cycles, so a flop that samples the edge settles into reset; release is synchronous. In capture mode the synchronizers are bypassed and the tester drives the resets"
-
-[[crossing]]
-scheme = "other"
 from = ["trst_n"]
 reason = "TAP flops are cleared directly by trst_n, as IEEE 1149.1 asks, and trst_n is released with tck stopped"
