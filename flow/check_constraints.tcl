@@ -41,6 +41,20 @@ if {[llength $pins]} {
     append findings "\n[llength $pins] register or latch clock pins without a clock:\n  [join $pins "\n  "]"
     set findings [string trim $findings]
 }
+# TEST MODE
+# The case value is set on the test-mode flop's output pin, whose polarity
+# depends on the mapped cell, so the value that reaches the reset bypasses
+# is checked against the mode.
+set test_mode [dict get {func 0 bist 0 shift 1 capture 1} $mode]
+foreach reset {u_core_reset u_apb_reset} {
+    set select [get_pins $reset.u_bypass_tester/A]
+    set value [sta::pin_sim_logic_value $select]
+    if {$value ne $test_mode} {
+        append findings "\ntest mode at $reset is $value, not $test_mode"
+    }
+}
+set findings [string trim $findings]
+
 if {$findings ne ""} {
     error "check_setup in $mode mode:\n$findings"
 }
