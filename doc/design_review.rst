@@ -284,3 +284,79 @@ The change of release 1.1 (EVENTS by ECO, spare cells, and the findings on
        lossless clear needs new RTL and waits for a full release.
      - ``test=resets``: a read cut after the core took it (bits lost) and one
        cut before (bits kept)
+
+Review of release 2.0
+---------------------
+
+The plan of the 1.2 GHz grade and its draft limits were reviewed the same
+way before the work began. The reader found the stage and port budgets,
+port skew, power, bank load and the crossings sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A draft allowed latency up to 20 and 6 cycles. The interface promises
+       20 cycles plus 16 for each further pass, so one added stage on the
+       window path makes a 3-pass packet take 53 cycles against 52.
+     - blocks function
+     - The pass loop gets no added cycle, and at most two cycles in all go
+       before the first grant or after the final exit. 2.0 adds none.
+     - locked bench ``test=latency`` on the RTL (18 and 4 cycles) and on the
+       synthesized and final netlists (sign-off ``gatesim``)
+   * - G2
+     - ``in_ready`` and ``res_valid`` were forced low from the synchronizer's
+       asynchronous side through the reset tree, and ``rst_n`` to
+       ``in_ready`` would miss by about 28 ps at 833 ps. A plain register on
+       ``res_valid`` would hold 1 after ``rst_n`` falls.
+     - blocks timing and function
+     - Both forces are one AND gate of the ``rst_n`` pin and the register.
+     - sign-off ``slack`` on the ``rst_n`` arcs of both grades; locked bench
+       ``test=resets``
+   * - G3
+     - The bench takes its clock from the design file (943 ps), and sign-off
+       refuses a power workload clock slower than the constraints', so the
+       grade's power and drop would not be measured.
+     - blocks sign-off
+     - The grade's configuration runs the workload with the bench's period
+       plusarg at 0.833 ns.
+     - sign-off ``power`` and ``ir`` in ``tirano_prs_1200``
+   * - G4
+     - Clocking the header macros earlier to save hold buffers on the
+       ``zero_entry_q`` path takes about as much from that path's setup.
+     - blocks timing
+     - The write-data selects have one register copy per macro at its pin
+       face. Macro clock offsets stay a hold measure only.
+     - placed timing at 833 ps (run record r14); sign-off ``slack`` at SS
+   * - G5
+     - With only the bench locked, an RTL and model change together (a
+       registered refusal, say) would pass while EVENTS bit 3 differs from
+       1.2.
+     - costs margin
+     - The reference model of 1.2 is locked too, and the refusal stays a
+       same-cycle set.
+     - sign-off ``lock``
+   * - G6
+     - A goal of 1.2 times the passes per kcycle restated the passes goal.
+     - low
+     - Dropped. The grade's rate follows from one pass per cycle at 833 ps.
+     - locked bench workload, ``bench_passes_per_kcycle`` = 1,000
+   * - G7
+     - A script of the project's own to compare pin places with 1.2 would
+       repeat sign-off's ``frozen`` check.
+     - low
+     - The grade's configuration holds ports, pins, pin order and outline
+       to the 1.2 DEF with ``[frozen]``.
+     - sign-off ``frozen`` in ``tirano_prs_1200``
+   * - G8
+     - The locked limits files began with a title comment that the
+       project's copies had to repeat.
+     - low
+     - Both files begin with their first key.
+     - sign-off ``lock``

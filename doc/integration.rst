@@ -7,6 +7,37 @@ placement between a port's packet buffer (west) and its match-action stage
 clocks and resets, power, the timing views and their constraints, and the
 test modes.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout with the function of 1.2, timed for a 1.2 GHz
+grade. The chip can take it at 833 ps or at 943 ps on ``clk``, in the place
+of 1.2. For the top it differs from 1.2 in these ways:
+
+- Outline, ports, pins and pin order are those of 1.2 (the grade's sign-off
+  run compares them with the 1.2 DEF). The abstract LEF is new, since every
+  cell moved, and the top may still route over the block on M8 and above
+  only where its own power plan allows.
+- The netlist, scan chain file and SPEF are new. The chains hold 1142 to 1143
+  flops, and chain 15 ends at another ``pclk`` flop, which the crossing
+  entry for ``scan_out`` names.
+- ``in_ready`` and ``res_valid`` are each one AND gate of the ``rst_n`` pin
+  and a register. Their ``rst_n`` arcs in the Liberty views are therefore
+  short and no longer pass through the reset tree. The behaviour at the ports
+  is that of 1.2.
+- The constraints take the core period from ``CORE_PERIOD``: 833 ps for the
+  grade, 943 ps for the requirements' configuration. The hand-off has a
+  Liberty view and timing reports for each grade (``1200/`` and ``1060/``),
+  each checked against its own sign-off run. Every other budget is the same
+  in ps at both grades.
+- The test-mode register's case value is now set on the true polarity of its
+  inverted output. Up to 1.2 each mode had it inverted. Test mode steers only
+  the reset bypasses, so the 1.x timing was pessimistic and hid no miss, but
+  a top that reuses those mode files must take the new ones.
+- The APB and TAP inputs are repaired to 12 ps of hold by the flow, as the
+  APB inputs were by the 1.1 ECO, so ``tdi`` and ``tms`` no longer rely on a
+  falling-edge launch at the top.
+
 Release 1.2
 -----------
 
@@ -78,8 +109,8 @@ Clocks and resets
 ========  ===========  ============================================================
 clock     period       notes
 ========  ===========  ============================================================
-``clk``   943 ps       insertion at most 350 ps and skew at most 80 ps at every
-                       corner, macro clock pins included, to balance with both
+``clk``   833 ps or    insertion at most 350 ps and skew at most 80 ps at every
+          943 ps       corner, macro clock pins included, to balance with both
                        neighbours on the shared root
 ``pclk``  5 ns         asynchronous to ``clk``; 10 ns and in phase with ``clk``
                        during scan shift

@@ -302,8 +302,8 @@ Clocks, resets and modes
 =========  ===========  ============================  =========================
 clock      period       source                        registers
 =========  ===========  ============================  =========================
-``clk``    943 ps       core, 1.06 GHz                datapath, BIST, APB core
-                                                      side
+``clk``    833 ps or    core, 1.2 GHz grade or the    datapath, BIST, APB core
+           943 ps       requirements' 1.06 GHz        side
 ``pclk``   5 ns         APB                           APB bus side
 ``tck``    20 ns        TAP                           TAP controller
 =========  ===========  ============================  =========================
@@ -334,8 +334,9 @@ reset          effect
 ``rst_n``      Clears the core: slots free, queues empty, pipeline empty,
                every transition entry invalid, output empty, BIST idle, and
                the stop bit set. ``in_ready`` and ``res_valid`` fall at once,
-               on the asynchronous side of the reset, so no beat or result is
-               transferred on the edge where the reset asserts. After release
+               through one gate each from the ``rst_n`` pin (from release
+               2.0), so no beat or result is transferred on the edge where
+               the reset asserts. After release
                the ingress drops beats until the next ``in_sop``. Tables must
                be loaded and the stop bit cleared before traffic flows. An
                APB transfer to a table, to CONTROL or to EVENTS while the core
@@ -397,12 +398,12 @@ Modes
 =============  ============  ==================  ============================
 mode           ``clk``       ``pclk``            held
 =============  ============  ==================  ============================
-``func``       943 ps        5 ns                ``scan_en`` 0, test mode 0
+``func``       833, 943 ps   5 ns                ``scan_en`` 0, test mode 0
 ``shift``      10 ns         10 ns, in phase     ``scan_en`` 1, test mode 1,
                                                  ``tck`` stopped
-``capture``    943 ps        5 ns                ``scan_en`` 0, test mode 1,
+``capture``    833, 943 ps   5 ns                ``scan_en`` 0, test mode 1,
                                                  ``tck`` stopped
-``bist``       943 ps        5 ns                BIST selected
+``bist``       833, 943 ps   5 ns                BIST selected
 =============  ============  ==================  ============================
 
 Test mode is a TAP register bit and is static while it is used.
@@ -681,6 +682,9 @@ the re-entry rate that the throughput goal rests on.
 Release 1.1 by ECO
 ------------------
 
+Releases 1.1 and 1.2 are built from commit ``ac90856`` (``make
+release-1.2``), whose tree holds the ECO scripts named below.
+
 Release 1.1 adds EVENTS and spare cells to the routed, filled 1.0 layout. The
 1.0 sources, scripts and sign-off configuration are kept, so the 1.0 database
 can be rebuilt and signed off as before. The RTL change is a patch that the
@@ -844,3 +848,110 @@ cluster  cells used                                        use
 The change used 19 of the 660 spare gates and 2 of the 33 spare flops, so 641
 gates and 31 flops remain, with some in every cluster. Cluster 25 has no NOR2
 left and cluster 2 no AO22.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is a full new layout with the function of 1.2, for a second
+speed grade of 833 ps (1.2 GHz), so that every 64-byte packet at 400G can
+take two passes. Ports, outline, macro places and pin places are those of
+1.2, so the chip's floorplan takes either grade. The one layout is signed off
+at 833 ps by ``signoff/tirano_prs_1200.toml`` and at the requirements'
+943 ps by ``signoff/tirano_prs.toml``. The func, capture and bist
+constraints take the core period from ``CORE_PERIOD``, and the flow is timed
+at 833 ps.
+
+Speed changes
+~~~~~~~~~~~~~
+
+At 833 ps a stage has about 595 ps for logic and wire, and about 455 ps
+after a macro read or into a macro behind its hold buffers. A west input has
+about 360 ps from its port to its first register and an east output about
+428 ps from the launching clock's mean arrival. The 1.2 sources missed by
+32.8 ps at placement in five classes, each fixed in the RTL with no added
+cycle:
+
+- The March's ``active`` and ``bist_data`` and the header buffer's line 0
+  selects have one register copy for each header macro, each driving only
+  that macro's write data, and placed at its pin face.
+- The transition table takes the key in the step's B cycle, matches the
+  state part there and registers the hits (``state_hit``) and eight copies
+  of the select field beside the compare. The C cycle finishes the field
+  compare, the priority tree and the next-state select.
+- The B cycle decodes the field byte position as a row and a column of
+  eight, and registers the distance to the last received byte, so the C
+  cycle has no adder.
+- ``u_ingress.ready_q`` and the BACKPRESSURE flag each load one of two
+  values prepared from registers, selected by ``in_valid`` through one gate.
+  A slot's drained bit is decided a cycle ahead and registered.
+- ``in_ready`` and ``res_valid`` are one AND gate each of the ``rst_n`` pin
+  and their register. Every ``res_*`` output comes from a register.
+- The test bypass of each reset synchronizer is built of kit gates, so
+  that test mode held at 0 stops ``rst_n`` at the bypass for timing.
+
+The cycle plan, and so the latency, is unchanged: a result leaves at G+18
+and a re-entry reaches step 1 at E+4. The locked bench reads 18 and 4
+cycles, 1,000 passes per kcycle and 869 BIST cycles.
+
+The test-mode register is a kit flop with only an inverted output. Every mode
+file now sets its case value on that pin's true polarity. Up to 1.2 the
+value was set as if the pin carried test mode itself, so the func and bist
+modes were timed with test mode 1 and the shift and capture modes with 0.
+That added paths (``rst_n`` through the bypass in func and bist, the
+synchronized reset in shift and capture) and removed none, since test mode
+steers only the reset bypasses, so the earlier timing was pessimistic and
+hid no miss.
+
+Floorplan and spares
+~~~~~~~~~~~~~~~~~~~~
+
+Die, core, macro places, halos and hold strips are those of 1.x. Every pin
+takes its place from the 1.2 layout (``flow/pin_places_1_2.tcl``, generated
+from its final DEF), since the placer's own pin placement follows the
+netlist. The 33 spare clusters of 1.1 are placed after global placement, at
+1.1's grid points and with 1.1's contents and names. The three grid points
+by the macro pin faces where 1.1 found no free site stay empty.
+
+Power grid of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At 833 ps the block draws 124 mW at SS (sign-off's count, with the macro
+figures scaled by 1.2/1.06 to 4.53, 1.70 and 0.91 mW), and the 1.x grid would
+drop about 2.6% on VSS. VSS has two bump columns on the die to VDD's three,
+so the result store on the east edge is fed 44 um from the west, and M8
+carries most of that spread. The 2.0 grid changes two things and keeps the
+rest of the table above:
+
+=====================  ===========  =============  ================================
+layer                  width (um)   pitch (um)     change
+=====================  ===========  =============  ================================
+M8                     2.0          3.125 a strap  nets in periods of VDD, VSS, VSS
+M5 over result store   0.408        2.16           was 0.216, the widest with a V4
+                                                   cut class
+=====================  ===========  =============  ================================
+
+M8 carries no signals, so the share costs no routing, and M9 and the bump
+sources are unchanged. Sign-off read 1.63% on VDD and 2.10% on VSS per rail
+at 124 mW on the grid's first routed layout (run record r15), within the
+2.2% aim.
+
+Clock plan of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as at 1.x: the macros' clock pins come off before the tree
+and each macro gets its own buffer at its pin face, fed one level above the
+nearest register leaf, with delay stages where it would come too early. The
+limits stay 350 ps of insertion and 80 ps of skew, macro clock pins counted,
+since the root is shared with the neighbours. On the 2.0 layout the
+insertion is 289.6 ps at SS and 175.5 ps at FF, and the skew 70.9 ps and
+35.6 ps. The macro clock pins lie between 218.7 and 267.0 ps at SS, up to
+71 ps ahead of the latest register, which helps their input hold and is
+counted in the skew.
+
+SLVT and leakage
+~~~~~~~~~~~~~~~~
+
+Timing repair may take SLVT cells wherever a path needs them, and took 6.9%
+of the cells (5,597 of 81,125). They leak 0.720 mW at SS, 0.607 mW more than
+the same cells would in LVT, on 1.902 mW of cell leakage in all
+(``flow/slvt_leakage.py``).

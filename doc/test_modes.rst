@@ -2,7 +2,7 @@ Tirano-PRS test modes
 =====================
 
 Tirano-PRS is tested through three structures. Full scan covers the standard
-cell logic with 17,625 scan flops in sixteen chains (17,622 at release 1.0). A March C- engine tests
+cell logic with 18,278 scan flops in sixteen chains (17,625 at release 1.2). A March C- engine tests
 the 13 SRAM macros. An IEEE 1149.1 TAP sets test mode, selects the March and
 reads its result. The block is signed off in four modes, each with its own
 constraints: func, shift, capture and bist.
@@ -11,6 +11,12 @@ Test mode is one bit of the TAP, and its only effect is to bypass the two
 reset synchronizers, so that ``rst_n`` and ``presetn`` reach the flops
 directly. ``scan_en`` alone switches every scan flop to its scan input and
 forces every clock gate open.
+
+The test-mode register is a kit flop with only an inverted output, so each
+mode file sets its case value on that pin inverted, and ``make constraints``
+checks the value that reaches the two bypasses. Up to release 1.2 the value
+was set as if the pin carried test mode itself, which the specification's
+2.0 section discusses.
 
 Modes
 -----
@@ -177,13 +183,13 @@ The TAP reset of the first table also leaves both modes at once, and so does
 Scan
 ----
 
-Apart from the 84 flops listed at the end of this section, every flop is an
+Apart from the 86 flops listed at the end of this section, every flop is an
 ASAP7 rising-edge scan flop (SDFH). The flops were stitched after global
 placement in placement order, from north to south, into sixteen chains from
 ``scan_in[i]`` to ``scan_out[i]``.
 
 The chain lengths and the lockup latch given here are those of the stitching
-record of the release 1.2 layout (run record r12). The ECO of release 1.1
+record of the release 2.0 layout, which was stitched afresh. The ECO of release 1.1
 added the three EVENTS flags (``u_apb_regs.events[2:0]``) to chains 1, 2 and
 3, which were one flop short at 1.0, each between two ``clk`` flops where it
 adds the least wire:
@@ -209,27 +215,29 @@ register         instance                 chain  position  wire added
 ``events[3]``    ``spare_25_sdfhx1_0``    5      179       31.4 um
 ===============  =======================  =====  ========  ==========
 
+At 2.0 the chains hold 1142 or 1143 flops:
+
 ======  ======  ======================  =================================================
 chain   length  ``scan_out`` against    clocks
                 ``scan_in``
 ======  ======  ======================  =================================================
-0       1101    inverted                ``clk``
-1       1102    same                    ``clk``
-2       1102    same                    ``clk``
-3       1102    same                    ``clk``
-4       1102    same                    ``clk``
-5       1102    same                    ``clk``
-6       1101    inverted                ``clk``
-7       1101    inverted                ``clk``
-8       1101    inverted                ``clk``
-9       1101    inverted                ``clk``
-10      1102    same                    ``clk``
-11      1102    same                    ``clk``
-12      1102    same                    ``clk``
-13      1102    same                    ``clk``
-14      1102    same                    ``clk``
-15      1102    same                    ``clk`` at positions 0 to 931, lockup latch,
-                                        ``pclk`` at positions 932 to 1101
+0       1142    same                    ``clk``
+1       1142    same                    ``clk``
+2       1142    same                    ``clk``
+3       1142    same                    ``clk``
+4       1142    same                    ``clk``
+5       1142    same                    ``clk``
+6       1142    same                    ``clk``
+7       1142    same                    ``clk``
+8       1142    same                    ``clk``
+9       1142    same                    ``clk``
+10      1143    inverted                ``clk``
+11      1143    inverted                ``clk``
+12      1143    inverted                ``clk``
+13      1143    inverted                ``clk``
+14      1143    inverted                ``clk``
+15      1143    inverted                ``clk`` at positions 0 to 972, lockup latch,
+                                        ``pclk`` at positions 973 to 1142
 ======  ======  ======================  =================================================
 
 Inversion
@@ -292,7 +300,7 @@ contents are undefined after scan.
 What is not scanned
 ~~~~~~~~~~~~~~~~~~~
 
-84 flops stay out of the chains:
+86 flops stay out of the chains at 2.0:
 
 - 49 TAP flops on ``tck``: the controller state, the instruction and data
   shift registers, the instruction, BIST select, test mode, ``tdo`` and the
@@ -301,10 +309,11 @@ What is not scanned
   asynchronously by ``trst_n``.
 - 4 flops of the two reset synchronizers. They assert asynchronously, which
   ASAP7's scan flops cannot, and test mode bypasses their outputs anyway.
-- 31 spare flops (``spare_NN_sdfhx1_0``), one in each spare-cell cluster of
-  release 1.1 but clusters 24 and 25, whose flops release 1.2 uses. Their
-  inputs and clock are tied low and their outputs are open, so they hold no
-  function until a metal change connects them.
+- 33 spare flops (``spare_NN_sdfhx1_0``), one in each spare-cell cluster,
+  placed by the flow at the clusters of release 1.1 (at 1.2, clusters 24 and
+  25 had their flops in use). Their inputs and clock are tied low and their
+  outputs are open, so they hold no function until a metal change connects
+  them.
 
 Scan does not test these flops. The TAP is tested through its own protocol
 (IDCODE, BYPASS and the registers above), and the synchronizers by a
