@@ -369,6 +369,41 @@ The survivor of both benches:
   sign-off command's proof did not finish within its time, so it stays a
   survivor.
 
+Release 2.0
+-----------
+
+The bench and its reference model are those of release 1.2 and stay locked
+while the design is pushed to the 1.2 GHz grade, so every speed change is
+judged by the same runs. On the 2.0 RTL:
+
+- All twelve runs pass with the figures of 1.2 (18 and 4 cycles of latency,
+  1,000 passes per kcycle, 869 BIST cycles), the latency run among them
+  with no added cycle.
+- Coverage is 98.5% of lines and 95.0% of branches. Mutants give 27 of 30
+  and 19 of 20 in control logic by the main bench, and the one survivor is
+  the core reset of the written-half-line bits, as at 1.0 (now at line 231
+  of ``prs_ingress``). No new survivor needed a bench change.
+- ``make equivalence`` proves the synthesized netlist equal to the RTL, and
+  sign-off's ``equiv`` and ``rtl`` judge the final netlist.
+- The parse-step changes were also run against the 1.2 RTL on 400,000
+  random cycles with table writes during traffic, with no mismatch, in a
+  bench that was not kept, and four deliberate faults failed it.
+
+Weak points of 2.0 that these checks leave:
+
+- With ``clk`` stopped while ``rst_n`` is low, ``in_ready`` and
+  ``res_valid`` show their registers again as soon as ``rst_n`` rises,
+  until the first ``clk`` edge clears them, since the port gates take the
+  pin and the registers have a synchronous reset. The bench keeps ``clk``
+  running through every reset, and the interface does not say whether it
+  runs.
+- The transition table's field copies and state hits (about 640 flops) run
+  on the ungated ``clk``. The enable checker judges only the gates that
+  exist, so it cannot show that these could be gated.
+- Up to 1.2 the mode files set test mode's case value inverted, and no check
+  compared it with the mode. ``make constraints`` now does (checks of our
+  own below).
+
 Checks of our own
 -----------------
 
@@ -398,11 +433,21 @@ clock insertion and skew  clk in func and capture at SS and FF, every register  
                           and macro clock pin, against 350 ps and 80 ps
                           (``make clocks-final``)
 constraints               every mode's SDC read strictly, nothing unmatched,    a port name that matches nothing
-                          ``check_setup`` empty (``make constraints``)          (``scan_enable``)
+                          ``check_setup`` empty, test mode at both reset        (``scan_enable``); the 1.2 func
+                          bypasses equal to the mode's (``make constraints``)   constraints (test mode 1 at
+                                                                                both bypasses)
+spare clusters            33 clusters of 1.1's contents, gates and ties held,   the first 2.0 placement, with
+                          flops free and off the chains, inputs tied (part of   36 clusters
+                          ``make targets``)
+pin places                the 1.2 DEF's pins written as the floorplan's         a pin placed other than N
+                          commands (``flow/pin_places.py``)
 ========================  ====================================================  ===============================
 
-``make signoff`` runs the whole sign-off and then every own check, and fails
-if any of them fails, first for release 1.0 and then for the ECO of release
+From release 2.0 ``make signoff`` builds the 1.2 layout from its commit
+(``make release-1.2-def``, which fails unless the three final DEF hashes
+equal the release record's, seen to fail on a changed expected hash), then
+the 2.0 layout, and runs the whole sign-off at both grades and every own
+check. Up to 1.2 it ran them first for release 1.0 and then for the ECO of release
 1.1, whose own checks run on the patched sources and the ECO netlist
 (``make eco-four-state``, ``eco-scan-shift``, ``eco-clocks-final``,
 ``eco-targets-final``, ``eco-signoff-checkerboard``). It was seen to fail on
