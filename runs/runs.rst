@@ -31,4 +31,15 @@ r11    778403f     release      rel11        +16.7   0       +6.9    ..        0
 r12    2792044     ECO route    eco2 layout  +21.9   0       +8.0    ..        0      20,854
 r12    2792044     sign-off     eco2         +16.7   0       +6.9    ..        0      20,854
 r12    2792044     release      rel12        +16.7   0       +6.9    ..        0      20,854
+r13    049c61c     placement    833 trial    -32.8   -519.0  +21.8   ..        ..     19,234
+r13    049c61c     route        833 trial    -2.1    -2.1    +4.9    ..        0      20,823
+r13    049c61c     sign-off     trial_1200   +2.5    0       +5.7    ..        ..     20,823
+r14    befaa52     placement    2.0 RTL      -12.0   -18.8   ..      ..        ..     ..
+r15    3c7bd31     sign-off     int5 IR      ..      ..      ..      ..        ..     ..
+r16    2e2cd22     route        int1         +4.0    0       +4.8    ..        0      ..
+r16    befaa52     route        int2         +12.7   0       +6.1    ..        0      ..
+r16    c73d801     route        int3         -77.0   ..      +6.7    ..        0      ..
+r16    93d2e4e     route        int4         -71.6   ..      +7.1    ..        0      ..
+r16    3c7bd31     route        int5         +16.4   0       +5.7    ..        0      ..
+r16    87d40f9     route        int6         +12.0   0       +8.1    6 edges   0      20,795
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======
