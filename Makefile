@@ -85,10 +85,10 @@ final: route
 	    && klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$(FLOW_DIR)/final.gds \
 	       > $(FLOW_DIR)/6_gds.log 2>&1)
 
-# Drop maps of both rails from the whole sign-off run
+# Drop maps of both rails from the whole sign-off run at 1.2 GHz
 ir-maps:
 	@for net in VDD VSS; do \
-	    python3 flow/ir_map.py --supply $(IR_SUPPLY) $(BUILD)/signoff/$(TOP)/ir/$$net.voltage.csv $(FLOW_DIR)/ir_$$net.png || exit 1; \
+	    python3 flow/ir_map.py --supply $(IR_SUPPLY) $(BUILD)/signoff/$(TOP)_1200/ir/$$net.voltage.csv $(FLOW_DIR)/ir_$$net.png || exit 1; \
 	done
 
 picture: final

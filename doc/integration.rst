@@ -319,13 +319,14 @@ Constraints by mode
 ==========  =============================================  ======================================
 mode        clocks                                         held by case analysis
 ==========  =============================================  ======================================
-func        clk 943 ps, pclk 5 ns, tck 20 ns               ``scan_en`` 0, test mode 0
+func        clk ``CORE_PERIOD``, pclk 5 ns, tck 20 ns      ``scan_en`` 0, test mode 0
 shift       clk 10 ns, pclk 10 ns in phase, tck 20 ns      ``scan_en`` 1, test mode 1, resets 1
-capture     clk 943 ps, pclk 5 ns, tck 20 ns               ``scan_en`` 0, test mode 1, resets 1
-bist        clk 943 ps, pclk 5 ns, tck 20 ns               March active, test mode 0
+capture     clk ``CORE_PERIOD``, pclk 5 ns, tck 20 ns      ``scan_en`` 0, test mode 1, resets 1
+bist        clk ``CORE_PERIOD``, pclk 5 ns, tck 20 ns      March active, test mode 0
 ==========  =============================================  ======================================
 
-Crossings between the three clocks are bounded by a maximum delay of one
+``CORE_PERIOD`` is 833 ps for the 1.2 GHz grade and 943 ps for 1.06 GHz, and the
+mode files stop without it. Crossings between the three clocks are bounded by a maximum delay of one
 destination period, with hold not checked, and each has a two-flop
 synchronizer or is held stable under a synchronized handshake.
 
