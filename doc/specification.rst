@@ -506,7 +506,8 @@ to the macro pins.
 Stage timing
 ~~~~~~~~~~~~
 
-At the slow corner a cycle of 943 ps loses 28 ps to setup uncertainty, about
+This is the budget at the requirements' 943 ps. The 2.0 section gives it at
+833 ps. At the slow corner a cycle of 943 ps loses 28 ps to setup uncertainty, about
 50 ps to a flop's clock to output and 25 ps to setup. The 5% late derate on
 data and the early/late derate on the part of the clock tree that two flops do
 not share (about 15 ps at 300 ps of insertion) leave about 700 ps for logic
