@@ -122,7 +122,7 @@ def main():
     power_mw = figure(report, "power_mw")
     macro_mw = figure(report, "macro_power_mw")
     total = item(report, "power", "total")
-    basis = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", total.get("text", ""))
+    basis = re.search(r"on the run (.+?), mode (\S+), corner (\S+)", total.get("text", ""))
     if not basis:
         fail(f"power:total does not say its workload, mode and corner: {total.get('text')!r}")
     if basis[3] != args.corner:
