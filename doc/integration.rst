@@ -35,8 +35,8 @@ of 1.2. For the top it differs from 1.2 in these ways:
   the reset bypasses, so the 1.x timing was pessimistic and hid no miss, but
   a top that reuses those mode files must take the new ones.
 - The APB and TAP inputs are repaired to 12 ps of hold by the flow, as the
-  APB inputs were by the 1.1 ECO, so ``tdi`` and ``tms`` no longer rely on a
-  falling-edge launch at the top.
+  APB inputs were by the 1.1 ECO. The ``pclk`` tree is later than at 1.2,
+  so the APB inputs' minimum input delay at the top grows (below).
 
 Release 1.2
 -----------
@@ -148,35 +148,32 @@ APB hold at the top
 ~~~~~~~~~~~~~~~~~~~
 
 Sign-off has the APB inputs change at the mean ``pclk`` arrival at the
-block's registers (minimum input delay 0), which at FF is 19.4 ps after
-``pclk`` reaches the block's ``pclk`` pin. That counts from the latest
-``pclk`` edge at its pin to the earliest change at the input pin, with a
-BUFx4 driving each. In release 1.0 the worst APB input had 6.5 ps of hold at
-FF (``pwdata[21]`` to ``u_apb_regs.state_low[21]``), so it needed 12.9 ps
-and left the top almost nothing. Release 1.1 puts a delay buffer after the
-port buffer of each APB input that had under 12 ps, and the worst is now
-``paddr[7]`` to ``u_apb_regs.request_index[4]`` with 12.8 ps (run eco1's
-fast-corner parasitics, timed as sign-off times), so it needs 6.6 ps. Flat
+block's registers (minimum input delay 0). In release 2.0 that is 28.6 ps
+after ``pclk`` reaches the block's ``pclk`` pin at FF, and the flow repairs
+every APB and TAP input to 12 ps of hold or more. The worst APB input is
+``pwrite`` to ``u_apb_regs.request_write`` with 15.5 ps at FF (the hand-off's
+fast-corner reports on sign-off's parasitics, grade 1200), so it needs the
+input to change no earlier than 13.1 ps after ``pclk`` at the pin. Flat
 timing at a top reads hold inside a block 4 to 6 ps worse than the block
 alone, and we keep 6 ps for that. The top must provide the following on
-``paddr``, ``psel``, ``penable``, ``pwrite`` and ``pwdata`` at FF. The skew
-is what the margin leaves when the inputs change at the mean arrival, as
-signed off.
+``paddr``, ``psel``, ``penable``, ``pwrite`` and ``pwdata`` at FF:
 
 ====================  =======  =====================================================
 requirement           value    measured
 ====================  =======  =====================================================
-minimum input delay   12.6 ps  from ``pclk`` rising at the block's ``pclk`` pin to
+minimum input delay   19.1 ps  from ``pclk`` rising at the block's ``pclk`` pin to
                                the earliest change at the input pin
-``pclk`` skew         6.8 ps   ``pclk`` at the block's ``pclk`` pin later than the
+``pclk`` skew         9.5 ps   ``pclk`` at the block's ``pclk`` pin later than the
                                edge that launches the APB inputs
 ====================  =======  =====================================================
 
-In 1.0 these were 19 ps and 0.5 ps. The TAP's data input is now the input
-with the least hold: ``tdi`` to ``u_tap.data_shift[31]`` has 6.9 ps at FF.
-It was not buffered in this ECO, so the top must launch ``tdi`` and ``tms``
-from the falling edge of ``tck``, as IEEE 1149.1 does, which gives them half
-a ``tck`` period.
+In 1.1 and 1.2 these were 12.6 ps and 6.8 ps. The ``pclk`` tree of 2.0 is
+9 ps later at FF, which the hold repair gives back to the inputs but not to
+the top. The TAP's data input has 15.1 ps at FF (``tdi`` to
+``u_tap.instruction_shift[3]``, against a ``tck`` mean arrival of 49.8 ps),
+so ``tdi`` and ``tms`` need 40.7 ps of minimum input delay from ``tck``
+at the pin. A top that launches them from the falling edge of ``tck``, as
+IEEE 1149.1 does, gives them half a ``tck`` period.
 
 Power
 -----
