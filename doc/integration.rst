@@ -290,8 +290,13 @@ since a driving cell on the clock port would be counted into every arc. The
 timing reports use the signed-off constraints as they are, with a BUFx4 on
 every input. All times are in ps.
 
-The timing reports of release 1.2 agree with sign-off's run eco2 within
-1 ps in every mode and corner, 16 figures of 16. At 1.1 (run eco1) and 1.0
+Release 2.0 has a set of views and reports for each grade (``1200/`` and
+``1060/``), each checked against the sign-off run of its grade. At 833 ps
+they agree with run ``tirano_prs_1200`` within 1 ps in all 16 figures. At
+943 ps 13 of 16 agree, and the output setup at FF in func, capture and bist
+is 16.7 ps lower in the hand-off, at ``scan_out[0]``, for the capture-edge
+reason below. The timing reports of release 1.2 agreed with sign-off's run
+eco2 within 1 ps in every mode and corner, 16 figures of 16. At 1.1 (run eco1) and 1.0
 (run out2) one figure did not: in capture mode at FF the hand-off read setup
 8.0 ps worse (5.8 ps at 1.0), at ``scan_out[0]``, because the layout tool takes the early arrival of
 the port budget's reference register as the capture edge of an output, less
