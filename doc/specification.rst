@@ -932,9 +932,10 @@ M5 over result store   0.408        2.16           was 0.216, the widest with a 
 =====================  ===========  =============  ================================
 
 M8 carries no signals, so the share costs no routing, and M9 and the bump
-sources are unchanged. Sign-off read 1.63% on VDD and 2.10% on VSS per rail
-at 124 mW on the grid's first routed layout (run record r15), within the
-2.2% aim.
+sources are unchanged. Sign-off reads 1.63% on VDD and 2.10% on VSS per rail
+at 123.9 mW on the 2.0 layout, within the 2.2% aim, and 2.28% and 2.06%
+under the checkerboard reading (run records r15 and r17). At 1.06 GHz the
+same layout reads 1.45% and 1.86% at 110.8 mW.
 
 Clock plan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
