@@ -42,4 +42,8 @@ r16    c73d801     route        int3         -77.0   ..      +6.7    ..        0
 r16    93d2e4e     route        int4         -71.6   ..      +7.1    ..        0      ..
 r16    3c7bd31     route        int5         +16.4   0       +5.7    ..        0      ..
 r16    87d40f9     route        int6         +12.0   0       +8.1    6 edges   0      20,795
+r17    b5a633b     route        2.0 layout   +12.0   0       +8.1    6 edges   0      20,795
+r17    afe53cd     sign-off     833 ps       +30.9   0       +7.1    ..        0      20,795
+r17    afe53cd     sign-off     943 ps       +122.5  0       +7.1    ..        0      20,795
+r17    afe53cd     release      rel20        +30.9   0       +7.1    ..        0      20,795
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======
