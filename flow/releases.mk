@@ -50,3 +50,52 @@ release-1.2: release-1.2-tree
 	    echo "release-1.2: DEF hashes '$$hashes' differ from the release record's ($(RELEASE_12_HASHES))"; status=1; \
 	fi; \
 	exit $$status
+
+# RELEASE 2.0
+# Release 2.0 is rebuilt from its commit in the same way. Its own make finds
+# the 1.2 tree of this build folder (rebuilt from ac90856 and checked by its
+# three hashes above) in place of a second copy, and reads this checkout's
+# history for its exports.
+RELEASE_20_COMMIT = 56631ed
+RELEASE_20_HASH = 1e994536bc95
+RELEASE_20_DIR = $(BUILD)/release-2.0
+RELEASE_20_DEF = $(RELEASE_20_DIR)/build/flow/final.def
+RELEASE_20_MAKE = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u CORE_PERIOD GIT_DIR=$(abspath .git) \
+    $(MAKE) --no-print-directory -C $(RELEASE_20_DIR)
+
+.PHONY: release-2.0-tree release-2.0-def release-2.0
+
+release-2.0-tree: release-1.2-def
+	@if [ "$$(cat $(RELEASE_20_DIR)/.commit 2>/dev/null)" != "$$(git rev-parse $(RELEASE_20_COMMIT))" ]; then \
+	    rm -rf $(RELEASE_20_DIR) && mkdir -p $(RELEASE_20_DIR)/build \
+	    && git archive $(RELEASE_20_COMMIT) | tar -x -C $(RELEASE_20_DIR) \
+	    && git rev-parse $(RELEASE_20_COMMIT) > $(RELEASE_20_DIR)/.commit \
+	    && echo "release-2.0: exported $(RELEASE_20_COMMIT) to $(RELEASE_20_DIR)"; \
+	else \
+	    echo "release-2.0: $(RELEASE_20_DIR) holds $(RELEASE_20_COMMIT)"; \
+	fi
+	@ln -sfn $(abspath $(RELEASE_12_DIR)) $(RELEASE_20_DIR)/build/release-1.2
+
+# The 2.0 layout alone, through its layout targets without sign-off
+release-2.0-def: release-2.0-tree
+	@$(RELEASE_20_MAKE) final > $(RELEASE_20_DIR).log 2>&1 || { tail -20 $(RELEASE_20_DIR).log; exit 1; }
+	@hash=$$(sha256sum $(RELEASE_20_DEF) | cut -c1-12) || exit 1; \
+	echo "release-2.0: DEF hash $$hash $(RELEASE_20_DEF)"; \
+	if [ "$$hash" = "$(RELEASE_20_HASH)" ]; then \
+	    echo "release-2.0: DEF hash equals the release record's"; \
+	else \
+	    echo "release-2.0: DEF hash differs from the release record's ($(RELEASE_20_HASH))"; exit 1; \
+	fi
+
+# The whole release 2.0 sign-off of that tree (both grades and its own
+# checks), then its DEF hash against the release record's
+release-2.0: release-2.0-tree
+	@$(RELEASE_20_MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > $(RELEASE_20_DIR).signoff.log 2>&1; status=$$?; \
+	grep -E '^(sign-off |signoff|release-1\.2: DEF|[a-z-]*: (passed|FAILED))' $(RELEASE_20_DIR).signoff.log; \
+	hash=$$(sha256sum $(RELEASE_20_DEF) 2>/dev/null | cut -c1-12); \
+	if [ "$$hash" = "$(RELEASE_20_HASH)" ]; then \
+	    echo "release-2.0: DEF hash equals the release record's ($(RELEASE_20_HASH))"; \
+	else \
+	    echo "release-2.0: DEF hash '$$hash' differs from the release record's ($(RELEASE_20_HASH))"; status=1; \
+	fi; \
+	exit $$status
