@@ -358,6 +358,15 @@ because ASAP7 scan flops have no asynchronous reset. In test mode the
 synchronizers are bypassed, so the tester drives the resets. Where a clock
 gate's group holds flops with a reset, its enable includes the reset.
 
+Since the core's flops clear on ``clk`` edges, ``clk`` must run while
+``rst_n`` is low, for at least two rising edges. The first edge can come too
+soon after the asynchronous assertion, and the second clears every core flop.
+With ``clk`` stopped through the reset, ``in_ready`` and ``res_valid`` show
+their registers from the rise of ``rst_n`` until the first edge, and these
+hold their power-up values. The four-state check releases ``rst_n`` with
+``clk`` stopped after two edges in reset (``make four-state``). It fails with
+none.
+
 Stop bit
 ~~~~~~~~
 

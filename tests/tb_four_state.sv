@@ -9,6 +9,8 @@ module tb_four_state;
     logic         presetn = 1'bx;
     logic         trst_n = 1'bx;
     logic         skip_core_reset;
+    logic         clock_run = 1'b1;
+    integer       reset_edges = -1;
 
     wire          in_ready;
     wire          res_valid;
@@ -21,7 +23,7 @@ module tb_four_state;
     wire [15:0]   scan_out;
 
     // CLOCKS
-    always #0.4715 clk = ~clk;
+    always #0.4715 clk = clock_run ? ~clk : 1'b0;
     always #2.5 pclk = ~pclk;
 
     // tck stays idle: the TAP must come out of trst_n alone
@@ -64,6 +66,10 @@ module tb_four_state;
 
     initial begin
         skip_core_reset = $test$plusargs("skip_core_reset");
+        void'($value$plusargs("reset_edges=%d", reset_edges));
+        if (reset_edges >= 0) begin
+            clock_run = 1'b0;
+        end
         #1;
         trst_n = 1'b0;
         presetn = 1'b0;
@@ -71,6 +77,29 @@ module tb_four_state;
             rst_n = 1'b0;
         end
         #40;
+
+        // CLOCK IN RESET
+        // +reset_edges=N gives clk exactly N rising edges while rst_n is low
+        // and releases rst_n with clk stopped. The outputs are sampled before
+        // clk starts again.
+        if (reset_edges >= 0) begin
+            repeat (reset_edges) begin
+                clock_run = 1'b1;
+                @(posedge clk);
+                @(negedge clk);
+                clock_run = 1'b0;
+            end
+            #5;
+            rst_n = 1'b1;
+            #1;
+            if ($isunknown({in_ready, res_valid})) begin
+                unknown = unknown + 1;
+                $display("unknown core output after %0d edges in reset: in_ready=%b res_valid=%b",
+                         reset_edges, in_ready, res_valid);
+            end
+            clock_run = 1'b1;
+        end
+
         trst_n = 1'b1;
         presetn = 1'b1;
         if (!skip_core_reset) begin

@@ -7,13 +7,18 @@ VIEW_FILES = $(sort $(wildcard views/*.v)) $(sort $(wildcard views/cells/*.v))
 .PHONY: four-state bench sim signoff signoff-early
 
 # FOUR-STATE RESET CHECK
+# Once with clk running through the resets, once with the two edges of clk in
+# reset that the interface asks for, released with clk stopped.
+RESET_EDGES = 2
 four-state:
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(RTL_FILES) $(VIEW_FILES) tests/tb_four_state.sv > $(SIM_DIR)/four_state.f
-	@$(SIMULATE) $(SIM_DIR)/four_state.f --top tb_four_state > $(SIM_DIR)/four_state.log 2>&1 \
-	    || { tail -20 $(SIM_DIR)/four_state.log; exit 1; }
-	@grep -q "four-state: 1 passed, 0 failed" $(SIM_DIR)/four_state.log || { tail -20 $(SIM_DIR)/four_state.log; exit 1; }
-	@tail -1 $(SIM_DIR)/four_state.log
+	@for run in running:"" edges:+reset_edges=$(RESET_EDGES); do \
+	    name=$${run%%:*}; args=$${run#*:}; log=$(SIM_DIR)/four_state_$$name.log; \
+	    $(SIMULATE) $(SIM_DIR)/four_state.f --top tb_four_state $$args > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -q "four-state: 1 passed, 0 failed" $$log || { tail -20 $$log; exit 1; }; \
+	    echo "$$name: $$(tail -1 $$log)"; \
+	done
 
 # BENCH ON THE RTL, ONE RUN
 # make sim TEST="+test=workload"
