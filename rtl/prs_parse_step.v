@@ -106,8 +106,11 @@ module prs_parse_step #(
     // A CYCLE: STATE-TABLE READ
     // ------------------------------------------------------------------
 
+    // Step 1 takes every pass from the realign with reason 0 and pass_end 0.
+    wire       parsing_a   = in_valid & ((STEP == 1) | ((in_reason == 3'd0) & ~in_pass_end));
+
     wire       table_read  = (STEP == 1) & in_tblrd;
-    wire       read_enable = in_valid | table_read;
+    wire       read_enable = parsing_a | table_read;
     wire [4:0] read_index  = table_read ? in_tblrd_index : in_state;
 
     // A read of the word written on the same edge is undefined in the macro,
@@ -155,6 +158,34 @@ module prs_parse_step #(
     prs_clock_gate u_gate_c (.clk_in(clk), .enable(valid_b),     .scan_enable(scan_en), .clk_out(clock_c));
     prs_clock_gate u_gate_o (.clk_in(clk), .enable(valid_c),     .scan_enable(scan_en), .clk_out(clock_o));
     prs_clock_gate u_gate_f (.clk_in(clk), .enable(st_wr_valid), .scan_enable(scan_en), .clk_out(clock_f));
+
+    // STILL PARSING
+    // A pass that has ended only carries its records and context to the exit,
+    // so the table read, the window copies and the parse registers wait for
+    // a pass that still parses. In step 1 that is every pass.
+    wire parsing_b;
+    wire clock_parse_c;
+
+    generate
+        if (STEP == 1) begin : g_parse_first
+            assign parsing_b     = valid_b;
+            assign clock_parse_c = clock_c;
+        end else begin : g_parse_later
+            reg parsing;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    parsing <= 1'b0;
+                end else begin
+                    parsing <= parsing_a;
+                end
+            end
+
+            prs_clock_gate u_gate_parse_c (.clk_in(clk), .enable(parsing), .scan_enable(scan_en), .clk_out(clock_parse_c));
+
+            assign parsing_b = parsing;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // A TO B REGISTERS
@@ -328,6 +359,12 @@ module prs_parse_step #(
         complete_c     <= complete_b;
         reason_c       <= reason_b;
         pass_end_c     <= pass_end_b;
+    end
+
+    // These keep the last parsing pass's values while an ended pass is in the
+    // C cycle, and stay X until a pass first parses here. Every use below is
+    // masked by active, and record_data takes them only with record_valid 0.
+    always @(posedge clock_parse_c) begin
         relative_c     <= relative_b;
         outside_c      <= outside_b;
         entry_c        <= entry_b[41:0];
@@ -514,18 +551,39 @@ module prs_parse_step #(
 
     generate
         if (STEP < STEPS) begin : g_window
+            wire        clock_parse_o;
             wire        clock_w;
             reg [511:0] window_c;
             reg [511:0] window_o;
             reg [511:0] window_next;
 
-            prs_clock_gate u_gate_w (.clk_in(clk), .enable(out_valid), .scan_enable(scan_en), .clk_out(clock_w));
+            // the next step's still-parsing bit in its A cycle
+            wire        parsing_next = out_valid & (out_reason == 3'd0) & ~out_pass_end;
 
-            always @(posedge clock_c) begin
+            if (STEP == 1) begin : g_first
+                assign clock_parse_o = clock_o;
+            end else begin : g_later
+                reg parsing_c;
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        parsing_c <= 1'b0;
+                    end else begin
+                        parsing_c <= parsing_b;
+                    end
+                end
+
+                prs_clock_gate u_gate_parse_o (.clk_in(clk), .enable(parsing_c), .scan_enable(scan_en),
+                                               .clk_out(clock_parse_o));
+            end
+
+            prs_clock_gate u_gate_w (.clk_in(clk), .enable(parsing_next), .scan_enable(scan_en), .clk_out(clock_w));
+
+            always @(posedge clock_parse_c) begin
                 window_c <= in_window;
             end
 
-            always @(posedge clock_o) begin
+            always @(posedge clock_parse_o) begin
                 window_o <= window_c;
             end
 
