@@ -62,6 +62,7 @@ module prs_parse_step #(
 
     // transition lookup, key in the B cycle and result in the C cycle
     output wire [20:0]          tt_key,
+    output wire                 tt_parsing,       // B cycle, the key is needed
     input  wire                 tt_hit,
     input  wire [4:0]           tt_next,          // zero without a hit
 
@@ -186,6 +187,8 @@ module prs_parse_step #(
             assign parsing_b = parsing;
         end
     endgenerate
+
+    assign tt_parsing = parsing_b;
 
     // ------------------------------------------------------------------
     // A TO B REGISTERS

@@ -11,6 +11,7 @@ module prs_transition_table #(
     input  wire [4:0]           tt_rd_index,
     output wire [47:0]          tt_rd_data,
     input  wire [21*STEPS-1:0]  key,
+    input  wire [STEPS-1:0]     parsing,          // the key's pass still parses
     output wire [STEPS-1:0]     hit,
     output wire [5*STEPS-1:0]   next
 );
@@ -76,6 +77,17 @@ module prs_transition_table #(
                                       ~|((key_state ^ tt_wr_data[36:32]) & tt_wr_data[41:37]);
             wire [31:0] state_match;
             reg  [31:0] state_hit;                // C cycle
+            wire        bank_clock;
+
+            // The copies load only for a pass that still parses, because the
+            // step masks the hit of any other. The gate also opens during
+            // reset so the state hits clear.
+            prs_clock_gate u_gate (
+                .clk_in      (clk),
+                .enable      (parsing[s] | ~rst_n),
+                .scan_enable (scan_en),
+                .clk_out     (bank_clock)
+            );
 
             for (n = 0; n < 32; n = n + 1) begin : g_state
                 wire [4:0] state_value = entries[48*n+32 +: 5];
@@ -86,7 +98,7 @@ module prs_transition_table #(
                                         valid & ~|((key_state ^ state_value) & state_mask);
             end
 
-            always @(posedge clk) begin
+            always @(posedge bank_clock) begin
                 if (!rst_n) begin
                     state_hit <= 32'd0;
                 end else begin
@@ -105,7 +117,7 @@ module prs_transition_table #(
             for (g = 0; g < 8; g = g + 1) begin : g_group
                 reg [15:0] field;                 // C cycle
 
-                always @(posedge clk) begin
+                always @(posedge bank_clock) begin
                     field <= key_field;
                 end
 

@@ -478,6 +478,7 @@ module tirano_prs #(
     assign chain_window[511:0] = front_window;
 
     wire [21*STEPS-1:0] tt_key;
+    wire [STEPS-1:0]    tt_parsing;
     wire [STEPS-1:0]    tt_hit;
     wire [5*STEPS-1:0]  tt_next;
     wire [STEPS-1:0]    step_rd_done;
@@ -536,6 +537,7 @@ module tirano_prs #(
                 .st_rd_done     (step_rd_done[k]),
                 .st_rd_data     (step_rd_data[46*k +: 46]),
                 .tt_key         (tt_key[21*k +: 21]),
+                .tt_parsing     (tt_parsing[k]),
                 .tt_hit         (tt_hit[k]),
                 .tt_next        (tt_next[5*k +: 5]),
                 .bist_active    (bist_active),
@@ -598,6 +600,7 @@ module tirano_prs #(
         .tt_rd_index (tt_rd_index),
         .tt_rd_data  (tt_rd_data),
         .key         (tt_key),
+        .parsing     (tt_parsing),
         .hit         (tt_hit),
         .next        (tt_next)
     );
