@@ -600,7 +600,11 @@ Macro enables and gated clocks
 
 A macro is enabled only for the accesses of the cycle plan, and a gated
 clock runs only in a cycle in which its registers load. Neither shows at the
-ports. Outside BIST a macro's enables are 1 in these cycles and in no other:
+ports. A pass still parses in a step while it is valid with reason 0 and
+``pass_end`` 0, as taken from the registers of the stage it is in. Every pass
+still parses in step 1. A pass that has ended only carries its context and
+records to the exit. Outside BIST a macro's enables are 1 in these cycles and
+in no other:
 
 =====================  =========================================================
 macro                  enabled
@@ -617,10 +621,10 @@ context store          read enable at a re-entry grant; write enable at an exit
 result store           write enable at every exit, in all four macros under
                        mask; read enable when the done queue sends a slot's word
                        to the output buffer
-state table of a step  read enable in the step's A cycle of every pass, whether
-                       or not it still parses, and in step 1's A cycle of an APB
-                       state-table read; write enable in the cycle of a
-                       state-table write, in every copy
+state table of a step  read enable in the step's A cycle of a pass that still
+                       parses, and in step 1's A cycle of an APB state-table
+                       read; write enable in the cycle of a state-table write,
+                       in every copy
 =====================  =========================================================
 
 While BIST owns the macros, each macro is enabled for the March's operations
@@ -638,8 +642,12 @@ first-beat copy                    the first beat taken in the previous cycle is
 write queue entry                  a half-line is queued into it
 rotator stage 1, realigned window  a pass is at G+2, at G+3
 a step's B, C and output stages    a pass is in the step's A, B, C cycle
-window copies of steps 1 to 3      a pass is in the step's B or C cycle, or in
-                                   the cycle after its C cycle
+a step's parse registers           a pass that still parses is in the step's B
+                                   cycle
+window copies of steps 1 to 3      a pass that still parses is in the step's B
+                                   or C cycle, or in the cycle after its C cycle
+a step's transition bank           a pass that still parses is in the step's B
+                                   cycle, or the core is in reset
 a step's forwarded table word      a state-table write is made
 step 1's table read return         an APB state-table read is in its B cycle
 output head, output skid           a result is loaded into it
@@ -651,6 +659,18 @@ BIST engine                        BIST is selected or its March has not yet
 =================================  =============================================
 
 With ``scan_en`` 1 every gate runs.
+
+A step's parse registers are ``entry_c``, ``length_byte_c``, ``ended_c``,
+``end_near_c``, ``end_distance_c``, ``relative_c`` and ``outside_c``. Its
+transition bank is the eight field copies (``field``) and the state hits
+(``state_hit``) of its compare bank in the transition table. In step 1 the
+parse registers and the first two window copies stay on the C and output
+gates, since the still-parsing bits there are the valid bits.
+
+An ended pass finds the parse registers, the state table's read data and the
+transition bank as an earlier pass left them, or unknown after reset. Its
+outcome is taken from its reason and ``pass_end`` alone, and its record is
+loaded with ``record_valid`` 0, which the result store ignores.
 
 BIST time
 ~~~~~~~~~
