@@ -1,6 +1,7 @@
 // Context store: parse state of each slot between passes.
 module prs_context_store (
     input  wire        clk,
+    input  wire        scan_en,
     // exit bundle
     input  wire        ex_valid,
     input  wire [2:0]  ex_reason,
@@ -37,6 +38,7 @@ module prs_context_store (
 
     prs_rf_64x64 u_rf (
         .clk           (clk),
+        .scan_en       (scan_en),
         .wen           (write),
         .waddr         ({1'b0, ex_slot}),
         .wmask         ({64{1'b1}}),

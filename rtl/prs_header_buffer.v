@@ -198,6 +198,7 @@ module prs_header_buffer (
 
             prs_sram_64x256 u_sram (
                 .clk           (clk),
+                .scan_en       (scan_en),
                 .ce            (ce),
                 .we            (we),
                 .addr          (addr),

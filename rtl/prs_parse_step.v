@@ -126,6 +126,7 @@ module prs_parse_step #(
 
     prs_rf_32x46 u_state_table (
         .clk           (clk),
+        .scan_en       (scan_en),
         .wen           (st_wr_valid),
         .waddr         (st_wr_index),
         .wmask         ({46{1'b1}}),

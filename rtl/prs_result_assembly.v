@@ -128,6 +128,7 @@ module prs_result_assembly #(
         for (j = 0; j < 4; j = j + 1) begin : g_store
             prs_rf_64x64 u_store (
                 .clk           (clk),
+                .scan_en       (scan_en),
                 .wen           (ex_valid),
                 .waddr         ({1'b0, ex_slot}),
                 .wmask         (write_mask[64*j +: 64]),

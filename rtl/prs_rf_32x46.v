@@ -1,6 +1,7 @@
 // Two-port 32x46 register file with its BIST mux and compare.
 module prs_rf_32x46 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        wen,
     input  wire [4:0]  waddr,
     input  wire [45:0] wmask,
@@ -30,13 +31,21 @@ module prs_rf_32x46 (
     wire        macro_ren   = bist_active ? (bist_re & bist_lower) : ren;
     wire [4:0]  macro_raddr = bist_active ? bist_addr[4:0] : raddr;
 
+    // MACRO CLOCK GATE
+    // The macro draws its clock pins' energy on every edge, enabled or not,
+    // so its clock runs only in the cycles of an access. Both pins stay on one
+    // net, which the views' read-during-write model relies on.
+    wire macro_clock;
+
+    prs_clock_gate u_gate (.clk_in(clk), .enable(macro_wen | macro_ren), .scan_enable(scan_en), .clk_out(macro_clock));
+
     fakeregfile_32x46 u_macro (
-        .wclk      (clk),
+        .wclk      (macro_clock),
         .wen_in    (macro_wen),
         .waddr_in  (macro_waddr),
         .wmask_in  (macro_wmask),
         .wdata_in  (macro_wdata),
-        .rclk      (clk),
+        .rclk      (macro_clock),
         .ren_in    (macro_ren),
         .raddr_in  (macro_raddr),
         .rdata_out (rdata)

@@ -1,6 +1,7 @@
 // Single-port 64x256 macro with its BIST mux and compare.
 module prs_sram_64x256 (
     input  wire         clk,
+    input  wire         scan_en,
     input  wire         ce,
     input  wire         we,
     input  wire [5:0]   addr,
@@ -22,8 +23,15 @@ module prs_sram_64x256 (
     wire [5:0]   macro_addr  = bist_active ? bist_addr : addr;
     wire [255:0] macro_wdata = bist_active ? {256{bist_data}} : wdata;
 
+    // MACRO CLOCK GATE
+    // The macro draws its clock pin's energy on every edge, enabled or not, so
+    // its clock runs only in the cycles of an access.
+    wire macro_clock;
+
+    prs_clock_gate u_gate (.clk_in(clk), .enable(macro_ce), .scan_enable(scan_en), .clk_out(macro_clock));
+
     fakeram7_64x256 u_macro (
-        .clk     (clk),
+        .clk     (macro_clock),
         .ce_in   (macro_ce),
         .we_in   (macro_we),
         .addr_in (macro_addr),

@@ -363,6 +363,7 @@ module tirano_prs #(
 
     prs_context_store u_context_store (
         .clk           (clk),
+        .scan_en       (scan_en),
         .ex_valid      (ex_valid),
         .ex_reason     (ex_reason),
         .ex_slot       (ex_slot),
