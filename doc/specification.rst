@@ -665,6 +665,8 @@ APB payload and answer (``clk``)   a request is taken or its answer is loaded,
                                    or the core is in reset
 BIST engine                        BIST is selected or its March has not yet
                                    gone idle, or the core is in reset
+a macro's clock pins               the macro is enabled (any of its enables
+                                   after the BIST mux is 1)
 =================================  =============================================
 
 With ``scan_en`` 1 every gate runs.
@@ -675,6 +677,13 @@ transition bank is the eight field copies (``field``) and the state hits
 (``state_hit``) of its compare bank in the transition table. In step 1 the
 parse registers and the first two window copies stay on the C and output
 gates, since the still-parsing bits there are the valid bits.
+
+The macros' clock gates are from release 2.1. Each macro's views put
+nearly all its energy on its clock pins, on every edge whether it is enabled
+or not, so the clock runs only in the cycles of an access. A register file's
+``wclk`` and ``rclk`` stay on one gated net, because its read-during-write
+model and the macro's own timing take them as one clock. The flow hangs each
+macro's gate, not the macro, on the register tree (see the clock plan).
 
 An ended pass finds the parse registers, the state table's read data and the
 transition bank as an earlier pass left them, or unknown after reset. Its
