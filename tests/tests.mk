@@ -4,7 +4,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 VIEW_FILES = $(sort $(wildcard views/*.v)) $(sort $(wildcard views/cells/*.v))
 
-.PHONY: four-state bench sim signoff signoff-early
+.PHONY: four-state bench sim signoff signoff-early macro-duty
 
 # FOUR-STATE RESET CHECK
 # Once with clk running through the resets, once with the two edges of clk in
@@ -27,6 +27,19 @@ sim:
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(RTL_FILES) $(VIEW_FILES) $(BENCH_FILES) > $(SIM_DIR)/bench.f
 	$(SIMULATE) $(SIM_DIR)/bench.f --top tb_$(TOP) $(TEST) +period_ns=0.943
+
+# MACRO ENABLE DUTY
+# Cycles in which each macro is enabled on the power workload at 833 ps,
+# from a counter bound to the macro models
+macro-duty:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(RTL_FILES) $(VIEW_FILES) $(BENCH_FILES) tests/macro_duty.sv > $(SIM_DIR)/macro_duty.f
+	@$(SIMULATE) $(SIM_DIR)/macro_duty.f --top tb_$(TOP) +test=workload +period_ns=0.833 > $(SIM_DIR)/macro_duty.log 2>&1 \
+	    || { tail -20 $(SIM_DIR)/macro_duty.log; exit 1; }
+	@grep -q "BENCH PASS" $(SIM_DIR)/macro_duty.log || { tail -20 $(SIM_DIR)/macro_duty.log; exit 1; }
+	@n=$$(grep -c "^macro duty" $(SIM_DIR)/macro_duty.log); \
+	if [ "$$n" -ne 13 ]; then echo "macro-duty: $$n of 13 macros counted"; exit 1; fi
+	@grep "^macro duty" $(SIM_DIR)/macro_duty.log | sed 's/tb_$(TOP)\.dut\.//; s/\.u_duty//'
 
 # SIGN-OFF
 bench:
