@@ -64,7 +64,7 @@ place: floorplan
 	    && python3 flow/power_sources.py $(FLOW_DIR)/3_3_place.def flow)
 
 # CLOCK TREE AND TIMING REPAIR
-CTS_INPUTS = $(STAMPS)/place $(FLOW_COMMON) flow/cts.tcl flow/cts_shift.tcl
+CTS_INPUTS = $(STAMPS)/place $(FLOW_COMMON) flow/cts.tcl flow/scan_order.tcl flow/cts_shift.tcl
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(FLOW_DIR)/4_2_cts_shift.def, \
 	    $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/4_1_cts.log 2>&1 \

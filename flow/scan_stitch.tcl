@@ -239,7 +239,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 set lockup_master [$db findMaster $lockup_cell]
 set lockups 0
 set longest 0.0
-set listing [open $build_dir/scan_chains.txt w]
+set listing [open $build_dir/scan_chains_placed.txt w]
 puts $listing "chain position instance inverted"
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set previous ""
