@@ -12,30 +12,38 @@ set block [ord::get_db_block]
 # rather than with the platform's mean clock wire.
 set_wire_rc -clock -layer $clock_estimate_layer
 
-# MACRO CLOCK PINS
+# MACRO CLOCK GATES
 # The tree builder would give the macros a tree of their own, clocked well
-# ahead of the registers. Their clock pins come off now and go onto the
-# register tree afterwards.
-set macro_clocks {}
+# ahead of the registers. Each macro's clock comes through its own clock
+# gate, whose clock pin comes off now and goes onto the register tree
+# afterwards.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    set gate ""
     foreach pin $macro_clock_pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        lappend macro_clocks [list $iterm [$iterm getNet]]
-        $iterm disconnect
+        lappend pins $iterm
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "[$inst getName]/$pin is not driven by a clock gate"
+        }
+        set gate [$driver getInst]
     }
+    set gate_clock [$gate findITerm CLK]
+    lappend macro_gates [list $inst $pins $gate $gate_clock [$gate_clock getNet]]
+    $gate_clock disconnect
 }
-puts "CTS [llength $macro_clocks] macro clock pins taken off the clock nets"
+puts "CTS [llength $macro_gates] macro clock gates taken off the clock nets"
 
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_tree_skew
 set_propagated_clock [all_clocks]
 
-# Each macro gets a clock buffer of its own, just outside its pin face. It
-# is fed one level above the leaf buffer of its clock that stands nearest,
-# because its own buffer and the heavy macro clock pins take about one more
-# stage than a leaf. The buffer goes by the pins, since a long wire to them
+# Each macro gets a clock buffer of its own, just outside its pin face,
+# behind its gate. The buffer goes by the pins, since a long wire to them
 # ruins their slew.
 proc leaf_buffers {net} {
     set leaves {}
@@ -62,14 +70,9 @@ proc leaf_buffers {net} {
     return $leaves
 }
 
-set macro_roots {}
 set macro_feeds {}
-foreach entry $macro_clocks {
-    lassign $entry iterm root
-    dict lappend macro_roots [list [$iterm getInst] $root] $iterm
-}
-dict for {key pins} $macro_roots {
-    lassign $key macro root
+foreach entry $macro_gates {
+    lassign $entry macro pins gate gate_clock root
     lassign [[lindex $pins 0] getAvgXY] found x y
     set best ""
     set best_distance inf
@@ -84,15 +87,19 @@ dict for {key pins} $macro_roots {
     if {$best eq ""} {
         error "no register leaf below [$root getName] for [$macro getName]"
     }
+    # The gate and the macro's own buffer take two stages, and the heavy
+    # clock pins about one more, so the gate is fed three levels above the
+    # leaf, where the tree has them.
     set feed [[$best findITerm A] getNet]
-    foreach iterm [$feed getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set feed [[[$iterm getInst] findITerm A] getNet]
+    for {set level 0} {$level < 2} {incr level} {
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set feed [[[$iterm getInst] findITerm A] getNet]
+                break
+            }
         }
     }
-    foreach iterm $pins {
-        $iterm connect $feed
-    }
+    $gate_clock connect $feed
     set box [$macro getBBox]
     set clearance [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
     if {$x - [$box xMin] > [$box xMax] - $x} {
@@ -104,8 +111,8 @@ dict for {key pins} $macro_roots {
         -load_pins [lmap iterm $pins { get_pins "[$macro getName]/[[$iterm getMTerm] getName]" }] \
         -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $y]] \
         -buffer_name clkbuf_macro -net_name clknet_macro
-    puts [format "CTS %s fed from %s, above %s, %.1f um from its clock pins" [$macro getName] [$feed getName] \
-        [$best getName] [ord::dbu_to_microns $best_distance]]
+    puts [format "CTS %s gated by %s, fed from %s, above %s, %.1f um from its clock pins" [$macro getName] \
+        [$gate getName] [$feed getName] [$best getName] [ord::dbu_to_microns $best_distance]]
     lappend macro_feeds [list $macro $pins $best]
 }
 
@@ -135,7 +142,11 @@ foreach entry $macro_feeds {
     set before [clock_arrival $pin]
     set now $before
     set stages 0
-    while {$now < $register_latest - $macro_clock_window && $stages < $macro_delay_stages} {
+    set window $macro_clock_window
+    if {[dict exists $macro_clock_windows [[$macro getMaster] getName]]} {
+        set window [dict get $macro_clock_windows [[$macro getMaster] getName]]
+    }
+    while {$now < $register_latest - $window && $stages < $macro_delay_stages} {
         set buffer [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
         lassign [$buffer getLocation] x y
         insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins [$buffer getName]/A] \
@@ -152,6 +163,8 @@ foreach entry $macro_feeds {
     }
 }
 puts "CTS $staged macros given delay stages"
+
+source flow/scan_order.tcl
 
 # TIMING REPAIR
 # Port budgets now follow the built tree, so the constraints are read again.
@@ -170,7 +183,21 @@ set_input_delay {*}$pclk_edge -min [expr {$hold_margin - $port_hold_margin}] $ap
 set_input_delay {*}$tck_edge -min [expr {$hold_margin - $port_hold_margin}] [get_ports {tms tdi}]
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired with the kit's delay cell, which gives twice a buffer's
+# delay for its area. The header macros' write data is the worst setup path,
+# and a delay cell there slows it by 70 ps at the slow corner, so these pins
+# are padded with buffers in a second pass.
+set header_data_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_64x256" *] -filter "name =~ wd_in*"]
+set_false_path -hold -to $header_data_pins
+set_dont_use $hold_only_dont_use
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+unset_dont_use $hold_only_dont_use
+set_dont_use $dont_use_cells
+unset_path_exceptions -hold -to $header_data_pins
+set_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+unset_dont_use $hold_cells
+set_dont_use $dont_use_cells
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -42,6 +42,9 @@ check_wiring
 # the clock tree stage.
 set_input_delay {*}$pclk_edge -min [expr {$routed_hold_margin - $port_hold_margin}] $apb_inputs
 set_input_delay {*}$tck_edge -min [expr {$routed_hold_margin - $port_hold_margin}] [get_ports {tms tdi}]
+# The delay cell stays out of this repair, since on the header write data
+# it would take the setup margin that the tree stage kept with buffers.
+set_dont_use $hold_cells
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 check_wiring

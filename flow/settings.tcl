@@ -12,7 +12,31 @@ set lef_dir $platform_dir/lef
 set macro_masters {fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46}
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
-set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7_* *xp*_ASAP7_*}
+# Cells kept out of every stage, each group for its own reason:
+# - DFFHQx4 and DFFLQx4 have no scan twin, and every flop becomes an SDFH
+#   after the floorplan.
+# - NAND2x1p5 and NOR2x1p5, and the fractional drives (xp25 to xp75) of the
+#   inverter and logic cells, have stayed out since release 1.0, as in the
+#   kit's platform. Their weak drive is slow at SS on this block's wires, and
+#   no layout here has tried them.
+# - The delay cells HB1xp67 to HB3xp67, and every SLVT delay cell: in a trial
+#   on the 2.0 layout (r19) hold repair chose HB1xp67 at nearly every end,
+#   which saved no cells, since most ends take one. SLVT ones leak more and
+#   count against the SLVT budget.
+# HB4xp67 in LVT routed clean through detailed routing in that trial, with
+# no pin-access fault, so it stays free for hold repair.
+set dont_use_cells {
+    DFFHQx4_* DFFLQx4_*
+    *x1p*_ASAP7_*
+    INVxp*_ASAP7_* HAxp*_ASAP7_* MAJIxp*_ASAP7_* NAND*xp*_ASAP7_* NOR*xp*_ASAP7_*
+    XNOR*xp*_ASAP7_* XOR*xp*_ASAP7_* A2O1A1*xp*_ASAP7_* O2A1O1*xp*_ASAP7_*
+    AOI*xp*_ASAP7_* OAI*xp*_ASAP7_*
+    HB1xp67_ASAP7_* HB2xp67_ASAP7_* HB3xp67_ASAP7_* HB4xp67_ASAP7_75t_SL
+}
+# Hold repair on the tree pads with the delay cell alone, and with buffers
+# alone where a delay cell would cost setup.
+set hold_only_dont_use {BUF*_ASAP7_*}
+set hold_cells {HB4xp67_ASAP7_*}
 
 # FLOORPLAN
 # The outline was fixed at RTL freeze from 54% utilization of the placed cells
@@ -70,6 +94,7 @@ set scan_relocate_step 25.0         ;# longer steps around a flop get it moved
 set sync_first_stage {*_sync.meta*} ;# never a chain tail
 set reset_sync_first_stage {u_*_reset.meta*}
 set lockup_cell DLLx1_ASAP7_75t_L
+set scan_order_run 32               ;# chain flops regrouped by clock leaf at a time, after the tree
 set max_slvt_share 35.0             ;# percent of standard cells
 
 # PLACEMENT
@@ -97,6 +122,9 @@ set clock_tree_skew 40              ;# ps, half the budget, the rest for the mac
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_SL
 set macro_clock_window 60            ;# ps a macro's clock may come before the latest register's
+# The header macros' write data is the worst setup path, and their clock
+# may come later.
+set macro_clock_windows {fakeram7_64x256 30}
 set macro_delay_buffer BUFx2_ASAP7_75t_L
 set macro_delay_stages 3
 set max_insertion 350               ;# ps on clk, at every corner
