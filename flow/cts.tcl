@@ -39,7 +39,10 @@ foreach inst [$block getInsts] {
 puts "CTS [llength $macro_gates] macro clock gates taken off the clock nets"
 
 # CLOCK TREE
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_tree_skew
+# The leaves aim at a slew a third above the libraries' pace, so that each
+# drives more registers and the tree takes fewer buffers (867 against 997 at
+# the default on this netlist), within the insertion and skew limits.
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_tree_skew -load_ratio 0.8
 set_propagated_clock [all_clocks]
 
 # Each macro gets a clock buffer of its own, just outside its pin face,
@@ -183,6 +186,9 @@ set_input_delay {*}$pclk_edge -min [expr {$hold_margin - $port_hold_margin}] $ap
 set_input_delay {*}$tck_edge -min [expr {$hold_margin - $port_hold_margin}] [get_ports {tms tdi}]
 
 repair_timing -setup -setup_margin $setup_margin
+# Slack beyond the margin goes back to power: cells leave SLVT and shrink,
+# which keeps the SLVT count under 2.0's.
+repair_timing -recover_power 100 -setup_margin $setup_margin
 # Hold is repaired with the kit's delay cell, which gives twice a buffer's
 # delay for its area. The header macros' write data is the worst setup path,
 # and a delay cell there slows it by 70 ps at the slow corner, so these pins

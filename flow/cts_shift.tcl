@@ -16,16 +16,13 @@ read_sdc $shift_sdc_file
 unset_case_analysis [get_ports scan_en]
 # The enable itself is held in every mode of the sign-off, so its own paths are left out.
 set_false_path -from [get_ports scan_en]
-# While shifting, a scan flop's D input has no hold check in the sign-off,
-# whose check there holds only with the scan enable low. Only this session
-# runs pclk and clk in phase, so their functional crossings would take long
-# hold chains that no mode needs.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set_dont_use $hold_only_dont_use
+# This session cannot see the functional setup of the paths it pads (the
+# chain tails to scan_out, the APB crossings), so it keeps to buffers.
+set_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-unset_dont_use $hold_only_dont_use
+unset_dont_use $hold_cells
 set_dont_use $dont_use_cells
 
 # DETAILED PLACEMENT

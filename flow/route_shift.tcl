@@ -13,12 +13,9 @@ read_sdc $shift_sdc_file
 unset_case_analysis [get_ports scan_en]
 # The enable itself is held in every mode of the sign-off, so its own paths are left out.
 set_false_path -from [get_ports scan_en]
-# While shifting, a scan flop's D input has no hold check in the sign-off,
-# whose check there holds only with the scan enable low. Only this session
-# runs pclk and clk in phase, so their functional crossings would take long
-# hold chains that no mode needs.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"]
 set_propagated_clock [all_clocks]
+# As on the tree, this session keeps to buffers.
+set_dont_use $hold_cells
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 check_wiring

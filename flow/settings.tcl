@@ -140,7 +140,7 @@ set pin_access_adjustment 0.25      ;# global route capacity held back for pin a
 set upper_layers M4-M7
 set upper_adjustment 0.10           ;# the detours over the central macros need these tracks
 set routed_setup_margin 12          ;# ps, on extracted wires
-set routed_hold_margin 3
+set routed_hold_margin 5           ;# ps; sign-off reads hold about 1 ps below the final report
 
 # FILL
 # Each Vt needs its own fill, since rows of SLVT cells end in SLVT implant.
