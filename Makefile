@@ -32,7 +32,7 @@ else \
 fi
 endef
 
-.PHONY: handoff synth floorplan place cts route final picture ir-maps ci-flow constraints equivalence targets targets-final \
+.PHONY: handoff synth floorplan place cts route eco final picture ir-maps ci-flow constraints equivalence targets targets-final \
     clocks clocks-final
 
 # SYNTHESIS
@@ -77,9 +77,15 @@ route: cts
 	    $(LAYOUT) flow/route.tcl > $(FLOW_DIR)/5_route.log 2>&1 \
 	    && $(LAYOUT) flow/route_shift.tcl > $(FLOW_DIR)/5_3_route_shift.log 2>&1)
 
+# ECO ON THE ROUTED LAYOUT
+ECO_INPUTS = $(STAMPS)/route $(FLOW_COMMON) flow/eco.tcl
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(FLOW_DIR)/5_4_eco.odb, \
+	    $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/5_4_eco.log 2>&1)
+
 # FILL, FINAL VIEWS AND GDS
-FINAL_INPUTS = $(STAMPS)/route $(FLOW_COMMON) flow/final.tcl flow/gds_merge.py
-final: route
+FINAL_INPUTS = $(STAMPS)/eco $(FLOW_COMMON) flow/final.tcl flow/gds_merge.py
+final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(FLOW_DIR)/final.gds, \
 	    $(LAYOUT) flow/final.tcl > $(FLOW_DIR)/6_final.log 2>&1 \
 	    && klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$(FLOW_DIR)/final.gds \

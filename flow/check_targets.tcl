@@ -185,6 +185,29 @@ if {$slvt_share > $max_slvt_share} {
     lappend misses [format "SLVT share %.1f%% over %.0f%%" $slvt_share $max_slvt_share]
 }
 
+# CELL COUNTS OF RELEASE 2.1
+# Hold cells, SLVT cells and placed cells without fill, taps and macros,
+# each against its release target. They bind on the final layout.
+set hold_cells 0
+set placed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    if {[string match TAPCELL* [$master getName]]} continue
+    incr placed
+    if {[string match hold* [$inst getName]]} { incr hold_cells }
+}
+puts [format "TARGETS %d hold cells, %d SLVT cells, %d placed cells" $hold_cells $fast_cells $placed]
+if {$hold_cells > $max_hold_cells} {
+    lappend misses "$hold_cells hold cells over $max_hold_cells"
+}
+if {$fast_cells > $max_slvt_cells} {
+    lappend misses "$fast_cells SLVT cells over $max_slvt_cells"
+}
+if {$placed > $max_placed_cells} {
+    lappend misses "$placed placed cells over $max_placed_cells"
+}
+
 # SCAN
 set plain 0
 foreach inst [$block getInsts] {

@@ -96,6 +96,11 @@ set reset_sync_first_stage {u_*_reset.meta*}
 set lockup_cell DLLx1_ASAP7_75t_L
 set scan_order_run 32               ;# chain flops regrouped by clock leaf at a time, after the tree
 set max_slvt_share 35.0             ;# percent of standard cells
+# Release 2.1's own counts: 60% of 2.0's 16,596 hold cells, 2.0's SLVT
+# cells, placed cells without fill, taps and macros
+set max_hold_cells 9957
+set max_slvt_cells 5597
+set max_placed_cells 76000
 
 # PLACEMENT
 set place_density 0.62
@@ -141,6 +146,7 @@ set upper_layers M4-M7
 set upper_adjustment 0.10           ;# the detours over the central macros need these tracks
 set routed_setup_margin 12          ;# ps, on extracted wires
 set routed_hold_margin 5           ;# ps; sign-off reads hold about 1 ps below the final report
+set eco_hold_spare 3                ;# ps over that margin kept by a scan output chain after the ECO
 
 # FILL
 # Each Vt needs its own fill, since rows of SLVT cells end in SLVT implant.
