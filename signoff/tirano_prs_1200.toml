@@ -51,3 +51,24 @@ workload = "test=workload +period_ns=0.833"
 start = "$release_12_dir/eco2/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.2 GHz grade takes the place of release 1.2 in the chip's floorplan"
+
+# RELEASE 2.1 TARGETS
+# The release's own targets, where sign-off gives the figure. The
+# checkerboard reading's 2.4% is the limit that its own run holds (make
+# signoff-checkerboard), and the hold, SLVT and placed cell counts are the
+# project's own check (make targets-final).
+[[goal]]
+figure = "power_mw"
+max = 117.7                  # 5% under 2.0's 123.9 mW
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.007
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.2                    # per rail, the grid's aim
