@@ -360,3 +360,74 @@ port skew, power, bank load and the crossings sound.
      - low
      - Both files begin with their first key.
      - sign-off ``lock``
+
+Review of release 2.1
+---------------------
+
+The plan of the power and area revision was reviewed before the change,
+against the requirements and the 2.0 figures. The reader also proposed
+tying write masks high where every write fills the word. The header macros
+have no mask pin and the context and state-table masks are already
+constants, so only the result store's masks could gain, and no hold chain
+ends on them (r18). The proposal was not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A goal of 2.0's SLVT share (6.9%) would let the count grow as hold
+       cells leave, and leakage follows the count.
+     - blocks a target
+     - The goal is a count, at most 2.0's 5,597 SLVT cells. The
+       requirements' 35% share stands.
+     - ``flow/slvt_leakage.py`` on the 2.1 layout (r20, r21)
+   * - P2
+     - Delay cells were expected to halve every hold chain. Chains are
+       whole cells, most ends take one, and a delay cell on the header write
+       data slows the worst path at SS.
+     - blocks two targets
+     - Hold cells at most 60% of 2.0's and placed cells at most 76,000. The
+       count per class was worked out in whole cells with each cell's SS and
+       FF delay, and the header write data keep buffers.
+     - breakdown (r18), trial (r19), cell counts and sign-off slack (r20,
+       r21)
+   * - P3
+     - The workload grants a pass every cycle of its traffic, so a gate
+       opened by a valid bit stays open, and moving flops behind it saves
+       little.
+     - blocks a target
+     - A still-parsing bit gates the window copies, parse registers,
+       compare banks and state-table reads of a step. The budget (r18) then
+       showed the macros' energy on their clock pins, so each macro got a
+       clock gate of its own, enabled with the macro.
+     - sign-off ``power`` in ``tirano_prs_1200``; locked bench, enable
+       checker and equivalence
+   * - P4
+     - A macro clock offset judged on the write side alone would miss the
+       context store's read address, issued in the grant cycle, and the
+       BIST paths from the south.
+     - lesser
+     - An offset stands only on the worst slack over all of the group's
+       input pins in every mode. No group is clocked earlier than at 2.0.
+       The header macros are held within 30 ps of the latest register,
+       which can only delay them, for their write data's setup.
+     - sign-off ``slack`` in every mode
+   * - P5
+     - A run killed mid-stage and restarted in the same clone can take a
+       partial output as done, and the 2.1 DEF has no earlier hash.
+     - lesser
+     - A restart empties the build folder first.
+     - release record (r21)
+   * - P6
+     - A tree trimmed towards the 80 ps skew cap would break sign-off's
+       41.7 ps port skew at 833 ps.
+     - lesser
+     - The tree keeps its 40 ps build target and the port registers'
+       branches as at 2.0. Its acceptance names both bounds.
+     - sign-off ``clocks`` (port skew); ``make clocks-final``

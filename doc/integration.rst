@@ -7,6 +7,28 @@ placement between a port's packet buffer (west) and its match-action stage
 clocks and resets, power, the timing views and their constraints, and the
 test modes.
 
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of the 2.0 function with less power and fewer
+cells. The chip takes it in the place of 2.0 at either grade. For the top it
+differs from 2.0 in these ways:
+
+- Ports, pins, pin order, outline and every constraint file are those of
+  2.0 (the grade's sign-off run compares pins and outline with the 1.2 DEF).
+  The abstract LEF, netlist, SPEF, scan chain file and Liberty views are
+  new.
+- Power at SS on the workload (see the table below) is far lower, since each
+  macro's clock now runs only in the cycles of an access. The supply
+  planning of 2.0 covers it.
+- ``clk`` must run while ``rst_n`` is low, for at least two rising edges
+  (Clocks and resets below). This was true of every release, and is now
+  stated.
+- The scan chains keep their lengths and their ends. Within each run of 32
+  neighbouring flops the order follows the clock leaves, so the chain file
+  must be taken from this release. Chain 15 ends at another ``pclk`` flop,
+  which the crossing entry for ``scan_out`` names.
+
 Release 2.0
 -----------
 

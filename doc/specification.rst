@@ -995,3 +995,78 @@ Timing repair may take SLVT cells wherever a path needs them, and took 6.9%
 of the cells (5,597 of 81,125). They leak 0.720 mW at SS, 0.607 mW more than
 the same cells would in LVT, on 1.902 mW of cell leakage in all
 (``flow/slvt_leakage.py``).
+
+Release 2.1: power and area recovery
+------------------------------------
+
+Release 2.1 is a new layout of the 2.0 function, for less power and fewer
+cells at the 1.2 GHz grade. Ports, outline, macro places and pin places are
+those of 2.0, and the same two configurations sign it off with the same
+locked limits. The breakdown of 2.0 (run record r18) set the plan: the
+macros drew 103 of 124 mW, nearly all of it on their clock pins, and two
+thirds of the 16,596 hold cells sat at scan inputs.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro's views put 1.345 pJ on every edge of each clock pin, enabled or
+not, and 0.013 pJ on an enable. Each macro wrapper therefore has a clock gate
+of its own (``u_gate``), enabled by the macro's own enables after the BIST
+mux, with ``scan_en`` as its test enable. A register file's ``wclk`` and
+``rclk`` stay on the one gated net. On the workload the macros are enabled in
+14 to 36% of the cycles (``make macro-duty``), so their Liberty power falls
+from 71.1 mW to about 21 mW. The enables, and so the function and the
+enable rule, are unchanged.
+
+Gating by parse
+~~~~~~~~~~~~~~~
+
+A pass still parses in a step while it is valid with reason 0 and
+``pass_end`` 0. A step reads its state table, copies its window and loads
+its parse registers and its compare bank only for such a pass (table of
+gated clocks above). Nine new gates take 2,883 flops, 640 of them from the
+ungated ``clk``. On the workload steps 2 to 4 still parse in 78.4, 78.4 and
+69.5% of their valid cycles. No cycle is added, so the latency stays 18 and
+4 cycles.
+
+Hold plan
+~~~~~~~~~
+
+A chain of hold cells is whole cells, and most ends need one, so the count
+falls only where the need goes away:
+
+- After the tree, each run of 32 neighbouring ``clk`` flops in a scan chain
+  is regrouped by clock leaf (``flow/scan_order.tcl``), groups in order of
+  falling clock arrival. A link within one leaf keeps the whole of its
+  19 ps of hold slack, since the derate of a shared clock path cancels.
+  Chain ends, the flops around the lockup latch and the ``pclk`` flops keep
+  their places, and the chains stay ordered by place at the scale of a band.
+- Hold repair on the tree uses the kit's delay cell HB4xp67 (37.8 ps at FF,
+  72.3 ps at SS, the area of a BUFx4) and keeps the setup margin. The header
+  macros' write data, the worst setup path, are padded with buffers in a
+  second pass, as are the shift sessions, which cannot see the functional
+  setup of what they pad, and the routed repair. The trial of the delay
+  cells is run record r19.
+- The macro gates are fed so that the macros' clocks stand as at 2.0, and a
+  header macro comes at most 30 ps before the latest register. No macro
+  group is clocked earlier than at 2.0.
+- The margins follow the gap between the flow's final report and sign-off.
+  Sign-off read hold about 1 ps below the report, so the routed hold margin
+  is 5 ps. The setup gap varied from 5 to 19 ps between layouts, so the
+  setup margins stay at 25 and 12 ps.
+
+Clock tree
+~~~~~~~~~~
+
+The tree's leaves aim at a slew a third above the libraries' pace
+(``-load_ratio 0.8``), so each leaf drives more registers. The tree keeps its
+40 ps build target, the macro gates hang three levels above their nearest
+leaf, and the port registers' branches are built as at 2.0, within
+sign-off's port skew of 41.7 ps at 833 ps.
+
+SLVT
+~~~~
+
+After setup repair on the tree, slack beyond the margin goes back to power
+(cells leave SLVT and shrink). Timing repair may still take SLVT wherever a
+path needs it, within 2.0's count of 5,597 cells.
