@@ -83,9 +83,11 @@ foreach {port slack cells} $plan {
             $iterm connect $input_net
         }
         odb::dbNet_destroy $output_net
-        lappend touched $input_net
         incr removed
     }
+    # Cells come out from the port end, so each one's input net is the next
+    # one's output, and only the last stays.
+    lappend touched $input_net
     puts [format "ECO %s: %d hold cells out of its chain, shift hold at FF was %.1f ps" $port [llength $cells] $slack]
 }
 foreach net [lsort -unique $touched] {
