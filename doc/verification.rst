@@ -404,6 +404,37 @@ Weak points of 2.0 that these checks leave:
   compared it with the mode. ``make constraints`` now does (checks of our
   own below).
 
+Release 2.1
+-----------
+
+The bench, its reference model and the enable checker stay locked as at
+2.0, and judge the gating of 2.1 unchanged. On the 2.1 RTL:
+
+- All twelve runs pass with the figures of 2.0 (18 and 4 cycles, 1,000
+  passes per kcycle, 869 BIST cycles). The enable checker watches 13 macros
+  and 99 clock gates (77 at 2.0) and finds no enable high while the block
+  is idle.
+- Coverage is 98.5% of lines and 95.1% of branches, none of the uncovered
+  lines in the new code. Mutants give 30 of 30 with the enable checker and
+  90% (85% in control logic) by the main bench.
+- ``make equivalence`` proves the synthesized netlist equal to the RTL.
+- An ended pass finds the parse registers, the table's read data and the
+  compare bank as an earlier pass left them, or unknown after reset. A run
+  of every bench test with the result and context stores' masked write data
+  and the ``res_*`` outputs watched for unknowns found none, in a bench that
+  was not kept.
+
+Weak points of 2.1 that these checks leave:
+
+- A second mutant survives the main bench: step 3's ``out_pass_end`` held
+  at 0. Step 4 then repeats the same window miss and ends the pass the same
+  way. Only a state-table write that lands between that pass's step 3 and
+  step 4 reads would tell, and no test drives one. The mutant was not drawn
+  on the 2.0 RTL, where it also survives. The locked bench cannot take a
+  new test, and none of our own covers it yet.
+- The still-parsing bit of step 1 is its valid bit, since the realign hands
+  every pass to step 1 with reason 0 and ``pass_end`` 0 (tied at the top).
+
 Checks of our own
 -----------------
 
@@ -417,6 +448,11 @@ four-state reset          the RTL in the simulator's four-state mode from X,    
 scan shift                a random stream through all 16 chains of the final    a wrong chain length
                           netlist with ``scan_en`` 1, each chain's length and   (``+wrong_length``)
                           inversion taken from the stitching record
+clock in reset            the four-state check again, ``rst_n`` released with   no edge in reset
+                          ``clk`` stopped after exactly two edges in reset      (``RESET_EDGES=0``)
+                          (part of ``make four-state``)
+macro duty                cycles in which each macro is enabled on the power    a counter bound to 9 of the 13
+                          workload, every macro counted (``make macro-duty``)   macros
 ========================  ====================================================  ===============================
 
 The flow adds three checks of its own on the placed and the final layout:
@@ -439,6 +475,13 @@ constraints               every mode's SDC read strictly, nothing unmatched,    
 spare clusters            33 clusters of 1.1's contents, gates and ties held,   the first 2.0 placement, with
                           flops free and off the chains, inputs tied (part of   36 clusters
                           ``make targets``)
+cell counts of 2.1        hold cells, SLVT cells and placed cells without       limits of 9,000 hold and 4,000
+                          fill, taps and macros against 9,957, 5,597 and        SLVT cells on the 2.1 layout
+                          76,000 (part of ``make targets-final``)
+scan output ECO           after the ECO stage, each ``scan_out``'s shift hold   a spare of -60 ps (six cells
+                          at FF over the routed margin (``make eco``)           out, -46.4 ps)
+layout breakdown          power by group and unit, cells by kind, hold chains   a DEF cut short
+                          by class (``flow/breakdown.py``)
 pin places                the 1.2 DEF's pins written as the floorplan's         a pin placed other than N
                           commands (``flow/pin_places.py``)
 ========================  ====================================================  ===============================

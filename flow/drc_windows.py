@@ -83,4 +83,7 @@ union = set().union(*map(set, drawn.values()))
 print(f"union: {len(union)} of {COLUMNS * ROWS} windows")
 for row in reversed(range(ROWS)):
     print("".join("#" if (column, row) in union else "." for column in range(COLUMNS)))
+never = [(column, row) for row in range(ROWS) for column in range(COLUMNS) if (column, row) not in union]
+print(f"never drawn ({len(never)}, column and row from the south-west corner):")
+print(" ".join(f"{column},{row}" for column, row in never))
 json.dump(drawn, open("drc_windows.json", "w"), indent=1)
