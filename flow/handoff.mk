@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# Release 2.0 gets views and timing reports at both grades, each checked
+# Each release from 2.0 gets views and timing reports at both grades, each checked
 # against that grade's sign-off run. Parasitics, power and drop come from the
 # 1.2 GHz run. Releases 1.0 to 1.2 are handed off from their own commit.
 HANDOFF_DIR = $(BUILD)/handoff

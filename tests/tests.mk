@@ -45,8 +45,8 @@ macro-duty:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# Release 2.0 from a clean checkout: the 1.2 layout is rebuilt first from its
-# commit (the start of the grade's pin-place check), then the 2.0 layout to
+# The release from a clean checkout: the 1.2 layout is rebuilt first from its
+# commit (the start of the grade's pin-place check), then this layout to
 # GDS. The one layout gets a whole sign-off run at each grade, 1.2 GHz first,
 # and the project's own checks. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change of figures.
