@@ -18,16 +18,19 @@ differs from 2.0 in these ways:
   2.0 (the grade's sign-off run compares pins and outline with the 1.2 DEF).
   The abstract LEF, netlist, SPEF, scan chain file and Liberty views are
   new.
-- Power at SS on the workload (see the table below) is far lower, since each
-  macro's clock now runs only in the cycles of an access. The supply
-  planning of 2.0 covers it.
+- Power at SS on the workload is far lower, since each macro's clock now
+  runs only in the cycles of an access: 70.4 mW at 833 ps (2.0: 123.9 mW)
+  and @@P943@@ at 943 ps (2.0: 110.8 mW). The drop per rail at 833 ps is
+  0.76% on VDD and 1.09% on VSS, and 1.16% and 1.06% under the checkerboard
+  reading. The supply planning of 2.0 covers it.
 - ``clk`` must run while ``rst_n`` is low, for at least two rising edges
   (Clocks and resets below). This was true of every release, and is now
   stated.
-- The scan chains keep their lengths and their ends. Within each run of 32
-  neighbouring flops the order follows the clock leaves, so the chain file
-  must be taken from this release. Chain 15 ends at another ``pclk`` flop,
-  which the crossing entry for ``scan_out`` names.
+- The chains hold 1142 flops (chains 0 to 4) or 1143 (5 to 15), since five
+  flops were added. Within each run of 32 neighbouring flops the order
+  follows the clock leaves, so the chain file must be taken from this
+  release. Chain 15 ends at another ``pclk`` flop, which the crossing entry
+  for ``scan_out`` names.
 
 Release 2.0
 -----------

@@ -240,6 +240,16 @@ chain   length  ``scan_out`` against    clocks
                                         ``pclk`` at positions 973 to 1142
 ======  ======  ======================  =================================================
 
+At 2.1 five more flops carry the still-parsing bits, and chains 0 to 4
+hold 1142 flops and chains 5 to 15 hold 1143, so ``scan_out`` is inverted
+against ``scan_in`` on chains 5 to 15. Chain 15 still has ``clk`` flops at
+positions 0 to 972, the lockup latch, and the 170 ``pclk`` flops at 973 to
+1142, ending at ``u_apb_regs.trans_low[4]``. Once the clock tree is built,
+each run of 32 neighbouring ``clk`` flops in a chain is regrouped by clock
+leaf, so the order follows the placement by band and the clock leaves
+within a run. Chain ends and the flops around the lockup latch keep their
+places. The stitching record of the 2.1 layout gives the order.
+
 Inversion
 ~~~~~~~~~
 
