@@ -33,7 +33,21 @@ T14    T13 with setup margins 20/10                        +0.2     +8.1     9,3
 T15    T13 with routed hold margin 7                       -6.5     +9.6     10,115  4,046   867
 =====  ==================================================  =======  =======  ======  ======  =====
 
-T13 is the 2.1 layout (final DEF ``bbc65a17138d``).
+T13 (final DEF ``bbc65a17138d``) with the ECO stage below is the 2.1 layout
+(``1d83e9600040``).
+
+Sign-off of T13 and the ECO
+---------------------------
+
+A run of ``slack``, ``electrical``, ``clocks``, ``crossings``, ``frozen``,
+``power`` and ``ir`` on T13 passed every check. Its worst setup at SS was
+chain 15's tail to ``scan_out[15]`` at +21.6 ps, under the release's +25 ps,
+the ``clk`` group's +25.8 ps, and hold at FF +7.7 ps. That tail's shift hold
+at FF stood at +34.3 ps, padded on placement estimates. The ECO stage
+(``flow/eco.tcl``) takes hold cells out of such a chain from its port end
+while the hold keeps the routed margin plus 3 ps: one cell came out, and the
+flow read the output's setup at +28.5 ps against +18.5 ps. The ECO changed
+no other net.
 
 - **Macro clock gates (T3).** The sign-off power check read 71.1 mW on the
   T3 layout against 123.9 mW for 2.0: the macros fell from 103.2 to 52.6 mW,
