@@ -20,12 +20,16 @@ differs from 2.0 in these ways:
   new.
 - Power at SS on the workload is far lower, since each macro's clock now
   runs only in the cycles of an access: 70.4 mW at 833 ps (2.0: 123.9 mW)
-  and @@P943@@ at 943 ps (2.0: 110.8 mW). The drop per rail at 833 ps is
+  and 64.9 mW at 943 ps (2.0: 110.8 mW). The drop per rail at 833 ps is
   0.76% on VDD and 1.09% on VSS, and 1.16% and 1.06% under the checkerboard
   reading. The supply planning of 2.0 covers it.
 - ``clk`` must run while ``rst_n`` is low, for at least two rising edges
   (Clocks and resets below). This was true of every release, and is now
   stated.
+- The ``pclk`` tree is 4 ps later at FF than at 2.0, so the APB inputs'
+  minimum input delay at the top grows from 19.1 to 23.4 ps, and ``tdi``'s
+  falls from 40.7 to 26.4 ps (APB hold at the top, below). Every APB and TAP
+  input keeps at least 12 ps of hold at FF.
 - The chains hold 1142 flops (chains 0 to 4) or 1143 (5 to 15), since five
   flops were added. Within each run of 32 neighbouring flops the order
   follows the clock leaves, so the chain file must be taken from this
@@ -204,6 +208,13 @@ the top. The TAP's data input has 15.1 ps at FF (``tdi`` to
 so ``tdi`` and ``tms`` need 40.7 ps of minimum input delay from ``tck``
 at the pin. A top that launches them from the falling edge of ``tck``, as
 IEEE 1149.1 does, gives them half a ``tck`` period.
+
+In release 2.1 the mean ``pclk`` arrival at FF is 32.9 ps, and the worst APB
+input is ``pwdata[31]`` with 15.5 ps of hold at FF, so the top must give a
+minimum input delay of 23.4 ps (32.9 less 15.5, plus the 6 ps kept for flat
+timing), and the ``pclk`` skew allowance stays 9.5 ps. ``tdi`` has 16.9 ps
+against a ``tck`` mean arrival of 37.3 ps, so ``tdi`` needs 26.4 ps of
+minimum input delay from ``tck`` at the pin, and ``tms`` (38.9 ps) 4.4 ps.
 
 Power
 -----
