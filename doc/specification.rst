@@ -1015,7 +1015,7 @@ of its own (``u_gate``), enabled by the macro's own enables after the BIST
 mux, with ``scan_en`` as its test enable. A register file's ``wclk`` and
 ``rclk`` stay on the one gated net. On the workload the macros are enabled in
 14 to 36% of the cycles (``make macro-duty``), so their Liberty power falls
-from 71.1 mW to about 21 mW. The enables, and so the function and the
+from 73.0 mW to 22.4 mW. The enables, and so the function and the
 enable rule, are unchanged.
 
 Gating by parse
@@ -1070,3 +1070,30 @@ SLVT
 After setup repair on the tree, slack beyond the margin goes back to power
 (cells leave SLVT and shrink). Timing repair may still take SLVT wherever a
 path needs it, within 2.0's count of 5,597 cells.
+
+Figures of 2.1
+~~~~~~~~~~~~~~
+
+From the whole sign-off runs of the 2.1 layout (run record r21), against
+2.0 (r17):
+
+==================================  ====================  ====================
+figure                              2.0                   2.1
+==================================  ====================  ====================
+power at SS, 833 ps workload        123.9 mW              70.4 mW
+of it macros (stated and Liberty)   103.2 mW              52.6 mW
+clock network, registers, logic     4.7, 10.7, 5.2 mW     4.0, 9.4, 4.4 mW
+power at SS, 943 ps workload        110.8 mW              64.9 mW
+hold cells                          16,596                9,346
+placed cells (no fill, taps,        81,125                74,574
+macros)
+SLVT cells                          5,597                 4,046
+setup at SS, hold at FF (833 ps)    +30.9, +7.1 ps        +25.8, +7.7 ps
+drop per rail (VDD, VSS)            1.63, 2.10%           0.76, 1.09%
+drop, checkerboard (VDD, VSS)       2.28, 2.06%           1.16, 1.06%
+clk insertion, skew at SS           289.6, 70.9 ps        285.3, 61.8 ps
+port skew at 833 ps                 33.4 ps               17.9 ps
+==================================  ====================  ====================
+
+The macros' stated power (30.26 mW at 833 ps) is the same in both, so their
+Liberty power fell from 73.0 to 22.4 mW.
