@@ -1,8 +1,10 @@
 r20: closure of release 2.1
 ===========================
 
-Each layout below ran ``make final`` at four threads from the commit's
-sources, and each was judged at the flow's final extraction. Figures are the
+Each layout below ran ``make final`` at four threads in a working copy of
+its own, and each was judged at the flow's final extraction. The trials'
+sources were kept only where they became commits: T13 is ``b74d421``, and
+its changes over the earlier trials are in the commits before it. Figures are the
 flow's own unless marked as sign-off. Setup is the worst of the ``clk`` and
 ``path delay`` groups (the latter holds ``scan_out`` and the ``rst_n``
 outputs). Hold cells and placed cells are counted

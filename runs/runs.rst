@@ -46,4 +46,15 @@ r17    b5a633b     route        2.0 layout   +12.0   0       +8.1    6 edges   0
 r17    afe53cd     sign-off     833 ps       +30.9   0       +7.1    ..        0      20,795
 r17    afe53cd     sign-off     943 ps       +122.5  0       +7.1    ..        0      20,795
 r17    afe53cd     release      rel20        +30.9   0       +7.1    ..        0      20,795
+r18    56631ed     sign-off     2.0 power    ..      ..      ..      ..        ..     20,795
+r19    56631ed     route        T1 HB1-4     -51.3   -413.3  ..      ..        0      ..
+r19    56631ed     route        T2 HB4       -13.6   ..      ..      ..        0      ..
+r20    ..          route        T3 2.1 RTL   -22.1   ..      ..      ..        0      ..
+r20    ..          route        T9           +14.5   0       +10.2   ..        0      ..
+r20    ..          sign-off     T9 slack     +19.4   0       -169.0  ..        ..     ..
+r20    b74d421     route        T13          +12.6   0       +7.8    ..        0      ..
+r20    b74d421     sign-off     T13 pre21    +21.6   0       +7.7    ..        ..     ..
+r21    17bbd5d     route        2.1 layout   +12.6   0       +7.8    ..        0      20,211
+r21    17bbd5d     sign-off     833 ps       +25.8   0       +7.7    ..        0      20,211
+r21    17bbd5d     sign-off     943 ps       +107.2  0       +7.7    ..        0      20,211
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======
