@@ -45,6 +45,11 @@ port            dir    width  clock    meaning
 ``scan_out``    out    16     clk      chain outputs, 0 until the chains are stitched
 ==============  =====  =====  =======  ==================================================
 
+The core's registers clear on edges of ``clk``, so ``clk`` must run while
+``rst_n`` is low, for at least two rising edges. With ``clk`` stopped
+through the reset, ``in_ready`` and ``res_valid`` would show uncleared
+registers from the rise of ``rst_n`` until the first edge.
+
 Ingress stream
 --------------
 
