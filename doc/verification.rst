@@ -416,7 +416,13 @@ The bench, its reference model and the enable checker stay locked as at
   is idle.
 - Coverage is 98.5% of lines and 95.1% of branches, none of the uncovered
   lines in the new code. Mutants give 30 of 30 with the enable checker and
-  90% (85% in control logic) by the main bench.
+  90% (85% in control logic) by the main bench, which binds at a release
+  (run ``tirano_prs_1200`` of r21). The main bench's survivors: three that
+  hold an enable on (a clock gate's test enable, the context store's read
+  enable, a header macro's chip enable) and step 4's still-parsing bit held
+  at 1, which change only power and which the enable checker catches, the
+  written-half-line reset as at 2.0, and step 3's ``out_pass_end`` held at
+  0 (below).
 - ``make equivalence`` proves the synthesized netlist equal to the RTL.
 - An ended pass finds the parse registers, the table's read data and the
   compare bank as an earlier pass left them, or unknown after reset. A run
