@@ -138,7 +138,7 @@ clocks-final: final
 	@grep CLOCKS $(FLOW_DIR)/check_clocks_final.log
 
 targets-final: final
-	@DESIGN_DB=$(FLOW_DIR)/final.odb $(LAYOUT) flow/check_targets.tcl > $(FLOW_DIR)/check_targets_final.log 2>&1 \
+	@FINAL_LAYOUT=1 DESIGN_DB=$(FLOW_DIR)/final.odb $(LAYOUT) flow/check_targets.tcl > $(FLOW_DIR)/check_targets_final.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/check_targets_final.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/check_targets_final.log
 
