@@ -7,134 +7,137 @@ programmable parse graph (a state table and a 32-entry ternary transition
 table, written over APB) in passes of four parse steps over a realigned
 64-byte window, and sends a 256-bit parse result of 16 layer records with the
 packet's tag. The block is one flat hardened level, `tirano_prs`, in ASAP7, with 13 SRAM
-macros, full scan, March C- memory BIST and an IEEE 1149.1 TAP. Release 2.0
-is signed off at two grades on one layout: 1.2 GHz (833 ps) and the
-requirements' 1.06 GHz (943 ps).
+macros, full scan, March C- memory BIST and an IEEE 1149.1 TAP. Releases
+2.0 and 2.1 are signed off at two grades on one layout each: 1.2 GHz
+(833 ps) and the requirements' 1.06 GHz (943 ps).
+
+Release 2.1
+-----------
+
+**Signed off at both grades.** A clean clone of `17bbd5d` with an empty
+build folder ran `make -j2 signoff SIGNOFF_FLAGS="--record -j 12"` (r21). It
+rebuilt releases 1.0 to 1.2 from `ac90856` with r12's three DEF hashes,
+built the 2.1 layout to GDS (final DEF hash `1d83e9600040`) and signed it
+off twice: run `tirano_prs_1200` at 833 ps printed SIGNOFF PASS with 29
+checks, the frozen check against the 1.2 DEF and the 2.1 goals among them,
+and run `tirano_prs` at 943 ps printed SIGNOFF PASS with 28 checks (the frozen check is the 1.2 GHz grade's alone). Every own check passed: four-state (with two edges of `clk` in reset), scan shift, clocks, targets with the 2.1 cell counts, and the checkerboard reading at 833 ps. The release run `rel21` (`signoff run signoff/tirano_prs_1200.toml --release`, its own `--out`, same clone) printed SIGNOFF PASS with 30 checks, the record check among them. In the same clone `make release-2.0-def` rebuilt release 2.0 from `56631ed` with its final DEF hash `1e994536bc95`.
+`make handoff` in the same clone built the 2.1 hand-off with views and timing reports for each grade: at 833 ps they agree with run `tirano_prs_1200` within 1 ps in all 16 figures, at 943 ps 13 of 16 agree, and the fast corner's output setup in three modes is 11.6 ps lower in the hand-off (the capture edge, the pessimistic side, as at 2.0). CI (`bash .ci/run`) passed 4 of 4 steps from a fresh clone of `f33d536` with an empty HOME in 529 s, alone on the machine (r21). Its first run, on `9504e94`, failed the floorplan targets, which judged the 2.1 cell counts on the placed netlist, and `f33d536` judges them on the final layout alone. `runs/signoff.csv` holds both runs' figures. Nothing
+stands in `signoff/pending`, and `tb/pending` holds only the locked row `*`.
+
+Release 2.1 is a power and area revision of 2.0: the same function, ports,
+outline and pin places on a new layout.
+
+- **Macro clock gates.** The breakdown of 2.0 (r18) found the macros drawing
+  103 of 124 mW, nearly all of it on their clock pins, which the views
+  charge on every edge whether the macro is enabled or not. Each macro now
+  has a clock gate of its own, enabled by its enables after the BIST mux.
+- **Gating by parse.** A step reads its state table, copies its window and
+  loads its parse registers and compare bank only for a pass that still
+  parses: nine gates over 2,883 flops, 640 of them formerly on the ungated
+  clock. No cycle is added (18 and 4 cycles).
+- **Hold at its cause** (r19, r20). The scan chains are regrouped by clock
+  leaf after the tree in runs of 32 neighbours, since most scan-input hold
+  cells of 2.0 sat on links between leaves. The kit's delay cell HB4xp67 is
+  free for hold repair on the tree (the don't-use list is written out for
+  this design with its reasons), with buffers kept on the header write data,
+  in the shift sessions and in the routed repair, where a delay cell would
+  cost setup. An ECO stage takes over-padded hold cells out of the scan
+  output chains.
+- **Clock tree and SLVT.** The leaves drive more registers (867 tree
+  buffers against 887), and setup slack beyond the margin goes back to
+  power, so SLVT cells fall from 5,597 to 4,046.
+- **Clock in reset.** `clk` must run for at least two edges while `rst_n`
+  is low. The interface and integration notes state it, and the four-state
+  check releases `rst_n` with `clk` stopped after two edges.
+
+![placed cells by unit, spare cells and the macros, release 2.1 layout](runs/layout.png)
+
+The picture is drawn from the final DEF of 2.1 (hash `1d83e9600040`).
+Macros are drawn in a darker shade of their unit's colour, and the 33
+spare-cell clusters in magenta. Registers carry their unit in their names,
+and the other cells are given the unit of the registers they feed, so the
+colours of the logic are an estimate from the wiring.
+
+### Targets of release 2.1 against 2.0
+
+2.1 figures come from the whole runs of r21 on layout `1d83e9600040`, 2.0's
+from r17, unless a row names another source.
+
+| target | 2.0 (r17) | 2.1 target | 2.1 (r21) | source |
+|---|---|---|---|---|
+| power at SS, 1.2 GHz workload | 123.9 mW | <= 117.7 mW | 70.4 mW | `power`, goal of `tirano_prs_1200` |
+| power at SS, 1.06 GHz workload | 110.8 mW | reported | 64.9 mW | `power` of `tirano_prs` |
+| hold-repair cells | 16,596 | <= 9,957 (60%) | 9,346 (56%) | `make targets-final`, `flow/breakdown.py` |
+| placed cells without fill, taps and macros | 81,125 | <= 76,000 | 74,574 | `size`, `make targets-final` |
+| setup at SS, 833 ps | +30.9 ps | >= +25 ps | +25.8 ps | `slack`, goal |
+| hold at FF | +7.1 ps | >= +7 ps | +7.7 ps | `slack`, goal |
+| drop per rail, 1.2 GHz | VDD 1.63%, VSS 2.10% | <= 2.2% | VDD 0.76%, VSS 1.09% | `ir`, goal |
+| drop, checkerboard, 1.2 GHz | VDD 2.28%, VSS 2.06% | <= 2.4% | VDD 1.16%, VSS 1.06% | `make signoff-checkerboard` |
+| SLVT cells | 5,597 (6.9%) | <= 5,597 | 4,046 (5.4%), 0.487 mW more leakage than in LVT | `make targets-final`, `flow/slvt_leakage.py` |
+| clk insertion at SS and FF | 289.6, 175.5 ps | <= 350 ps | 285.3, 178.9 ps | `make clocks-final` |
+| clk skew at SS and FF, macros included | 70.9, 35.6 ps | <= 80 ps | 61.8, 41.5 ps | `make clocks-final` |
+| port skew at 833 ps | 33.4 ps | <= 41.7 ps | 17.9 ps | `clocks` |
+| clock tree buffers (macro buffers and delay stages) | 887 (13) | fewer | 867 (29) | DEF count |
+
+Every 2.0 target stands, and 2.1 meets each in the same runs:
+
+| target | 2.1 | source |
+|---|---|---|
+| function, every bench run on RTL and both netlists | 12 of 12 runs on the RTL with the locked bench and model; gate simulation 24 of 24 | `bench`, `gatesim` |
+| latency, passes and BIST | 18 and 4 cycles (no cycle added), 1000 passes per kcycle, 595.5 Mpps, 869 BIST cycles | `goals` |
+| pins against the 1.2 DEF | ports, pins, pin order and outline kept | `frozen` of `tirano_prs_1200` |
+| setup at 943 ps | +107.2 ps at SS (chain 15's tail to `scan_out[15]`; +135.8 ps on registers), hold +7.7 ps at FF | `slack` of `tirano_prs` |
+| drop per rail at 943 ps | VDD 0.71%, VSS 1.01% at 64.9 mW | `ir` of `tirano_prs` |
+| APB and TAP input hold for the top | worst APB input `pwdata[31]` +15.5 ps, `tdi` +16.9 ps, `tms` +38.9 ps at FF (sign-off parasitics) | hand-off timing reports |
+| spare clusters, scan chains | 33 clusters; 16 chains of 1142 to 1143 flops, steps up to 46.5 um | `make targets-final` |
+| scan shift through every chain, final netlist | pass | `make scan-shift` |
+| no control output unknown after reset, two edges of `clk` in reset | pass | `make four-state` |
+| coverage, mutants | 98.5% lines, 95.1% branches; mutants 100% and 90% (control) with the enable checker, 90% and 85% by the main bench | `coverage`, `mutants` |
+| equivalence, DRC, LVS, routing | pass, 0 router violations | `equiv`, `rtl`, `drc`, `lvs`, `routing` |
+
+### What is open
+
+- DRC is sampled: each run draws 74 of the die's 368 windows. On the 2.1
+  layout 13 runs (the three whole and release runs, and seeds 1 to 8, 13
+  and 14 with `--only drc --seed N`, each clean) drew 251 windows, short of
+  the release's aim of 300. The sampler appears to draw by cell content: of the 117 windows
+  never drawn, 73 lie over the header macros (the four columns from the
+  west), 20 over the result store (the east column) and 13 on the south
+  and north rows, and only 11 inside the cell area (r21 names them all).
+- The main bench, which binds at a release, catches 27 of 30 mutants and
+  17 of 20 in control logic (r21). Four survivors only change power and
+  the enable checker catches them (enables held on, step 4's
+  still-parsing bit held at 1). The written half-line reset survives as
+  before, and step 3's `out_pass_end` held at 0 survives: only a
+  state-table write between a pass's step 3 and step 4 reads would show
+  it, and no test drives one (`doc/verification.rst`). The bench cannot see
+  STOP or BIST inside the block, as before.
+- Setup at 833 ps has 0.8 ps over the 2.1 target of +25 ps. The worst path
+  is the header write data (`wd_in`), which keeps buffers for hold.
+- Hold cells are 611 under their target, and the routed repair still pads
+  about 1,600 ends that meet hold narrowly on its own estimate.
+- The scan order is regrouped by clock leaf within runs of 32 flops, so the
+  chains are ordered by place only at the scale of a band.
+- `in_valid` still reaches four ingress registers through the shared accept
+  logic (met after routing).
+- The drop figures rest on the kit's placeholder macro views plus the
+  specification's macro power, as the sign-off command counts them. No
+  ATPG pattern set is made here.
 
 Release 2.0
 -----------
 
-**Signed off at both grades.** `make -j2 signoff SIGNOFF_FLAGS="--record
--j 14"` from a clean clone of `b5a633b` (the whole runs were restarted in a
-clone of `afe53cd` on the same build, r17) rebuilt releases 1.0 to 1.2 from
-`ac90856` with r12's three DEF hashes, built the 2.0 layout to GDS (final
-DEF hash `1e994536bc95`) and signed it off twice: run `tirano_prs_1200`
-at 833 ps printed SIGNOFF PASS with 29 checks, the frozen check against the
-1.2 DEF among them, and run `tirano_prs` at the requirements' 943 ps printed
-SIGNOFF PASS with 28 checks. Every own check passed (four-state, scan shift,
-clocks, targets and spares, the checkerboard reading at 833 ps). The release run `rel20` on the same build (`signoff run signoff/tirano_prs_1200.toml --release`, its own `--out`) printed SIGNOFF PASS with 30 checks, the record check among them.
-`runs/signoff.csv` holds both runs' figures. Nothing stands in
-`signoff/pending`, and `tb/pending` holds only the locked row `*`.
-`make handoff` in the same clone built the 2.0 hand-off with views and timing reports for each grade. At 833 ps they agree with run `tirano_prs_1200` within 1 ps in all 16 figures. At 943 ps 13 of 16 agree, and the fast corner's output setup in three modes is 16.7 ps lower in the hand-off, which takes the reference register's early arrival as the capture edge (the pessimistic side, as `doc/integration.rst` explains). CI (`bash .ci/run`) passed 5 of 5 steps from a fresh clone
-of `afe53cd` with an empty HOME (53 minutes on a shared machine, r17).
-
-Release 2.0 is the block's second speed grade, a full new layout with the
-function of 1.2 on the same outline and pin places, so that the chip's
-floorplan takes either grade:
-
-- **Speed changes in the RTL** (r14): one register copy of each header
-  write-data select per macro, the pass loop's state match a cycle early and
-  its field extraction by row and column, prepared values for `in_ready` and
-  BACKPRESSURE selected by `in_valid` through one gate, and `in_ready` and
-  `res_valid` forced from the `rst_n` pin through one gate each. No cycle is
-  added: results leave after 18 cycles and re-entries reach step 1 after 4,
-  as at 1.2.
-- **Constraints** take the core period from the mode variable `CORE_PERIOD`
-  (833 ps in `signoff/tirano_prs_1200.toml`, 943 ps in
-  `signoff/tirano_prs.toml`). Test mode's case value is now set on the true
-  polarity of its flop's inverted output. Up to 1.2 it was inverted in
-  every mode, which only added timed paths (r16).
-- **Power grid** (r15): two of every three M8 straps on VSS, and 0.408 um M5
-  straps over the result store. Run `tirano_prs_1200` reads VDD 1.63% and
-  VSS 2.10% at 123.9 mW, within the 2.2% aim, and 2.28% and 2.06% under the
-  checkerboard reading.
-- **Pins** come from the 1.2 layout, and the grade's sign-off holds ports,
-  pins, pin order and outline to the 1.2 DEF. The 33 spare clusters of 1.1
-  are placed by the flow from the start.
-- **Hold** of the APB and TAP inputs is repaired to 12 ps by the flow,
-  `tdi` and `tms` included (+15.1 ps and +18.9 ps at FF, against +6.9 ps
-  for `tdi` at 1.2).
-
-![placed cells by unit, spare cells and the macros, release 2.0 layout](runs/layout.png)
-
-The picture is drawn from the final DEF of 2.0 (hash `1e994536bc95`).
-Macros are drawn in a darker shade of their unit's colour, and the 33
-spare-cell clusters in magenta. Registers carry their unit in their names,
-and the other cells are given the unit of the registers they feed, so the
-colours of the logic are an estimate from the wiring. Drop maps of the 1.2 GHz run at SS, 0.63 V (run `tirano_prs_1200` of r17): `runs/ir_vdd.png`, `runs/ir_vss.png`.
-
-### Targets of release 2.0
-
-Figures come from the whole sign-off runs `tirano_prs_1200` (833 ps) and
-`tirano_prs` (943 ps) of r17 on one layout, unless a row names another
-source. Their main figures are in `runs/signoff.csv`.
-
-| target | limit | measured | source |
-|---|---|---|---|
-| function, every bench run on RTL and both netlists | pass | 12 of 12 runs on the RTL, the locked bench and model of 1.2; gate simulation 24 of 24 | `bench`, `gatesim` |
-| one pass per cycle (workload) | >= 1000 passes per kcycle | 1000.0 | `goals` |
-| 400G of 64-byte packets | >= 595 Mpps | 595.5 | `goals` |
-| result latency | <= 20 cycles | 18, no cycle added | `goals` |
-| re-entry latency | <= 6 cycles | 4 | `goals` |
-| BIST time | <= 20,000 cycles | 869 (TAP polling included) | `goals` |
-| clock 833 ps, every mode, SS, TT and FF, 5% OCV | slack >= 0 | setup +30.9 ps (SS), hold +7.1 ps (FF); met in func, shift, capture, bist | `slack` of `tirano_prs_1200` |
-| clock 943 ps, every mode | slack >= 0 | setup +122.5 ps (SS, `rst_n` to `in_ready`; +140.9 ps on registers), hold +7.1 ps (FF) | `slack` of `tirano_prs` |
-| `rst_n` to `in_ready` and `res_valid` | within the port budgets | +61.0 ps at SS on `in_ready` (833 ps) | `slack` |
-| pins against the 1.2 DEF | ports, pins, pin order, outline kept | 0 changes each | `frozen` of `tirano_prs_1200` |
-| uncertainty 28 ps setup, 8 ps hold; port budgets | as specified | met; port skew 33.4 ps (at most 41.7 ps at 833 ps) | `sdc`, `clocks` |
-| clk insertion, func and capture | <= 350 ps | 289.6 ps at SS, 175.5 ps at FF | `make clocks-final` |
-| clk skew, macros included | <= 80 ps | 70.9 ps at SS, 35.6 ps at FF | `make clocks-final` |
-| SLVT share of cells | <= 35% | 6.9% (5,597 of 81,125); 0.607 mW more leakage at SS than in LVT | `make targets-final`, `flow/slvt_leakage.py` |
-| static IR drop per rail at SS, 1.2 GHz workload | <= 2.4% (aim 2.2%) | VDD 1.63% (10.3 mV), VSS 2.10% (13.2 mV) at 123.9 mW | `ir`, `power` of `tirano_prs_1200` |
-| IR drop under the checkerboard reading, 1.2 GHz | <= 2.4% | VDD 2.28% (14.4 mV), VSS 2.06% (13.0 mV) | `make signoff-checkerboard` |
-| static IR drop per rail at SS, 1.06 GHz | <= 2.4% | VDD 1.45% (9.1 mV), VSS 1.86% (11.7 mV) at 110.8 mW | `ir`, `power` of `tirano_prs` |
-| hold of the APB and TAP inputs for the top | >= 12 ps at FF | worst APB input `pwrite` +15.5 ps, `tdi` +15.1 ps, `tms` +18.9 ps (sign-off parasitics) | hand-off timing reports |
-| outline | 3:2, die 33,700 to 33,850 um2 | 150.120 x 225.180 um, 33,804 um2 | `goals` |
-| scan chains | 16, lengths within one flop | 1142 to 1143 flops | `make targets-final` |
-| scan element spacing | <= 50 um | 21.0 um | `make targets-final` |
-| scan shift through every chain, final netlist | pass | pass | `make scan-shift` |
-| spare clusters | 33, 1.1's contents and grid | 33 | `make targets-final` |
-| memory BIST through the TAP on every macro | pass | pass; a planted fault is reported on its macros only | `bench` |
-| no control output unknown after reset | pass | pass | `make four-state` |
-| coverage | >= 90% lines and branches | 98.5% lines, 95.0% branches | `coverage` |
-| mutants | >= 85% and 70% (control) | 90% and 95% by the main bench, 100% and 95% with the enable checker | `mutants` |
-| equivalence, final netlist to the RTL and its synthesis | pass | pass (`scan_en` at 0) | `equiv`, `rtl` |
-| DRC, LVS, routing, placement | clean | clean, 0 router violations | `drc`, `lvs`, `routing`, `placement` |
-| cells | 104,000 at most (twice the plan) | 58,656 after synthesis (buffers and ties aside), 81,125 placed | `size` |
-
-### What is open
-
-- DRC is sampled: the deck runs on 74 of the die's 368 windows a run. On the 2.0 layout the whole runs drew
-  74 windows and seeds 1 and 9 (`--only drc --seed N`) drew others, 165 of
-  the 368 in all, each clean. More seeds ran out of time, so the 2.0 union
-  stays below the 258 windows that 1.2 reached (r17).
-- Release 2.0's whole runs were made in a clone of `afe53cd` on the build
-  folder that a clean clone of `b5a633b` had just built, because the first
-  whole run was killed for want of memory while other runs shared the
-  machine. Between the two commits only documents and the drop-map target
-  changed, and every stage reported its inputs unchanged (r17).
-- `in_ready` and `res_valid` follow `rst_n` through one gate. With `clk`
-  stopped during a core reset they show their registers again when `rst_n`
-  rises, until the first `clk` edge clears them. The bench keeps `clk`
-  running through resets, and the interface does not say whether it runs.
-- The worst setup path at 833 ps is still the header write data, from a
-  per-macro select copy through the write-data mux and the macro's hold
-  buffers (+30.9 ps at SS).
-- `in_valid` still reaches four ingress registers (`next_line`,
-  `open_slot`, `busy`, `held_valid`) through the shared accept logic,
-  +34.3 ps at placement on its branch, and met after routing.
-- The transition table's field copies and state hits (about 640 flops) run
-  on the ungated `clk`.
-- One mutant of thirty survives the main bench (the core reset of the
-  written half-line bits), as at 1.0. The bench cannot see STOP or BIST
-  inside the block, so refusals at the edges of a start, a stop write or a
-  BIST selection may set BACKPRESSURE or not (`doc/verification.rst`).
-- Up to 1.2 every mode file set test mode's case value inverted. It only
-  added timed paths, so 1.0 to 1.2 were timed pessimistically and stay as
-  released. `make constraints` now checks the value.
-- The drop figures rest on the kit's placeholder macro views plus the
-  specification's macro power, as the sign-off command counts them. No
-  ATPG pattern set is made here.
+Release 2.0 is commit `56631ed` (final DEF hash `1e994536bc95`), the 1.2 GHz
+grade signed off in r17: SIGNOFF PASS at 833 ps (29 checks) and at 943 ps
+(28 checks), setup +30.9 ps, hold +7.1 ps, 123.9 mW and 110.8 mW at SS.
+`make release-2.0-def` exports that commit with `git archive` into the
+build folder and builds its layout, and fails unless the final DEF hash is
+`1e994536bc95`. `make release-2.0` runs that tree's whole `make signoff`
+(which reads this build's 1.2 tree). It ran once in this checkout's build,
+with the targets of commit `8256660`: SIGNOFF PASS for `tirano_prs_1200` (29 checks) and
+`tirano_prs` (28 checks), every own check passed, and the DEF hash equal to
+the release record's. The lock check is not applicable there, since the
+tree lies outside the project's folder.
 
 Release 1.2
 -----------
@@ -181,25 +184,29 @@ files are read from `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the 2.0 stages at 833 ps; a stage runs again only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the 2.1 stages at 833 ps; a stage runs again only when its inputs' content changes |
 | `make release-1.2-def` | releases 1.0 to 1.2 rebuilt to their final DEFs from commit `ac90856`, whose hashes must equal r12's |
 | `make release-1.2` | the same tree's whole `make signoff` of 1.2, then the three DEF hashes against r12's |
-| `make signoff` | the 1.2 DEF, then 2.0 to GDS, a whole sign-off run at 1.2 GHz and at 1.06 GHz, the checkerboard reading and every own check; fails if any fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make release-2.0-def` | release 2.0 rebuilt to its final DEF from commit `56631ed`, whose hash must be `1e994536bc95` |
+| `make release-2.0` | the same tree's whole `make signoff` of 2.0, then its DEF hash against r17's |
+| `make signoff` | the 1.2 DEF, then 2.1 to GDS, a whole sign-off run at 1.2 GHz and at 1.06 GHz, the checkerboard reading and every own check; fails if any fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make signoff-early` | early sign-off of both grades on the placed layout |
 | `make four-state`, `make scan-shift` | the project's own simulation checks |
+| `make macro-duty` | cycles in which each macro is enabled on the power workload |
+| `python3 flow/breakdown.py` | power by group and unit, cells by kind, hold chains by class, clock gating of a layout and its power run |
 | `make constraints`, `equivalence`, `targets`, `clocks`, `clocks-final`, `targets-final` | strict constraints (test mode included), equivalence of the synthesized netlist, floorplan, scan and spare targets, clock insertion and skew |
 | `make signoff-checkerboard` | power and IR drop at 1.2 GHz under the checkerboard bump reading |
-| `make handoff` | the 2.0 hand-off: GDS, abstract LEF, netlist, sign-off SPEF per corner, Liberty views and timing reports for each grade checked against that grade's run, SDC, IR reports, scan chain file, test modes note |
+| `make handoff` | the hand-off: GDS, abstract LEF, netlist, sign-off SPEF per corner, Liberty views and timing reports for each grade checked against that grade's run, SDC, IR reports, scan chain file, test modes note |
 | `make picture`, `make ir-maps` | the layout picture and the drop maps of the 1.2 GHz run |
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants; the flow through placement at 833 ps with its checks and equivalence; early sign-off of both grades; the four-state check |
 
 Documents
 ---------
 
-- `doc/specification.rst`: the design, with floorplan, power grid, clocking, budgets, the ECOs of releases 1.1 and 1.2 and the 1.2 GHz grade of 2.0.
+- `doc/specification.rst`: the design, with floorplan, power grid, clocking, budgets, the ECOs of releases 1.1 and 1.2, the 1.2 GHz grade of 2.0 and the power and area recovery of 2.1.
 - `doc/interface.rst`: ports, registers and the outcome of every collision.
-- `doc/integration.rst`: pins, clocks, port budgets, power, the hand-off views and reports, changes in 1.1, 1.2 and 2.0.
+- `doc/integration.rst`: pins, clocks, port budgets, power, the hand-off views and reports, changes in 1.1, 1.2, 2.0 and 2.1.
 - `doc/test_modes.rst`: test modes, TAP, scan chains, resets in test and memory BIST.
-- `doc/verification.rst`: bench runs, EVENTS and BACKPRESSURE checks, coverage, mutants, 2.0's checks and weak points, own checks.
+- `doc/verification.rst`: bench runs, EVENTS and BACKPRESSURE checks, coverage, mutants, the checks and weak points of 2.0 and 2.1, own checks.
 - `doc/design_review.rst`: the review findings and where each is covered.
 - `runs/`: the run table and a record of each run that decided something.
