@@ -123,27 +123,27 @@ DRC coverage
 
 The sampled deck draws 74 of the die's 368 windows a run (16 columns of
 9.38 um by 23 rows of 9.79 um). On the 2.1 layout we ran it under seeds 1 to
-8, 13 and 14 (``signoff run signoff/tirano_prs_1200.toml --only drc --seed N
+8 and 13 to 16 (``signoff run signoff/tirano_prs_1200.toml --only drc --seed N
 -j 2``, each with its own ``--out``, in the background) beside the whole and
-release runs. All thirteen runs were clean. ``flow/drc_windows.py`` finds
-their union at 251 windows, short of the release's aim of 300, and the last five
-runs added 28 windows. Of the 117 never drawn, 73 lie in the four columns
-over the header macros, 20 in the east column over the result store, 13 on
-the south and north rows, and 11 inside the cell area. By column and row
+release runs. All fifteen runs were clean. ``flow/drc_windows.py`` finds
+their union at 261 windows, short of the release's aim of 300, and the last seven
+runs added 38 windows. Of the 107 never drawn, 68 lie in the four columns
+over the header macros, 19 in the east column over the result store, 10 on
+the south and north rows, and 10 inside the cell area. By column and row
 from the south-west corner::
 
-    0,0 1,0 2,0 3,0 4,0 5,0 6,0 7,0 11,0 12,0 13,0 14,0 15,0 0,1 1,1 2,1 3,1
-    4,1 7,1 9,1 15,1 0,2 1,2 2,2 3,2 15,2 0,3 2,3 0,4 1,4 2,4 0,5 1,5 2,5
-    15,5 0,6 1,6 15,6 0,7 1,7 2,7 3,7 15,7 0,8 1,8 2,8 3,8 8,8 15,8 0,9 1,9
-    2,9 15,9 0,10 1,10 2,10 15,10 1,11 2,11 15,11 0,12 1,12 15,12 0,13 1,13
-    2,13 15,13 0,14 1,14 2,14 3,14 7,14 8,14 15,14 0,15 1,15 2,15 14,15
-    15,15 0,16 1,16 2,16 15,16 0,17 2,17 10,17 13,17 14,17 15,17 0,18 1,18
-    2,18 3,18 15,18 0,19 1,19 2,19 3,19 12,19 15,19 0,20 1,20 0,21 1,21 2,21
-    3,21 15,21 0,22 1,22 2,22 3,22 4,22 5,22 6,22 8,22 10,22 15,22
+    0,0 1,0 2,0 3,0 4,0 5,0 6,0 7,0 12,0 13,0 14,0 15,0 0,1 1,1 2,1 3,1 4,1
+    7,1 15,1 0,2 1,2 2,2 15,2 0,3 2,3 0,4 1,4 2,4 0,5 1,5 2,5 15,5 1,6 15,6
+    1,7 2,7 3,7 15,7 0,8 1,8 2,8 3,8 8,8 15,8 0,9 1,9 2,9 15,9 0,10 1,10
+    2,10 15,10 1,11 2,11 15,11 0,12 1,12 15,12 0,13 1,13 2,13 15,13 0,14
+    1,14 2,14 3,14 7,14 8,14 15,14 0,15 1,15 2,15 14,15 15,15 0,16 1,16 2,16
+    0,17 2,17 10,17 13,17 14,17 15,17 1,18 2,18 15,18 0,19 1,19 2,19 3,19
+    12,19 15,19 0,20 1,20 0,21 1,21 2,21 3,21 15,21 0,22 1,22 2,22 3,22 4,22
+    5,22 6,22 15,22
 
 The sampler appears to draw windows by their cell content, so more seeds
-add few of the macro windows. The seeds still running at the time of writing (9, 10,
-15 and 16) are not counted.
+add few of the macro windows. Seeds 9 and 10, still running at the time of writing, are
+not counted.
 
 Not run or not checked
 ----------------------

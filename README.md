@@ -98,12 +98,13 @@ Every 2.0 target stands, and 2.1 meets each in the same runs:
 ### What is open
 
 - DRC is sampled: each run draws 74 of the die's 368 windows. On the 2.1
-  layout 13 runs (the three whole and release runs, and seeds 1 to 8, 13
-  and 14 with `--only drc --seed N`, each clean) drew 251 windows, short of
-  the release's aim of 300. The sampler appears to draw by cell content: of the 117 windows
-  never drawn, 73 lie over the header macros (the four columns from the
-  west), 20 over the result store (the east column) and 13 on the south
-  and north rows, and only 11 inside the cell area (r21 names them all).
+  layout 15 runs (the three whole and release runs, and seeds 1 to 8 and
+  13 to 16 with `--only drc --seed N`, each clean) drew 261 windows, short
+  of the release's aim of 300. The sampler appears to draw by cell
+  content: of the 107 windows never drawn, 68 lie over the header macros
+  (the four columns from the west), 19 over the result store (the east
+  column) and 10 on the south and north rows, and only 10 inside the cell
+  area (r21 names them all).
 - The main bench, which binds at a release, catches 27 of 30 mutants and
   17 of 20 in control logic (r21). Four survivors only change power and
   the enable checker catches them (enables held on, step 4's
