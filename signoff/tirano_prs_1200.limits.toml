@@ -8,6 +8,8 @@ ir_drop_pct = 2.4              # 3% per rail at 1.25 times the workload's power
 [power]
 mode = "func"
 corner = "SS"                  # the targets are stated at SS, 0.63 V, 100 C
+from_ns = "power_from_ns"      # the full-rate workload: saturated traffic from the
+to_ns = "power_to_ns"          # accept of packet 200 to that of packet 1200
 macro_mw.fakeram7_64x256 = 4.53     # 4, 1.5 and 0.8 mW at 1.06 GHz, scaled by 1.2/1.06
 macro_mw.fakeregfile_64x64 = 1.70
 macro_mw.fakeregfile_32x46 = 0.91
