@@ -41,6 +41,29 @@ macro-duty:
 	if [ "$$n" -ne 13 ]; then echo "macro-duty: $$n of 13 macros counted"; exit 1; fi
 	@grep "^macro duty" $(SIM_DIR)/macro_duty.log | sed 's/tb_$(TOP)\.dut\.//; s/\.u_duty//'
 
+# CLOCK GATE DUTY IN THE POWER WINDOW
+# Cycles in which each clock gate is enabled between the workload's window
+# figures, a check of the gate duty that the breakdown reads from the power
+# run's activity. make gate-duty [DUTY_TEST="+test=workload +period_ns=0.833"]
+DUTY_TEST ?= +test=workload +period_ns=0.833
+gate-duty:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(RTL_FILES) $(VIEW_FILES) $(BENCH_FILES) tests/macro_duty.sv > $(SIM_DIR)/gate_duty.f
+	@$(SIMULATE) $(SIM_DIR)/gate_duty.f --top tb_$(TOP) $(DUTY_TEST) > $(SIM_DIR)/gate_duty_window.log 2>&1 \
+	    || { tail -20 $(SIM_DIR)/gate_duty_window.log; exit 1; }
+	@from=$$(awk '$$1 == "FIGURE" && $$2 == "power_from_ns" {print $$3}' $(SIM_DIR)/gate_duty_window.log); \
+	to=$$(awk '$$1 == "FIGURE" && $$2 == "power_to_ns" {print $$3}' $(SIM_DIR)/gate_duty_window.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "gate-duty: the workload printed no power window"; exit 1; }; \
+	echo "gate-duty: window $$from to $$to ns"; \
+	$(SIMULATE) $(SIM_DIR)/gate_duty.f --top tb_$(TOP) $(DUTY_TEST) +duty_from_ns=$$from +duty_to_ns=$$to \
+	    > $(SIM_DIR)/gate_duty.log 2>&1 || { tail -20 $(SIM_DIR)/gate_duty.log; exit 1; }
+	@grep -q "BENCH PASS" $(SIM_DIR)/gate_duty.log || { tail -20 $(SIM_DIR)/gate_duty.log; exit 1; }
+	@n=$$(grep -c "^gate duty" $(SIM_DIR)/gate_duty.log); \
+	if [ "$$n" -ne 99 ]; then echo "gate-duty: $$n of 99 clock gates counted"; exit 1; fi
+	@grep "^gate duty" $(SIM_DIR)/gate_duty.log | sed 's/tb_$(TOP)\.dut\.//; s/\.u_duty//' \
+	    | awk '{printf "%s,%d,%d,%.2f\n", $$3, $$4, $$7, 100.0 * $$7 / $$4}' | sed 's/:,/,/' > $(SIM_DIR)/gate_duty.csv
+	@echo "gate-duty: 99 clock gates, $(SIM_DIR)/gate_duty.csv (gate, cycles, enabled, %)"
+
 # SIGN-OFF
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
