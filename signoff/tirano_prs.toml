@@ -6,6 +6,7 @@ patience = 3
 
 [vars]
 bump_reading = ""              # "_checkerboard": both rails on one 50 um grid
+workload_mix = ""              # "+mix=two_pass": two passes for every packet
 synth_dir = "build/synth"
 macro_lib_dir = "$FLOW_HOME/platforms/asap7/lib/NLDM"   # build/views: the same views without macro power
 layout_dir = "build/flow"
@@ -14,6 +15,10 @@ layout_dir = "build/flow"
 synth = "$synth_dir/tirano_prs.v"
 def = "$layout_dir/final.def"
 gds = "$layout_dir/final.gds"
+
+# POWER
+[power]
+workload = "test=workload $workload_mix"
 
 # MODES
 # The core period in ps, which the constraints read

@@ -6,6 +6,7 @@ patience = 3
 
 [vars]
 bump_reading = ""              # "_checkerboard": both rails on one 50 um grid
+workload_mix = ""              # "+mix=two_pass": two passes for every packet
 synth_dir = "build/synth"
 macro_lib_dir = "$FLOW_HOME/platforms/asap7/lib/NLDM"   # build/views: the same views without macro power
 layout_dir = "build/flow"
@@ -42,7 +43,7 @@ vars = { CORE_PERIOD = "833" }
 # clock slower than the constraints' is refused, so the power run gives the
 # bench the grade's period. The first period on the command line counts.
 [power]
-workload = "test=workload +period_ns=0.833"
+workload = "test=workload +period_ns=0.833 $workload_mix"
 
 # PIN PLACES
 # The grade fits the chip's floorplan in place of release 1.2: the same
