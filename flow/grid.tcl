@@ -17,8 +17,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing [expr {$m6_strap_pitch / 2 - $m6_strap_width}] \
-    -pitch $m6_strap_pitch -offset 1.504
+foreach {net width offset} [list VSS $m6_vss_strap_width 1.504 VDD $m6_strap_width [expr {1.504 + $m6_strap_pitch / 2}]] {
+    add_pdn_stripe -grid core -layer M6 -width $width -pitch $m6_strap_pitch -offset $offset -nets $net
+}
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] \
     -pitch $m7_strap_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing \
@@ -39,7 +40,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # the widest that a V4 array has a cut class for.
 define_pdn_grid -macro -instances $result_store_instances -name result_store -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid result_store -layer M5 -width $result_m5_strap_width -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid result_store -layer M5 -width $result_m5_strap_width -spacing 0.072 -pitch $result_m5_strap_pitch \
+    -offset 1.5
 add_pdn_connect -grid result_store -layers {M4 M5}
 add_pdn_connect -grid result_store -layers {M5 M6}
 

@@ -78,12 +78,14 @@ set m8_strap_nets {VDD VSS VSS}     ;# VSS has two bump columns on the die to VD
 set m9_strap_nets {VDD VSS}
 set m7_strap_width 0.544
 set m7_strap_pitch 4.32
-set m6_strap_width 0.416
+set m6_strap_width 0.416              ;# VDD
+set m6_vss_strap_width 0.416
 set m6_strap_pitch 2.16
 set m5_strap_width 0.12
 set macro_m5_strap_width 0.216
 set result_store_instances {^u_result_assembly\..*u_macro$}
 set result_m5_strap_width 0.408
+set result_m5_strap_pitch 2.16
 
 # SCAN
 set scan_exclude {u_tap.* u_core_reset.* u_apb_reset.*}
