@@ -1,13 +1,13 @@
 # HAND-OFF VIEWS
-# Each release from 2.0 gets views and timing reports at both grades, each checked
-# against that grade's sign-off run. Parasitics, power and drop come from the
-# 1.2 GHz run. Releases 1.0 to 1.2 are handed off from their own commit.
+# Each release from 2.0 gets views, timing reports and IR drop reports at both
+# grades, each checked against that grade's sign-off run. Power and drop are
+# the full-rate workload's, averaged in the window of its throughput figure.
+# Parasitics come from the 1.2 GHz run. Releases 1.0 to 1.2 are handed off
+# from their own commit.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LAYOUT = $(FLOW_DIR)
 HANDOFF_RUN = $(BUILD)/signoff/$(TOP)_1200
-HANDOFF_CHECKERBOARD = $(BUILD)/signoff/checkerboard
 HANDOFF_PREREQUISITES = final
-CHECKERBOARD_RUN = $(BUILD)/signoff/checkerboard
 
 # Power and drop are computed at the slow corner, 0.63 V.
 IR_CORNER = SS
@@ -16,13 +16,21 @@ IR_REPORT = python3 flow/ir_report.py --corner $(IR_CORNER) --supply $(IR_SUPPLY
 
 .PHONY: signoff-checkerboard
 
-# Both rails on one 50 um grid, the second bump reading of the hand-off
+# Both rails on one 50 um grid, the second bump reading, at each grade: the
+# configuration and the run's folder
+CHECKERBOARD_GRADES = $(TOP)_1200:checkerboard $(TOP):checkerboard_1060
+
 signoff-checkerboard:
 	@mkdir -p $(BUILD)/signoff
-	@signoff run $(SIGNOFF_CONFIG) -D bump_reading=_checkerboard --only power,ir --out $(CHECKERBOARD_RUN) \
-	    > $(CHECKERBOARD_RUN).log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|SIGNOFF)' $(CHECKERBOARD_RUN).log | tail -5; \
-	[ $$status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $(CHECKERBOARD_RUN).log && ! grep -q '^FAIL' $(CHECKERBOARD_RUN).log
+	@status=0; \
+	for pair in $(CHECKERBOARD_GRADES); do \
+	    config=$${pair%:*}; run=$(BUILD)/signoff/$${pair#*:}; \
+	    signoff run signoff/$$config.toml -D bump_reading=_checkerboard --only power,ir --out $$run > $$run.log 2>&1; \
+	    code=$$?; \
+	    echo "$$config, checkerboard reading:"; grep -E '^(PASS|FAIL|SIGNOFF)' $$run.log | tail -5; \
+	    { [ $$code -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $$run.log && ! grep -q '^FAIL' $$run.log; } || status=1; \
+	done; \
+	exit $$status
 
 # Both grades: the name of the sign-off configuration and the core period in ps
 HANDOFF_GRADES = 1200:833 1060:943
@@ -30,8 +38,14 @@ HANDOFF_GRADES = 1200:833 1060:943
 handoff: $(HANDOFF_PREREQUISITES)
 	@mkdir -p $(HANDOFF_DIR)/constraints
 	@rm -f $(HANDOFF_DIR)/$(TOP)_*.spef $(HANDOFF_DIR)/*/timing/summary.rpt $(HANDOFF_DIR)/*/timing/against_signoff.rpt
-	$(IR_REPORT) --reading "per-rail bump reading" -o $(HANDOFF_DIR)/$(TOP)_ir_per_rail.rpt $(HANDOFF_RUN)
-	$(IR_REPORT) --reading "checkerboard bump reading" -o $(HANDOFF_DIR)/$(TOP)_ir_checkerboard.rpt $(HANDOFF_CHECKERBOARD)
+	@rm -f $(HANDOFF_DIR)/$(TOP)_ir_*.rpt
+	$(IR_REPORT) --reading "per-rail bump reading, 833 ps" -o $(HANDOFF_DIR)/1200/$(TOP)_ir_per_rail.rpt $(HANDOFF_RUN)
+	$(IR_REPORT) --reading "checkerboard bump reading, 833 ps" -o $(HANDOFF_DIR)/1200/$(TOP)_ir_checkerboard.rpt \
+	    $(BUILD)/signoff/checkerboard
+	$(IR_REPORT) --reading "per-rail bump reading, 943 ps" -o $(HANDOFF_DIR)/1060/$(TOP)_ir_per_rail.rpt \
+	    $(BUILD)/signoff/$(TOP)
+	$(IR_REPORT) --reading "checkerboard bump reading, 943 ps" -o $(HANDOFF_DIR)/1060/$(TOP)_ir_checkerboard.rpt \
+	    $(BUILD)/signoff/checkerboard_1060
 
 # Sign-off's own parasitics, one file for each of its corners
 	@for pair in slow:SS typical:TT fast:FF; do \
