@@ -79,13 +79,16 @@ set m9_strap_nets {VDD VSS}
 set m7_strap_width 0.544
 set m7_strap_pitch 4.32
 set m6_strap_width 0.416              ;# VDD
-set m6_vss_strap_width 0.416
+# Release 2.2: at full rate VSS dropped 2.21% at the result store, fed from
+# the bump column 44 um west, so VSS takes the wider M6 and the result store
+# twice the M5 straps.
+set m6_vss_strap_width 0.72
 set m6_strap_pitch 2.16
 set m5_strap_width 0.12
 set macro_m5_strap_width 0.216
 set result_store_instances {^u_result_assembly\..*u_macro$}
 set result_m5_strap_width 0.408
-set result_m5_strap_pitch 2.16
+set result_m5_strap_pitch 1.08
 
 # SCAN
 set scan_exclude {u_tap.* u_core_reset.* u_apb_reset.*}
