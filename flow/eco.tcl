@@ -37,10 +37,89 @@ proc extract_both {spef} {
     read_spef -corner slow $spef
 }
 
+# LATE CLOCK LEAVES
+# The tree is built on estimated wires. A leaf below a long clock gate net,
+# such as a header write queue's 262 registers along the header column, can
+# come out of routing later than the skew limit allows after the earliest
+# clock pin. Such a leaf and the buffer that drives it take the largest
+# clock buffer.
+proc clock_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(clk \^\) r\s+[-0-9.]+:([-0-9.]+)} $text -> late]} {
+        return ""
+    }
+    return $late
+}
+
+proc clock_leaves {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0} continue
+        set pins {}
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+                lappend pins "[[$load getInst] getName]/CLK"
+            }
+        }
+        if {[llength $pins]} { lappend leaves [list $inst $pins] }
+    }
+    return $leaves
+}
+
+# Earliest clock pin, latest register and the late leaves
+proc clock_spread {leaves} {
+    set earliest inf
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin $::macro_clock_pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set time [clock_arrival [get_pins [$inst getName]/$pin]]
+                if {$time eq ""} { error "no clk arrival at [$inst getName]/$pin" }
+                set earliest [expr {min($earliest, $time)}]
+            }
+        }
+    }
+    set latest_of {}
+    foreach leaf $leaves {
+        lassign $leaf inst pins
+        set latest 0.0
+        foreach pin $pins {
+            set time [clock_arrival [get_pins $pin]]
+            if {$time eq ""} continue
+            set earliest [expr {min($earliest, $time)}]
+            set latest [expr {max($latest, $time)}]
+        }
+        lappend latest_of [list $inst $latest]
+    }
+    return [list $earliest $latest_of]
+}
+
+# Clock arrivals are the shift mode's, whose constraints force every gate on
+# and reach the same pins as the functional ones.
 set ::clock_tree_built 1
 read_sdc $shift_sdc_file
 set_propagated_clock [all_clocks]
 extract_both $build_dir/5_4_eco_before.spef
+set largest_clock_buffer [lindex $clock_buffers end]
+lassign [clock_spread [clock_leaves]] earliest latest_of
+set late_leaves {}
+set register_latest 0.0
+foreach entry $latest_of {
+    lassign $entry inst latest
+    set register_latest [expr {max($register_latest, $latest)}]
+    if {$latest <= $earliest + $max_skew - $eco_skew_spare} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    foreach buffer [list $inst [expr {$driver eq "NULL" ? "" : [$driver getInst]}]] {
+        if {$buffer eq "" || [lsearch -exact $clock_buffers [[$buffer getMaster] getName]] < 0} continue
+        if {[[$buffer getMaster] getName] ne $largest_clock_buffer && [lsearch -exact $late_leaves $buffer] < 0} {
+            lappend late_leaves $buffer
+        }
+    }
+    puts [format "ECO late leaf %s (%s): registers up to %.1f ps" [$inst getName] [[$inst getMaster] getName] $latest]
+}
+puts [format "ECO clock before: earliest %.1f ps, latest register %.1f ps, skew %.1f ps" $earliest $register_latest \
+    [expr {$register_latest - $earliest}]]
 
 set plan {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -93,12 +172,19 @@ foreach {port slack cells} $plan {
 foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+foreach inst $late_leaves {
+    replace_cell [$inst getName] $largest_clock_buffer
+}
+if {[llength $late_leaves]} {
+    detailed_placement
+    check_placement
+}
 global_route -end_incremental
 set top_signal_layer [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $build_dir/5_4_eco_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer -verbose 1
 check_wiring
-puts "ECO $removed hold cells taken out of the scan output chains"
+puts "ECO $removed hold cells taken out of the scan output chains, [llength $late_leaves] clock buffers of late leaves upsized"
 
 # CHECK
 extract_both $build_dir/5_4_eco_after.spef
@@ -109,4 +195,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         error [format "ECO %s: shift hold at FF %.1f ps, under the margin" $port $slack]
     }
 }
+lassign [clock_spread [clock_leaves]] earliest latest_of
+set register_latest [tcl::mathfunc::max {*}[lmap entry $latest_of { lindex $entry 1 }]]
+puts [format "ECO clock after: earliest %.1f ps, latest register %.1f ps, skew %.1f ps" $earliest $register_latest \
+    [expr {$register_latest - $earliest}]]
+
 write_db $build_dir/5_4_eco.odb
