@@ -78,10 +78,11 @@ route: cts
 	    && $(LAYOUT) flow/route_shift.tcl > $(FLOW_DIR)/5_3_route_shift.log 2>&1)
 
 # ECO ON THE ROUTED LAYOUT
-ECO_INPUTS = $(STAMPS)/route $(FLOW_COMMON) flow/eco.tcl
+ECO_INPUTS = $(STAMPS)/route $(FLOW_COMMON) flow/eco.tcl flow/eco_hold.tcl
 eco: route
-	$(call stage,eco,$(ECO_INPUTS),$(FLOW_DIR)/5_4_eco.odb, \
-	    $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/5_4_eco.log 2>&1)
+	$(call stage,eco,$(ECO_INPUTS),$(FLOW_DIR)/5_5_eco_hold.odb, \
+	    $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/5_4_eco.log 2>&1 \
+	    && $(LAYOUT) flow/eco_hold.tcl > $(FLOW_DIR)/5_5_eco_hold.log 2>&1)
 
 # FILL, FINAL VIEWS AND GDS
 FINAL_INPUTS = $(STAMPS)/eco $(FLOW_COMMON) flow/final.tcl flow/gds_merge.py

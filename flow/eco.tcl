@@ -200,17 +200,4 @@ set register_latest [tcl::mathfunc::max {*}[lmap entry $latest_of { lindex $entr
 puts [format "ECO clock after: earliest %.1f ps, latest register %.1f ps, skew %.1f ps" $earliest $register_latest \
     [expr {$register_latest - $earliest}]]
 
-# HOLD AFTER THE CLOCK EDITS
-# An upsized leaf clocks its registers earlier, so a scan link or data path
-# from a later neighbour can lose hold. The routed repair runs again on those
-# ends, with buffers as in the routing stage.
-if {[llength $late_leaves]} {
-    set_dont_use $hold_cells
-    repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-    unset_dont_use $hold_cells
-    set_dont_use $dont_use_cells
-    check_wiring
-}
-
 write_db $build_dir/5_4_eco.odb

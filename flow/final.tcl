@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set both_corners 1
 source flow/read_kit.tcl
-read_db $build_dir/5_4_eco.odb
+read_db $build_dir/5_5_eco_hold.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

@@ -153,6 +153,7 @@ set routed_setup_margin 12          ;# ps, on extracted wires
 set routed_hold_margin 5           ;# ps; sign-off reads hold about 1 ps below the final report
 set eco_hold_spare 3                ;# ps over that margin kept by a scan output chain after the ECO
 set eco_skew_spare 8                ;# ps under the skew limit, above which a leaf's buffer is upsized by the ECO
+set eco_hold_margin 9               ;# ps; sign-off read 1.5 ps under the final report on layout 2.2
 
 # FILL
 # Each Vt needs its own fill, since rows of SLVT cells end in SLVT implant.
