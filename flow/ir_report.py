@@ -129,12 +129,22 @@ def main():
         fail(f"the run in {args.run} computed power at corner {basis[3]}, not {args.corner}")
     cells = logic_cells(args.run)
 
+    # The power must be the full-rate window's, not the whole run's.
+    notes = report.get("checks", {}).get("power", {}).get("notes", [])
+    window = [re.search(r"activity is counted from ([\d.]+) to ([\d.]+) ns of the run's ([\d.]+)", note)
+              for note in notes]
+    window = [match for match in window if match]
+    if not window:
+        fail(f"the power check of {args.run} gives no window of the workload run")
+    start, end, run_ns = (float(value) for value in window[0].groups())
+
     lines = [
         f"IR drop, {args.reading}",
         "",
         f"Sign-off run {args.run}, layout {layout} (sha256 {read_hash[:12]})",
         f"Power {power_mw:.1f} mW, of which macros {macro_mw:.1f} mW, bench run {basis[1]}, mode {basis[2]}, "
         f"corner {basis[3]}, supply {args.supply:.3f} V",
+        f"Activity of the full-rate window, {start:.2f} to {end:.2f} ns of the run's {run_ns:.2f} ns",
         "",
         f"{'rail':<5} {'worst drop':>11} {'share':>7} {'limit':>6}  {'sign-off':<8}  worst point",
     ]
