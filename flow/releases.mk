@@ -99,3 +99,32 @@ release-2.0: release-2.0-tree
 	    echo "release-2.0: DEF hash '$$hash' differs from the release record's ($(RELEASE_20_HASH))"; status=1; \
 	fi; \
 	exit $$status
+
+# RELEASES 1.0 AND 1.1 IN THE POWER WINDOW
+# Power and drop of the 1.0 and 1.1 layouts in the window of full-rate
+# traffic, at 943 ps, with both bump readings: four runs of power and drop
+# alone, side by side, in the 1.2 tree with its own bench.
+.PHONY: release-1.x-window
+RELEASE_1X_WINDOW = 1.0:flow 1.1:eco/flow
+
+release-1.x-window: release-1.2-def
+	@cp flow/release_1x_window.toml $(RELEASE_12_DIR)/signoff/window.toml
+	@mkdir -p $(BUILD)/signoff
+	@for pair in $(RELEASE_1X_WINDOW); do \
+	    release=$${pair%:*}; layout=$(abspath $(RELEASE_12_DIR))/build/$${pair#*:}; \
+	    for reading in "" _checkerboard; do \
+	        out=$(abspath $(BUILD))/signoff/window_$$release$$reading; \
+	        (cd $(RELEASE_12_DIR) && signoff run signoff/window.toml --only power,ir -j 3 \
+	            -D layout_dir=$$layout -D bump_reading=$$reading --out $$out > $$out.log 2>&1) & \
+	    done; \
+	done; \
+	wait; \
+	status=0; \
+	for pair in $(RELEASE_1X_WINDOW); do \
+	    for reading in "" _checkerboard; do \
+	        log=$(BUILD)/signoff/window_$${pair%:*}$$reading.log; \
+	        echo "release $${pair%:*}$${reading:+, checkerboard reading}:"; grep -E '^(PASS|FAIL|SIGNOFF)' $$log | tail -3; \
+	        grep -q '^SIGNOFF' $$log || status=1; \
+	    done; \
+	done; \
+	exit $$status
