@@ -1,4 +1,4 @@
-# Release 2.0 judged at the requirements' 1.06 GHz. The same layout is judged
+# The release judged at the requirements' 1.06 GHz. The same layout is judged
 # at 1.2 GHz by tirano_prs_1200.
 include = ["signoff/tirano_prs.limits.toml", "signoff/tirano_prs_common.toml", "flow/power_sources$bump_reading.toml"]
 design = "design.json"
@@ -17,6 +17,7 @@ def = "$layout_dir/final.def"
 gds = "$layout_dir/final.gds"
 
 # POWER
+# The workload's mix is the one that draws more at 1.2 GHz (tirano_prs_1200).
 [power]
 workload = "test=workload $workload_mix"
 

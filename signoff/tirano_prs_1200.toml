@@ -1,4 +1,4 @@
-# Release 2.0 judged at its own grade, 1.2 GHz. The same layout is judged at
+# The release judged at its own grade, 1.2 GHz. The same layout is judged at
 # the requirements' 1.06 GHz by tirano_prs.
 include = ["signoff/tirano_prs_1200.limits.toml", "signoff/tirano_prs_common.toml", "flow/power_sources$bump_reading.toml"]
 design = "design.json"
@@ -42,6 +42,9 @@ vars = { CORE_PERIOD = "833" }
 # The bench takes its clock from the design file (943 ps), and a workload
 # clock slower than the constraints' is refused, so the power run gives the
 # bench the grade's period. The first period on the command line counts.
+# The bench's own mix, 1.78 passes a packet, drew 128.5 mW in the window on
+# the 2.1 layout against 124.6 mW with two passes for every packet, so it
+# is the grade's power workload.
 [power]
 workload = "test=workload +period_ns=0.833 $workload_mix"
 
@@ -53,14 +56,17 @@ start = "$release_12_dir/eco2/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.2 GHz grade takes the place of release 1.2 in the chip's floorplan"
 
-# RELEASE 2.1 TARGETS
-# The release's own targets, where sign-off gives the figure. The
-# checkerboard reading's 2.4% is the limit that its own run holds (make
-# signoff-checkerboard), and the hold, SLVT and placed cell counts are the
-# project's own check (make targets-final).
+# RELEASE 2.2 TARGETS
+# The release's own targets, where sign-off gives the figure. Power and drop
+# are the full-rate workload's, averaged in the bench's window of saturated
+# traffic. 2.1's goal of 117.7 mW was 5% under 2.0's average over the whole
+# run, reset and table writes included, and no longer applies. The
+# checkerboard reading's 2.4% is the limit that its own runs hold at both
+# grades (make signoff-checkerboard), and the hold, SLVT and placed cell
+# counts are the project's own check (make targets-final).
 [[goal]]
 figure = "power_mw"
-max = 117.7                  # 5% under 2.0's 123.9 mW
+max = 139.9                  # 95% of 2.0's 147.2 mW in the window
 
 [[goal]]
 figure = "setup_slack_ns"
