@@ -431,3 +431,81 @@ ends on them (r18). The proposal was not taken.
      - The tree keeps its 40 ps build target and the port registers'
        branches as at 2.0. Its acceptance names both bounds.
      - sign-off ``clocks`` (port skew); ``make clocks-final``
+
+Review of release 2.2
+---------------------
+
+The plan to measure power and drop at the full-rate workload, in a window
+of the workload run, was reviewed before any run, against the requirements
+and the recorded figures of every release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The draft put the window keys in the grade configurations, which
+       nothing locks. A configuration that includes the limits without
+       them, such as an ECO's own, would read 2.1's whole-run 70.4 mW and
+       1.09% drop and pass the lock and the drop check.
+     - blocks a target
+     - ``from_ns`` and ``to_ns`` stand in both locked limits files, so every
+       configuration that includes them measures in the window.
+     - lock check; ``power`` and ``ir`` of both grades (r22, r23)
+   * - W2
+     - The draft re-signed 2.1 unchanged at any windowed drop up to 2.4%
+       but kept the 2.2% goal. 2.1's VSS drop at about 130 mW would fall
+       between the two, and only a relaxed target would pass.
+     - blocks a target
+     - The verdict uses 2.2% per rail at 833 ps. A drop between 2.2% and
+       2.4% goes to a new layout with the grid fixed at its cause.
+     - ``ir`` goal of ``tirano_prs_1200``; 2.1 read 2.21% and went to a new
+       layout (r22)
+   * - W3
+     - Only 1.2 was to be measured again. 1.0 and 1.1 share its grid and
+       its power within 0.1 mW, so the README would still call them signed
+       off at a drop that 1.2 fails, and ``make release-1.2`` and ``make
+       release-2.0`` print SIGNOFF PASS from their trees' whole-run figures.
+     - misleads the chip
+     - 1.0, 1.1 and 1.2 are all measured in the window at 943 ps. The README
+       says that those targets judge the drop over the whole run, and the
+       windowed table replaces the old IR reports for supply planning.
+     - windowed ``power,ir`` runs of every released layout (r22)
+   * - W4
+     - The draft also unlocked the graph package. Since 2.1 a step whose
+       pass has ended stops working, so a stack whose first pass ends one
+       step early keeps every check green while steps 2 to 4 idle on about
+       22% of passes, and the windowed power falls.
+     - weakens a check
+     - Only the bench file leaves the lock. The graph package, model,
+       enable checker and ``tb/pending`` stay locked, and the bench's whole
+       diff is listed in the run record.
+     - lock check; r22
+   * - W5
+     - At 833 ps the workload's mix of 1.78 passes a packet gives 674 Mpps
+       and 526 M re-entries a second, while the grade's maximum re-entry
+       load, two passes a packet at about 600 Mpps, is not measured.
+     - lesser
+     - A power run of each mix at 833 ps, and the higher is the grade's
+       power workload.
+     - r22: 128.5 mW with the workload's mix, 124.6 mW with two passes
+   * - W6
+     - The draft scaled 2.1's whole figure by 2.8. Its 30.26 mW of stated
+       macro power is added whatever the activity, so that predicts about
+       197 mW against a bound near 137 mW.
+     - lesser
+     - Only the activity-driven part scales, and the estimate is stated
+       that way.
+     - none needed; r22 measured 128.5 mW
+   * - W7
+     - The hand-off reads drop from the 1.2 GHz runs alone, so it cannot give
+       the full-rate drop at both grades.
+     - lesser
+     - ``make signoff`` also takes the checkerboard reading at 943 ps, and
+       the hand-off reads both grades.
+     - ``make signoff-checkerboard``, ``make handoff`` (r23)

@@ -80,9 +80,9 @@ set m7_strap_width 0.544
 set m7_strap_pitch 4.32
 set m6_strap_width 0.416              ;# VDD
 # Release 2.2: at full rate VSS dropped 2.21% at the result store, fed from
-# the bump column 44 um west, so VSS takes the wider M6 and the result store
-# twice the M5 straps.
-set m6_vss_strap_width 0.72
+# the bump column 44 um west, so VSS takes the widest M6 that the deck
+# allows (M6.W.2) and the result store twice the M5 straps.
+set m6_vss_strap_width 0.64
 set m6_strap_pitch 2.16
 set m5_strap_width 0.12
 set macro_m5_strap_width 0.216
