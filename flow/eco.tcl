@@ -200,4 +200,7 @@ set register_latest [tcl::mathfunc::max {*}[lmap entry $latest_of { lindex $entr
 puts [format "ECO clock after: earliest %.1f ps, latest register %.1f ps, skew %.1f ps" $earliest $register_latest \
     [expr {$register_latest - $earliest}]]
 
+set record [open $build_dir/5_4_eco_leaves.txt w]
+puts $record [llength $late_leaves]
+close $record
 write_db $build_dir/5_4_eco.odb

@@ -8,18 +8,27 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# HOLD TO THE RELEASE GOAL
-# The routing stage repairs hold to its own margin, and sign-off reads some
-# ends 1.5 ps lower, under the release's 7 ps goal. Upsized clock leaves
-# also move their registers earlier. The routed repair runs again with a
-# margin above the goal, with buffers as in the routing stage, and the APB
-# and TAP inputs keep their own margin.
-set_input_delay {*}$pclk_edge -min [expr {$eco_hold_margin - $port_hold_margin}] $apb_inputs
-set_input_delay {*}$tck_edge -min [expr {$eco_hold_margin - $port_hold_margin}] [get_ports {tms tdi}]
-set_dont_use $hold_cells
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-check_wiring
+# HOLD AFTER THE CLOCK EDITS
+# An upsized clock leaf moves its registers earlier, so a scan link or data
+# path from a later neighbour can lose hold: on one layout of 2.2 sign-off
+# read +3.6 ps against the release's 7 ps goal. The routed repair then runs
+# again in the functional mode, with a margin above the goal, buffers as in
+# the routing stage, and the APB and TAP inputs at their own margin. The
+# repair pads about 1,100 ends beyond its margin, so it runs only after a
+# clock edit.
+set record [open $build_dir/5_4_eco_leaves.txt]
+set upsized [string trim [read $record]]
+close $record
+if {$upsized > 0} {
+    set_input_delay {*}$pclk_edge -min [expr {$eco_hold_margin - $port_hold_margin}] $apb_inputs
+    set_input_delay {*}$tck_edge -min [expr {$eco_hold_margin - $port_hold_margin}] [get_ports {tms tdi}]
+    set_dont_use $hold_cells
+    repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $eco_hold_margin \
+        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+    check_wiring
+} else {
+    puts "ECO HOLD no clock buffer was upsized, so hold stands as routed"
+}
 write_db $build_dir/5_5_eco_hold.odb
 
 # REPORTS

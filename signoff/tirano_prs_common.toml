@@ -91,7 +91,7 @@ reason = "APB registers are 32-bit words, so the byte offset within a word is ig
 # It is named from the stitching record, so a new stitching order renews it.
 [[crossing]]
 scheme = "static"
-from = ["u_apb_regs.trans_low[10]"]
+from = ["u_apb_regs.trans_low[4]"]
 to = ["scan_out"]
 reason = "scan_out is observed only while shifting, when clk and pclk run in phase"
 
