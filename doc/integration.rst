@@ -227,26 +227,29 @@ Power
   the bumps. The static drop limit of 3% at 1.25 times the workload's power
   is 2.4% at the workload's power; the README gives the measured drop for
   both the per-rail reading and a checkerboard of both rails on one grid.
+- From release 2.2 power and drop are those of the full-rate workload,
+  averaged over the window of saturated traffic in the workload run. The
+  earlier hand-offs' IR reports averaged over the whole run, reset and
+  table writes included, and are replaced for supply planning by the
+  windowed table of run record r22 and the README.
 
 Views and reports
 -----------------
 
 ``make handoff`` builds the hand-off folder from the final layout and from
-two sign-off runs on that same layout, which must be made first: the whole
-run (``make signoff``) and a run of power and IR drop alone under the
-checkerboard bump reading (``make signoff-checkerboard``). It stops when
-either run is missing, lacks a figure, read another DEF than the final one,
-or computed power at another corner than SS. It also stops when a timing
-report of the hand-off differs from sign-off's own figure by more than 1 ps
-for no listed reason.
+four sign-off runs on that same layout, which must be made first: the whole
+run of each grade (``make signoff``) and a run of power and IR drop alone
+under the checkerboard bump reading at each grade (``make
+signoff-checkerboard``). It stops when a run is missing, lacks a figure or
+its power window, read another DEF than the final one, or computed power
+at another corner than SS. It also stops when a timing report of the
+hand-off differs from sign-off's own figure by more than 1 ps for no
+listed reason.
 
-The layout folder, the two runs and the target that builds the layout are
-make variables, which default to release 1.2. Another build, such as
-release 1.0, is handed off with its own, for example::
-
-    make handoff HANDOFF_LAYOUT=<layout folder> HANDOFF_RUN=<whole run> \
-        HANDOFF_CHECKERBOARD=<checkerboard run> HANDOFF_PREREQUISITES=<layout target> \
-        HANDOFF_DIR=<hand-off folder>
+The layout folder, the 1.2 GHz whole run and the target that builds the
+layout are make variables (``HANDOFF_LAYOUT``, ``HANDOFF_RUN``,
+``HANDOFF_PREREQUISITES``, ``HANDOFF_DIR``), which default to this
+release's.
 
 The layout folder must hold ``final.odb``, ``final.def``, ``final.gds``,
 ``final.v`` and ``scan_chains.txt``.
@@ -306,14 +309,15 @@ run ``eco2`` and its checkerboard run. Release 1.1's hand-off came from run
        figures, and the checks and reasons behind each difference over 1 ps
      - ``flow/timing_check.py``, from the timing reports and the whole
        sign-off run
-   * - ``tirano_prs_ir_per_rail.rpt``
+   * - ``1200/tirano_prs_ir_per_rail.rpt``, ``1060/...``
      - static drop of VDD and VSS under the per-rail bump reading (the one
-       signed off), the worst points with their coordinates, and the total
-       and macro power that the drop was computed at
-     - whole sign-off run
-   * - ``tirano_prs_ir_checkerboard.rpt``
+       signed off) at each grade, the worst points with their coordinates,
+       the total and macro power that the drop was computed at, and the
+       window of the workload run that the power was averaged over
+     - whole sign-off run of the grade
+   * - ``1200/tirano_prs_ir_checkerboard.rpt``, ``1060/...``
      - the same under the checkerboard reading
-     - sign-off run of power and IR drop
+     - sign-off run of power and IR drop of the grade
    * - ``tirano_prs_scan_chains.txt``
      - stitching record: chain, position, instance and inversion of every
        scan element

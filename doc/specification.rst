@@ -574,6 +574,22 @@ the horizontal spreading near the east edge widened (M6 from 0.416 um, M8
 already at its widest) and M7 at half its pitch over the result store, to be
 sized with the grid estimate against 2.1% at SS before placement.
 
+From release 2.2 power and drop are taken at full rate. The workload run
+is reset, the TAP reset, 64 table writes over APB and then saturated
+traffic, and only the traffic is the full-rate workload of the
+requirements. Power is therefore averaged over the window of the bench's
+throughput figure, from the accept of packet 200 to that of packet 1200
+(``FIGURE power_from_ns`` and ``power_to_ns``): 1,000 packets and 1,780
+passes in 1,780 cycles, 3,439.874 to 4,922.614 ns at 833 ps and 3,478.256
+to 5,156.796 ns at 943 ps. The locked limits name these figures, so every
+configuration measures in the window. The workload's mix of 1.78 passes a
+packet draws more than two passes for every packet (128.5 against 124.6 mW
+on the 2.1 layout at 833 ps), so it is the power workload of both grades.
+The drop limit of 2.4% and the 2.2% aim per rail at 833 ps apply to the
+windowed power. Every earlier figure in this section and in the sections of
+releases up to 2.1 is a whole-run average. Run record r22 gives them all
+again in the window.
+
 Power grid
 ~~~~~~~~~~
 
@@ -1097,3 +1113,41 @@ port skew at 833 ps                 33.4 ps               17.9 ps
 
 The macros' stated power (30.26 mW at 833 ps) is the same in both, so their
 Liberty power fell from 73.0 to 22.4 mW.
+
+Release 2.2: power and drop at full rate
+----------------------------------------
+
+Release 2.2 is a new layout of the 2.1 RTL. Its grid is fixed for the drop
+at full rate, and every 2.1 target stands. Ports, outline and pin places are
+those of 2.0 and 2.1.
+
+In the window 2.1 draws 128.5 mW at 833 ps and its VSS drops 2.21% per
+rail at the result store, over the 2.2% aim, and its VDD 2.29% there under
+the checkerboard reading. The result store draws 33 mW at full rate (each
+of its four register files 6.6 mW in Liberty power, its clock running in
+every cycle of the window, and 1.70 mW stated), 44 um east of the nearest
+VSS bump column. About two thirds of the drop is the sideways spread on M8
+and M6, and one third the descent into the macros.
+
+=====================  ===========  =============  ====================================
+layer                  width (um)   pitch (um)     change from 2.1
+=====================  ===========  =============  ====================================
+M6, VSS straps         0.64         2.16           was 0.416, the widest the deck
+                                                   allows (M6.W.2)
+M5 over result store   0.408        1.08           was 2.16, twice the straps for the
+                                                   descent into the macros
+=====================  ===========  =============  ====================================
+
+The VDD straps on M6 stay at 0.416 um, so M6 gives 0.22 um more of every
+2.16 um to supply. The grid estimate with the window's instance powers gave
+1.97% on VSS per rail and 2.14% on VDD under the checkerboard reading
+(r22).
+
+The ECO stage on the routed layout gained a step for the clock tree. The
+tree is built on estimated wires, and on one layout two header write-queue
+subtrees, each a clock gate's long net to small buffers, came out of
+routing 84 ps after the earliest clock pin. A leaf whose registers arrive
+later than 72 ps after the earliest clock pin now takes BUFx12, as does the
+buffer that drives it, and hold is then repaired again in the functional
+mode to 9 ps. The release layout needs neither.
+

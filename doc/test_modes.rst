@@ -248,7 +248,9 @@ positions 0 to 972, the lockup latch, and the 170 ``pclk`` flops at 973 to
 each run of 32 neighbouring ``clk`` flops in a chain is regrouped by clock
 leaf, so the order follows the placement by band and the clock leaves
 within a run. Chain ends and the flops around the lockup latch keep their
-places. The stitching record of the 2.1 layout gives the order.
+places. The stitching record of each layout gives the order, and the 2.2
+layout's differs from 2.1's within the runs of 32. Its chain lengths, its
+lockup latch and chain 15's last flop are those of 2.1.
 
 Inversion
 ~~~~~~~~~

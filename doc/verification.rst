@@ -441,6 +441,59 @@ Weak points of 2.1 that these checks leave:
 - The still-parsing bit of step 1 is its valid bit, since the realign hands
   every pass to step 1 with reason 0 and ``pass_end`` 0 (tied at the top).
 
+Release 2.2
+-----------
+
+Only the bench file left the lock for 2.2, and only for three changes. The
+model, the graph package, the enable checker and ``tb/pending`` stayed
+locked. The bench's whole diff is listed in run record r22.
+
+- The workload run prints ``FIGURE power_from_ns`` and ``FIGURE
+  power_to_ns``, the times of the accepts of packets 200 and 1200, which
+  bound its throughput window. Both grades' limits take the power window
+  from these figures. At 833 ps the window is 3,439.874 to 4,922.614 ns and
+  at 943 ps 3,478.256 to 5,156.796 ns, 1,780 cycles each.
+- ``+mix=two_pass`` gives every workload packet two passes, with the same
+  checks and window lines. Without it the workload is unchanged: a hash of
+  every port in every cycle matched the old bench at both periods, as it
+  did in the ten other unchanged runs.
+- A state-write sweep inside ``+test=tables`` (twelve runs as before). In
+  each of 24 rounds, 15 one-beat probes are accepted one a cycle while a
+  state entry is rewritten from one whose select field misses the first
+  window in step 3 to one that fits. Every outcome bounds the cycle of the
+  write, from the rules that a write reaches every step's copy in one cycle
+  and that step k of a pass granted in cycle g reads in g + 3k, and the
+  probes of a round must agree on one cycle. Which entry an in-flight
+  packet sees is not assumed. The run fails if fewer than 3 rounds place
+  the write 1 to 3 cycles after a step 3 read (13 or 14 of 24 do).
+
+Step 3's ``out_pass_end`` held at 0, the mutant that survived 2.1, now
+fails ``+test=tables``: on a copy of the RTL with that one change (not
+kept) the run stops with 15 errors at 943 ps and 13 at 833 ps, such as::
+
+    ERROR cycle 17668: sweep round 1: probes put the state write after cycle 17625 and at or before cycle 17625
+
+The other eleven runs pass on that copy, and the old bench's ``tables``
+run passed on it. On the RTL every run passes. The sweep's outcomes on the
+RTL are 186 new, 45 mixed, 109 in three passes and 20 old.
+
+Weak points of the sweep:
+
+- It rests on the cycle plan (first passes granted in their accept cycle,
+  steps read 3 cycles apart) and on the APB handshake's length. A change
+  of either fails it, and does not pass it silently.
+- It covers step 3 alone. The probes never miss the window in step 2, so
+  step 2's own ``out_pass_end`` held at 0 would survive it.
+- One expected outcome, the three-pass result, is the mixed result with its
+  pass count raised, since the model cannot change an entry inside a
+  packet.
+- The two-pass mix meets the 1,000 passes per kcycle check only through the
+  first beats waiting at the ends of the window (2,000 passes in 1,992
+  cycles, or 998 per kcycle from result to result). It is a power workload,
+  not a throughput one.
+- The bench's ``packet_mpps`` figure uses the 1.06 GHz clock whatever the
+  run's period, so at 833 ps it reads 595.5 where the rate is 674 Mpps.
+
 Checks of our own
 -----------------
 
@@ -459,6 +512,9 @@ clock in reset            the four-state check again, ``rst_n`` released with   
                           (part of ``make four-state``)
 macro duty                cycles in which each macro is enabled on the power    a counter bound to 9 of the 13
                           workload, every macro counted (``make macro-duty``)   macros
+gate duty in the window    cycles in which each of the 99 clock gates is         a run that prints no window
+                          enabled between the workload's window figures, on     (``DUTY_TEST=+test=latency``)
+                          the RTL (``make gate-duty``)
 ========================  ====================================================  ===============================
 
 The flow adds three checks of its own on the placed and the final layout:
@@ -503,7 +559,9 @@ check. Up to 1.2 it ran them first for release 1.0 and then for the ECO of relea
 the layout of run out1, whose sign-off run failed crossings and electrical.
 The IR reports of the hand-off fail on a missing run folder, figure, voltage
 file or rail, when the run read another DEF than the final one, and when it
-computed power at another corner than SS. The hand-off's timing comparison
+computed power at another corner than SS. From 2.2 they also fail when
+the run's power check gives no window of the workload run (seen on a copy
+of a windowed run without it). The hand-off's timing comparison
 (``flow/timing_check.py``) was seen to fail on a doctored slack (2 ps off
 for no listed reason), on an unreadable number, on a missing check row and
 on a missing sign-off figure.

@@ -131,6 +131,20 @@ Release 2.0
 Release 2.0 is commit `56631ed` (final DEF hash `1e994536bc95`), the 1.2 GHz
 grade signed off in r17: SIGNOFF PASS at 833 ps (29 checks) and at 943 ps
 (28 checks), setup +30.9 ps, hold +7.1 ps, 123.9 mW and 110.8 mW at SS.
+Those power and drop figures are averages over the whole workload run. At
+full rate, in the window of saturated traffic (r22), 2.0 draws 147.2 mW at
+833 ps and 130.5 mW at 943 ps:
+
+| reading, full rate (r22) | 833 ps | 943 ps |
+|---|---|---|
+| per rail, VDD / VSS (whole run) | 1.71 / 2.29% (1.63 / 2.10%) | 1.51 / 2.03% (1.45 / 1.86%) |
+| checkerboard, VDD / VSS (whole run) | **2.53%** / 2.28% (2.28 / 2.06%) | 2.24 / 2.02% (not taken) |
+
+**2.0 does not meet the 2.4% drop limit at full rate at 833 ps**: VDD at
+the state tables reads 2.53% under the checkerboard reading. At 943 ps it
+meets it. `make release-2.0` judges the drop over the whole run, as that
+tree did, so its SIGNOFF PASS does not cover full rate, and the windowed
+table replaces 2.0's hand-off IR reports for supply planning.
 `make release-2.0-def` exports that commit with `git archive` into the
 build folder and builds its layout, and fails unless the final DEF hash is
 `1e994536bc95`. `make release-2.0` runs that tree's whole `make signoff`
@@ -153,7 +167,13 @@ checkout's build folder from commit `049c61c`: SIGNOFF PASS for
 `tirano_prs_eco2` with 29 checks (lock not applicable outside the project's
 folder), every own check passed, and the three hashes equal r12's. Its
 figures are r12's: setup +16.7 ps (SS), hold +6.9 ps (FF), power 109.7 mW
-and drop 1.26% on VDD and 2.30% on VSS at SS. The ECO scripts and the 1.x
+and drop 1.26% on VDD and 2.30% on VSS at SS, averaged over the whole
+workload run. At full rate (r22) 1.2 draws 129.6 mW and drops 1.30% on VDD
+and **2.52% on VSS** per rail, and 1.83% and **2.49%** under the
+checkerboard reading. **1.2 does not meet the 2.4% drop limit at full
+rate.** `make release-1.2` judges the drop over the whole run, as that tree
+did, so its SIGNOFF PASS does not cover full rate, and the windowed table
+replaces 1.2's hand-off IR reports for supply planning. The ECO scripts and the 1.x
 configurations live in that tree (`eco/`, `signoff/tirano_prs_eco*.toml`),
 and its README describes them.
 
@@ -165,7 +185,10 @@ clusters added by ECO to the routed 1.0 layout (final DEF hash
 `33938a25370c`). It was signed off in a clean clone of `778403f` (run
 `eco1`, SIGNOFF PASS, 29 checks, and release run `rel11`). `make
 release-1.2` rebuilds its layout, and `make signoff-1.1` in the tree of
-`ac90856` signs it off alone.
+`ac90856` signs it off alone. At full rate (r22, `make
+release-1.x-window`) 1.1 reads as 1.2: 129.6 mW, **2.52% on VSS** per rail
+and **2.49%** under the checkerboard reading. **1.1 does not meet the 2.4%
+drop limit at full rate.**
 
 Release 1.0
 -----------
@@ -173,7 +196,10 @@ Release 1.0
 Release 1.0 is commit `f12396a` (final DEF hash `b85d5270eabe`), signed off
 again at r11 under the corrected limits (run `out3`, SIGNOFF PASS, 28
 checks). `make release-1.2` rebuilds its layout, and `make signoff-1.0` in
-the tree of `ac90856` signs it off alone.
+the tree of `ac90856` signs it off alone. At full rate (r22, `make
+release-1.x-window`) 1.0 draws 129.6 mW and drops **2.52% on VSS** per rail
+and **2.49%** under the checkerboard reading. **1.0 does not meet the 2.4%
+drop limit at full rate.**
 
 Building
 --------
