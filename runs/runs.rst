@@ -57,4 +57,7 @@ r20    b74d421     sign-off     T13 pre21    +21.6   0       +7.7    ..        .
 r21    17bbd5d     route        2.1 layout   +12.6   0       +7.8    ..        0      20,211
 r21    17bbd5d     sign-off     833 ps       +25.8   0       +7.7    ..        0      20,211
 r21    17bbd5d     sign-off     943 ps       +107.2  0       +7.7    ..        0      20,211
+r22    a578963     sign-off     2.1 window   ..      ..      ..      ..        ..     20,211
+r22    3603452     sign-off     G3 833 ps    +38.3   0       +3.6    ..        102    20,020
+r22    0ed50bc     sign-off     G5b slack    +28.5   0       +8.1    ..        ..     20,333
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======
