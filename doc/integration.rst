@@ -7,6 +7,41 @@ placement between a port's packet buffer (west) and its match-action stage
 clocks and resets, power, the timing views and their constraints, and the
 test modes.
 
+Release 2.2
+-----------
+
+Release 2.2 is a new layout of the 2.1 function with a stronger supply grid,
+signed off with power and drop at the full-rate workload. The chip takes it
+in the place of 2.1 or 2.0 at either grade. For the top it differs from 2.1
+in these ways:
+
+- Ports, pins, pin order, outline and every constraint file are those of
+  2.0 and 2.1. The abstract LEF, netlist, SPEF, scan chain file and Liberty
+  views are new. Chain lengths and chain 15's last flop are those of 2.1,
+  and the order within the chains is new.
+- Power and drop are given at full rate, averaged over the window of
+  saturated traffic in the workload run. For supply planning, at SS
+  (0.63 V, 100 C) with the macros counted as sign-off counts them:
+
+  ==========  ==========  ===================  ======================
+  grade       power       drop per rail        drop, checkerboard
+                          (VDD, VSS)           (VDD, VSS)
+  ==========  ==========  ===================  ======================
+  1.2 GHz     128.6 mW    1.64%, 1.91%         2.26%, 1.90%
+  1.06 GHz    114.3 mW    1.46%, 1.70%         2.01%, 1.69%
+  ==========  ==========  ===================  ======================
+
+  The static drop limit is 2.4% at this power (3% at 1.25 times it). The
+  windowed figures of every earlier release are in the README and in run
+  record r22, and they replace those releases' hand-off IR reports. 1.0 to
+  1.2 do not meet 2.4% at full rate (VSS 2.52% per rail), nor does 2.0 at
+  833 ps (VDD 2.53% under the checkerboard).
+- The grid's VSS straps on M6 are 0.64 um wide (were 0.416 um), and the
+  result store takes M5 straps at half the pitch. M8 and M9 and the bump
+  sources are unchanged.
+- The hand-off gives the IR reports of both grades, each with the window
+  that its power was averaged over.
+
 Release 2.1
 -----------
 
@@ -22,7 +57,9 @@ differs from 2.0 in these ways:
   runs only in the cycles of an access: 70.4 mW at 833 ps (2.0: 123.9 mW)
   and 64.9 mW at 943 ps (2.0: 110.8 mW). The drop per rail at 833 ps is
   0.76% on VDD and 1.09% on VSS, and 1.16% and 1.06% under the checkerboard
-  reading. The supply planning of 2.0 covers it.
+  reading. These are averages over the whole workload run. At full rate
+  2.1 draws 128.5 mW at 833 ps and 114.2 mW at 943 ps, and drops up to
+  2.21% per rail and 2.29% under the checkerboard (run record r22).
 - ``clk`` must run while ``rst_n`` is low, for at least two rising edges
   (Clocks and resets below). This was true of every release, and is now
   stated.
@@ -215,6 +252,13 @@ minimum input delay of 23.4 ps (32.9 less 15.5, plus the 6 ps kept for flat
 timing), and the ``pclk`` skew allowance stays 9.5 ps. ``tdi`` has 16.9 ps
 against a ``tck`` mean arrival of 37.3 ps, so ``tdi`` needs 26.4 ps of
 minimum input delay from ``tck`` at the pin, and ``tms`` (38.9 ps) 4.4 ps.
+
+In release 2.2 the mean ``pclk`` arrival at FF is 32.6 ps, and the worst APB
+input is ``pwdata[13]`` with 19.7 ps of hold at FF, so the top must give a
+minimum input delay of 18.9 ps, and the ``pclk`` skew allowance stays 9.5
+ps. ``tdi`` has 21.3 ps against a ``tck`` mean arrival of 35.4 ps, so it
+needs 20.1 ps of minimum input delay from ``tck`` at the pin, and ``tms``
+(26.0 ps) 15.4 ps.
 
 Power
 -----

@@ -1151,3 +1151,27 @@ later than 72 ps after the earliest clock pin now takes BUFx12, as does the
 buffer that drives it, and hold is then repaired again in the functional
 mode to 9 ps. The release layout needs neither.
 
+
+Figures of 2.2
+~~~~~~~~~~~~~~
+
+From the whole sign-off runs and checkerboard runs of the 2.2 layout (run
+record r23), all in the window, against 2.1 in the window (r22):
+
+==================================  ====================  ====================
+figure                              2.1                   2.2
+==================================  ====================  ====================
+power at SS, 833 ps                 128.5 mW              128.6 mW
+power at SS, 943 ps                 114.2 mW              114.3 mW
+drop per rail, 833 ps (VDD, VSS)    1.65, 2.21%           1.64, 1.91%
+drop, checkerboard, 833 ps          2.29, 2.17%           2.26, 1.90%
+drop per rail, 943 ps               1.46, 1.96%           1.46, 1.70%
+drop, checkerboard, 943 ps          2.03, 1.93%           2.01, 1.69%
+setup at SS, hold at FF (833 ps)    +25.8, +7.7 ps        +28.5, +8.05 ps
+hold, SLVT and placed cells         9,346, 4,046, 74,574  9,587, 3,613, 74,512
+clk insertion, skew at SS           285.3, 61.8 ps        284.7, 68.0 ps
+port skew at 833 ps                 17.9 ps               20.9 ps
+==================================  ====================  ====================
+
+2.0 draws 147.2 mW in the window at 833 ps, so 2.2 draws 87% of it, within
+the release's target of 95%.

@@ -512,7 +512,7 @@ clock in reset            the four-state check again, ``rst_n`` released with   
                           (part of ``make four-state``)
 macro duty                cycles in which each macro is enabled on the power    a counter bound to 9 of the 13
                           workload, every macro counted (``make macro-duty``)   macros
-gate duty in the window    cycles in which each of the 99 clock gates is         a run that prints no window
+gate duty                 cycles in which each of the 99 clock gates is         a run that prints no window
                           enabled between the workload's window figures, on     (``DUTY_TEST=+test=latency``)
                           the RTL (``make gate-duty``)
 ========================  ====================================================  ===============================

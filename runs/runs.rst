@@ -60,4 +60,8 @@ r21    17bbd5d     sign-off     943 ps       +107.2  0       +7.7    ..        0
 r22    a578963     sign-off     2.1 window   ..      ..      ..      ..        ..     20,211
 r22    3603452     sign-off     G3 833 ps    +38.3   0       +3.6    ..        102    20,020
 r22    0ed50bc     sign-off     G5b slack    +28.5   0       +8.1    ..        ..     20,333
+r23    0ed50bc     route        2.2 layout   +24.0   0       +8.2    ..        0      20,333
+r23    0ed50bc     sign-off     833 ps       +28.5   0       +8.1    ..        0      20,333
+r23    0ed50bc     sign-off     943 ps       +138.5  0       +8.1    ..        0      20,333
+r23    0ed50bc     release      rel22        +28.5   0       +8.1    ..        0      20,333
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======
