@@ -379,6 +379,14 @@ since a driving cell on the clock port would be counted into every arc. The
 timing reports use the signed-off constraints as they are, with a BUFx4 on
 every input. All times are in ps.
 
+Release 2.2's views and reports of both grades were checked against its
+two sign-off runs (run record r23). At 833 ps 15 of 16 figures agree within
+1 ps, and at 943 ps 10 of 16. The others are the output setup at
+``scan_out[4]`` at 943 ps (18.3 ps lower at SS, 16.9 ps at FF) and the
+shift mode's hold at FF, set in the hand-off by the output hold at
+``scan_out[15]`` (+3.7 ps against sign-off's +24.0 ps), all on the
+hand-off's pessimistic side for the capture-edge reason below.
+
 Release 2.0 has a set of views and reports for each grade (``1200/`` and
 ``1060/``), each checked against the sign-off run of its grade. At 833 ps
 they agree with run ``tirano_prs_1200`` within 1 ps in all 16 figures. At
