@@ -38,8 +38,8 @@ checkerboard_1060   checkerboard reading, each grade            grade
                                                                 all passed
 rel22               release run of tirano_prs_1200              SIGNOFF PASS, 30 checks, the record
                                                                 check among them (22 of 22)
-drc_21 to drc_24    ``--only drc --seed N``                     clean (21 and 22; 23 and 24 died on
-                                                                the full disk and ran again)
+drc_21 to drc_27    ``--only drc --seed N``                     clean, each (23 and 24 died on the
+                                                                full disk and ran again)
 ==================  ==========================================  ========================================
 
 The goal lines of ``tirano_prs_1200``::
@@ -127,9 +127,24 @@ hold at FF for the top: worst APB input ``pwdata[13]`` +19.7 ps, ``tdi``
 DRC coverage
 ------------
 
-The whole runs at both grades, the release run and seeds 21 and 22 were
-clean and drew 160 of the die's 368 windows (``flow/drc_windows.py``). The
-release run drew the same windows as ``tirano_prs_1200``.
+The whole runs at both grades, the release run and seeds 21 to 27 (``signoff
+run signoff/tirano_prs_1200.toml --only drc --seed N -j 2``, each with its
+own ``--out``) were all clean, no M6.W.2 among them. ``flow/drc_windows.py``
+finds their union at 238 of the die's 368 windows, short of the 300 aimed
+at for 2.1. The release run drew the same windows as ``tirano_prs_1200``.
+Of the 130 never drawn, 78 lie in the four columns over the header macros,
+18 in the east column over the result store, 16 on the south and north
+rows and 18 inside. By column and row from the south-west corner::
+
+    0,0 1,0 2,0 3,0 4,0 5,0 7,0 11,0 12,0 13,0 14,0 15,0 0,1 1,1 2,1 3,1 5,1
+    6,1 7,1 8,1 15,1 0,2 1,2 2,2 3,2 0,3 1,3 2,3 0,4 1,4 2,4 0,5 1,5 2,5 11,5
+    0,6 1,6 2,6 3,6 14,6 15,6 0,7 1,7 2,7 3,7 15,7 0,8 2,8 15,8 0,9 1,9 2,9
+    9,9 15,9 0,10 1,10 3,10 15,10 0,11 1,11 2,11 3,11 6,11 15,11 0,12 1,12
+    3,12 7,12 15,12 0,13 1,13 2,13 3,13 11,13 15,13 0,14 1,14 2,14 3,14 12,14
+    15,14 0,15 1,15 2,15 3,15 11,15 14,15 15,15 0,16 1,16 3,16 12,16 13,16
+    15,16 0,17 1,17 2,17 3,17 8,17 11,17 14,17 15,17 0,18 1,18 2,18 10,18
+    12,18 15,18 0,19 1,19 2,19 7,19 14,19 15,19 1,20 2,20 15,20 1,21 2,21
+    3,21 6,21 12,21 0,22 1,22 2,22 3,22 4,22 5,22 6,22 15,22
 
 Not run or not checked
 ----------------------
@@ -146,8 +161,8 @@ Not run or not checked
   whole runs' reports date from before the disk filled, and a rebuild from
   an empty folder would not have landed within the session. The seeds were
   started again after the disk was cleared.
-- DRC is sampled. The union of the clean runs is 160 of 368 windows, short of the
-  300 aimed at for 2.1.
+- DRC is sampled. The union of the ten clean runs is 238 of 368 windows,
+  short of the 300 aimed at for 2.1.
 - The hand-off reads three to six figures per grade pessimistic by the
   capture edge (below), each with its listed reason.
 - The 943 ps checkerboard reading of 2.1 was never taken over the whole

@@ -135,7 +135,7 @@ so their SIGNOFF PASS does not cover full rate.
   again in the same clone with its own `--out`, without emptying the build
   folder first as the release plan asks. The layout and the whole runs
   predate the full disk and kept their hashes (r23).
-- DRC is sampled, 74 of the die's 368 windows a run. On the 2.2 layout the whole, release and seed runs drew 160 windows in all (r23), short of the 300 aimed at for 2.1, and the sampler seldom draws the windows over the header macros, the result store and the south and north rows.
+- DRC is sampled, 74 of the die's 368 windows a run. On the 2.2 layout ten clean runs (the two whole runs, the release run and seeds 21 to 27) drew 238 windows in all (r23), short of the 300 aimed at for 2.1. Of the 130 never drawn, 78 lie in the four columns over the header macros, 18 over the result store and 16 on the south and north rows.
 - The drop limit has 0.14 points left under the checkerboard reading at
   833 ps (VDD 2.26% at the state tables), and setup and hold 3.5 and 1.05
   ps over their targets (header write data, a scan link).
