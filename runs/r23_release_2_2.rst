@@ -17,13 +17,14 @@ with an empty build folder, ran::
 
 It rebuilt 1.0 to 1.2 from ``ac90856`` (hashes ``b85d5270eabe``,
 ``33938a25370c`` and ``6cd873f8468d``, equal to r12's) and the 2.2 layout
-to GDS, whose final DEF hash equals that of G5b in r22. No run died, so the
-build folder was never emptied again. In the same clone, after the whole
-runs, the release run ``signoff run signoff/tirano_prs_1200.toml --release
--j 10`` ran with its own ``--out``, ``make release-2.0-def`` rebuilt release
-2.0 from ``56631ed`` with its final DEF hash ``1e994536bc95``, and ``make
-handoff`` built the hand-off. Two DRC seeds (``--only drc --seed 21`` and
-``22``, each with its own ``--out``) ran beside them.
+to GDS, whose final DEF hash equals that of G5b in r22. That run did not
+die. In the same clone, after the whole runs, the release run ``signoff run
+signoff/tirano_prs_1200.toml --release`` ran with its own ``--out``. Its
+first start died on a full disk (below) and the second, with ``-j 12``,
+passed. ``make release-2.0-def`` rebuilt release 2.0 from ``56631ed`` with
+its final DEF hash ``1e994536bc95``, and ``make handoff`` built the
+hand-off. DRC seeds 21 to 27 (``--only drc --seed N``, each with its own
+``--out``) ran beside them.
 
 ==================  ==========================================  ========================================
 run                 what                                        verdict
@@ -163,8 +164,8 @@ Not run or not checked
   started again after the disk was cleared.
 - DRC is sampled. The union of the ten clean runs is 238 of 368 windows,
   short of the 300 aimed at for 2.1.
-- The hand-off reads three to six figures per grade pessimistic by the
-  capture edge (below), each with its listed reason.
+- The hand-off reads one figure at 833 ps and six at 943 ps pessimistic
+  by the capture edge (above), each with its listed reason.
 - The 943 ps checkerboard reading of 2.1 was never taken over the whole
   run, so that table cell stays empty.
 - The router's three loops on clock nets (r22) are in this layout too.
