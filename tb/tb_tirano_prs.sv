@@ -34,7 +34,6 @@ module tb_tirano_prs;
   localparam int    APB_TIMEOUT        = 400;      // pclk cycles
   localparam int    BIST_REFUSE_CYCLES = 12;       // TAP update to in_ready low
   localparam real   WATCHDOG_NS        = 150000.0;
-  localparam real   CORE_GHZ           = 1.06;
 
   // CLOCKS
   real  clk_period = 0.943;
@@ -1187,6 +1186,7 @@ module tb_tirano_prs;
     int     window_cycles;
     real    passes_per_kcycle;
     real    packet_mpps;
+    real    clock_ghz;
     string  mix;
 
     if ($value$plusargs("mix=%s", mix)) begin
@@ -1207,7 +1207,10 @@ module tb_tirano_prs;
       passes += passes_of[index];
     window_cycles = accept_cycle_of[WARMUP + WINDOW_PACKETS] - accept_cycle_of[WARMUP];
     passes_per_kcycle = real'(passes) * 1000.0 / real'(window_cycles);
-    packet_mpps = real'(WINDOW_PACKETS) / real'(window_cycles) * 1000.0 * CORE_GHZ;
+    // Counted at the run's clock rounded to 10 MHz, which gives the grades'
+    // named 1.06 and 1.2 GHz
+    clock_ghz = $floor(100.0 / clk_period + 0.5) / 100.0;
+    packet_mpps = real'(WINDOW_PACKETS) / real'(window_cycles) * 1000.0 * clock_ghz;
     note($sformatf("%0d packets, %0d passes in %0d cycles", WINDOW_PACKETS, passes, window_cycles));
     $display("FIGURE passes_per_kcycle %0.1f", passes_per_kcycle);
     $display("FIGURE packet_mpps %0.1f", packet_mpps);
