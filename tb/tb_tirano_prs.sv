@@ -1636,6 +1636,166 @@ module tb_tirano_prs;
     write_trans(T_SWEPT_IN, {1'b0, current_graph.transitions[T_SWEPT_IN][46:0]});
   endtask
 
+  // STATE WRITE ACROSS A STEP 2 END
+  // The swept state again, now with an old entry that takes its select field
+  // 50 bytes on, so that a SWEPT header at 14 or 18 misses the first window.
+  // The probe above meets the entry first in step 2 (a near probe), and a
+  // VLAN probe, whose VLAN header selects SWEPT at 18, in step 3:
+  //
+  //   probe   outcome                                 write cycle
+  //   near    step 2 new, 2 passes                    g + 6 or before
+  //   near    step 2 old, 3 passes or DATA_END        g + 7 or after
+  //   VLAN    step 3 new, 2 passes                    g + 9 or before
+  //   VLAN    step 3 old, 3 passes or DATA_END        g + 10 or after
+  //
+  // Near and VLAN probes alternate, one a cycle. A step 3 that parses after
+  // step 2 has ended the pass turns a near probe into a new one for a write
+  // in g + 7 to g + 9, which the step 3 reads of the VLAN probes granted up
+  // to 3 cycles before it contradict.
+  localparam int T_SWEPT_VLAN = 26;
+
+  function automatic logic [45:0] swept_far_entry();
+    return state_entry(7'd102, 4, 0, 0, 0, 50, S_SWEPT, 1'b1, 1'b0, 4'b0000);
+  endfunction
+
+  function automatic packet_image_t sweep_vlan_image();
+    packet_image_t image;
+    image = '0;
+    packet_builder::put_eth(image, ET_VLAN);
+    packet_builder::put_vlan(image, ET_SWEPT);
+    image.data[8*32 +: 16] = {SWEPT_END[7:0], SWEPT_END[15:8]};
+    return image;
+  endfunction
+
+  task automatic step2_write_sweep(int rounds);
+    packet_image_t image;
+    parse_graph_t  graph;
+    logic [255:0]  outcomes [6];                   // near then VLAN: new, 3 passes, old
+    int            seen [6] = '{0, 0, 0, 0, 0, 0};
+    int            first_read [2] = '{STEP2_READ, STEP3_READ};
+    logic [45:0]   entry;
+    tx_packet_t    probe;
+    int            placed;
+
+    write_trans(T_SWEPT_IN, trans_entry(S_ETH, 5'b11111, ET_SWEPT, 16'hffff, S_SWEPT));
+    write_trans(T_SWEPT_VLAN, trans_entry(S_VLAN, 5'b11111, ET_SWEPT, 16'hffff, S_SWEPT));
+    write_state(S_SWEPT, swept_far_entry());
+
+    // Outcomes of each kind of probe
+    for (int kind = 0; kind < 2; kind++) begin
+      image = (kind == 0) ? sweep_image() : sweep_vlan_image();
+      graph = current_graph;
+      outcomes[3 * kind + 2] = parse_model::parse_packet(graph.states, graph.transitions, image.data, 64).result;
+      graph.states[S_SWEPT] = swept_entry(1'b1);
+      outcomes[3 * kind] = parse_model::parse_packet(graph.states, graph.transitions, image.data, 64).result;
+      outcomes[3 * kind + 1] = outcomes[3 * kind];
+      outcomes[3 * kind + 1][247:244] = 4'd2;
+      if (outcomes[3 * kind][255:253] != REASON_ACCEPT || outcomes[3 * kind][247:244] != 4'd1
+          || outcomes[3 * kind + 2][255:253] != REASON_DATA_END || outcomes[3 * kind + 2][247:244] != 4'd1)
+        fail("step 2 sweep probes do not parse as planned");
+    end
+
+    placed = 0;
+    for (int round = 0; round < rounds; round++) begin
+      int indices [$];
+      int kinds [$];
+      int kind_at [int];
+      int first_grant;
+      int earliest;
+      int latest;
+      bit telling;
+
+      if (round > 0)
+        write_state(S_SWEPT, swept_far_entry());
+      entry = swept_entry(1'b1);
+      fork
+        begin
+          reg_write(A_STATE + 12'(8 * S_SWEPT), entry[31:0]);
+          reg_write(A_STATE + 12'(8 * S_SWEPT + 4), {18'd0, entry[45:32]});
+        end
+        begin
+          wait (psel === 1'b1);
+          wait_cycles(round);
+          for (int position = 0; position < SWEEP_PROBES; position++) begin
+            probe = make_packet((position % 2 == 0) ? sweep_image() : sweep_vlan_image(), 64);
+            indices.push_back(probe.index);
+            kinds.push_back(position % 2);
+            open_result[probe.index] = 'x;
+            send_queue.push_back(probe);
+          end
+        end
+      join
+      current_graph.states[S_SWEPT] = entry;
+      wait_drain();
+
+      // Bounds on the write cycle
+      earliest = -1000000;
+      latest = 1000000;
+      first_grant = accept_cycle_of[indices[0]];
+      foreach (indices[position]) begin
+        int index;
+        int at;
+        int kind;
+        int found;
+
+        index = indices[position];
+        kind = kinds[position];
+        at = accept_cycle_of[index];
+        found = -1;
+        for (int outcome = 0; outcome < 3; outcome++)
+          if (open_result[index] === outcomes[3 * kind + outcome])
+            found = outcome;
+        if (found < 0) begin
+          fail($sformatf("step 2 sweep probe %0d (%s) gave %h, none of its three outcomes", index,
+                         kind == 0 ? "near" : "VLAN", open_result[index]));
+          continue;
+        end
+        seen[3 * kind + found]++;
+        open_result.delete(index);
+
+        if (at - first_grant >= FIRST_REENTRY)
+          continue;
+        kind_at[at] = kind;
+        if (found == 0 && at + first_read[kind] < latest)
+          latest = at + first_read[kind];
+        if (found > 0 && at + first_read[kind] + 1 > earliest)
+          earliest = at + first_read[kind] + 1;
+      end
+
+      // A round tells when, for every write cycle that its probes allow, a
+      // near probe read in step 2 before the write and in step 3 at or after
+      // it, and a VLAN probe granted at most 3 cycles before that one read in
+      // step 3 before the write
+      telling = 1'b0;
+      if (earliest > latest)
+        fail($sformatf("step 2 sweep round %0d: probes put the state write after cycle %0d and at or before cycle %0d",
+                       round, earliest - 1, latest));
+      else if (earliest > -1000000 && latest < 1000000) begin
+        telling = 1'b1;
+        for (int landing = earliest; landing <= latest; landing++) begin
+          bit caught;
+          caught = 1'b0;
+          for (int near = landing - STEP3_READ; near < landing - STEP2_READ; near++)
+            for (int vlan = near - (STEP3_READ - STEP2_READ); vlan < landing - STEP3_READ; vlan++)
+              if (kind_at.exists(near) && kind_at.exists(vlan) && kind_at[near] == 0 && kind_at[vlan] == 1)
+                caught = 1'b1;
+          if (!caught)
+            telling = 1'b0;
+        end
+      end
+      if (telling)
+        placed++;
+    end
+
+    note($sformatf("step 2 sweep: %0d of %0d rounds place the write between a near probe's step 2 and 3 reads, after a VLAN probe's step 3 read; near %0d new, %0d in 3 passes, %0d old; VLAN %0d new, %0d in 3 passes, %0d old",
+                   placed, rounds, seen[0], seen[1], seen[2], seen[3], seen[4], seen[5]));
+    if (placed < 3)
+      fail($sformatf("%0d of %0d step 2 sweep rounds placed the state write between a near probe's step 2 and 3 reads, fewer than 3",
+                     placed, rounds));
+    write_trans(T_SWEPT_IN, {1'b0, current_graph.transitions[T_SWEPT_IN][46:0]});
+    write_trans(T_SWEPT_VLAN, {1'b0, current_graph.transitions[T_SWEPT_VLAN][46:0]});
+  endtask
+
   task automatic run_tables();
     int          live_states [9] = '{S_ETH, S_VLAN, S_MPLS, S_CW, S_IPV4, S_TCP, S_UDP, S_IPV6, S_HOPOPT};
     int          deep_states [4] = '{S_MPLS, S_IPV4, S_MPLS, S_ROUTING};
@@ -1741,6 +1901,7 @@ module tb_tirano_prs;
 
     // State writes that land between the reads of a pass's last steps
     state_write_sweep(24);
+    step2_write_sweep(24);
 
     // EVENTS while stopped. A write neither clears nor sets a bit.
     reg_write(A_CONTROL, 32'd1);
