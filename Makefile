@@ -14,7 +14,7 @@ MODES = func shift capture bist
 # 1.2 GHz grade. The sign-off configurations give each grade's own.
 CORE_PERIOD ?= 833
 export CORE_PERIOD
-FLOW_COMMON = flow/settings.tcl flow/read_kit.tcl $(SDC_LAYOUT) tools/tools.mk
+FLOW_COMMON = flow/settings.tcl flow/read_kit.tcl $(SDC_LAYOUT) tools/tools.mk tools/layout.tcl
 
 include tools/tools.mk
 
@@ -33,7 +33,7 @@ fi
 endef
 
 .PHONY: handoff synth floorplan place cts route eco final picture ir-maps ci-flow constraints equivalence targets targets-final \
-    clocks clocks-final
+    clocks clocks-final scan-tail eco-hold-forced
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL) tools/synth.tcl $(SDC_SYNTH) tools/tools.mk
@@ -142,6 +142,33 @@ targets-final: final
 	@FINAL_LAYOUT=1 DESIGN_DB=$(FLOW_DIR)/final.odb $(LAYOUT) flow/check_targets.tcl > $(FLOW_DIR)/check_targets_final.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/check_targets_final.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/check_targets_final.log
+
+# The last chain's tail against the crossing entry of scan_out
+scan-tail: final
+	@python3 flow/scan_tail.py $(FLOW_DIR)/scan_chains.txt signoff/$(TOP)_common.toml
+
+# ECO HOLD REPAIR, FORCED
+# The ECO's second hold repair runs only after a clock leaf is upsized.
+# ECO_HOLD=always runs it on this layout's ECO database anyway, in a folder of
+# its own, with fill and the final views after it. The cell counts and the
+# sign-off timing check judge the result.
+FORCED_DIR = $(FLOW_DIR)/eco_hold_forced
+eco-hold-forced: eco
+	@rm -rf $(FORCED_DIR) && mkdir -p $(FORCED_DIR)
+	@cp $(FLOW_DIR)/5_4_eco.odb $(FLOW_DIR)/5_4_eco_leaves.txt $(FORCED_DIR)/
+	@STAGE_DIR=$(FORCED_DIR) ECO_HOLD=always $(LAYOUT) flow/eco_hold.tcl > $(FORCED_DIR)/5_5_eco_hold.log 2>&1 \
+	    || { tail -20 $(FORCED_DIR)/5_5_eco_hold.log; exit 1; }
+	@grep "hold buffers\|Round\|Routed:" $(FORCED_DIR)/5_5_eco_hold.log
+	@STAGE_DIR=$(FORCED_DIR) $(LAYOUT) flow/final.tcl > $(FORCED_DIR)/6_final.log 2>&1 \
+	    || { tail -20 $(FORCED_DIR)/6_final.log; exit 1; }
+	@klayout -zz -r flow/gds_merge.py -rd def_file=$(FORCED_DIR)/final.def -rd gds_file=$(FORCED_DIR)/final.gds \
+	    > $(FORCED_DIR)/6_gds.log 2>&1 || { tail -20 $(FORCED_DIR)/6_gds.log; exit 1; }
+	@FINAL_LAYOUT=1 DESIGN_DB=$(FORCED_DIR)/final.odb $(LAYOUT) flow/check_targets.tcl > $(FORCED_DIR)/check_targets.log 2>&1 \
+	    || { tail -20 $(FORCED_DIR)/check_targets.log; exit 1; }
+	@tail -1 $(FORCED_DIR)/check_targets.log
+	@out=$(BUILD)/signoff/eco_hold_forced; \
+	signoff run $(SIGNOFF_CONFIG) -D layout_dir=$(FORCED_DIR) --only timing --out $$out > $$out.log 2>&1; \
+	grep "^SIGNOFF" $$out.log; grep -q "^SIGNOFF PARTIAL" $$out.log
 
 ci-flow: constraints equivalence targets
 

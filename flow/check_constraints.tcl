@@ -19,8 +19,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
 }
 
 set report $build_dir/check_setup_$mode.rpt
-check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops \
-    -generated_clocks -clock_gating > $report
+report_setup_findings $report
 set channel [open $report]
 set findings [string trim [read $channel]]
 close $channel

@@ -39,10 +39,7 @@ foreach inst [$block getInsts] {
 puts "CTS [llength $macro_gates] macro clock gates taken off the clock nets"
 
 # CLOCK TREE
-# The leaves aim at a slew a third above the libraries' pace, so that each
-# drives more registers and the tree takes fewer buffers (867 against 997 at
-# the default on this netlist), within the insertion and skew limits.
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_tree_skew -load_ratio 0.8
+build_clock_tree $clock_buffers $clock_tree_skew
 set_propagated_clock [all_clocks]
 
 # Each macro gets a clock buffer of its own, just outside its pin face,

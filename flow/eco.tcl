@@ -183,7 +183,7 @@ global_route -end_incremental
 set top_signal_layer [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $build_dir/5_4_eco_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer -verbose 1
-check_wiring
+check_routes
 puts "ECO $removed hold cells taken out of the scan output chains, [llength $late_leaves] clock buffers of late leaves upsized"
 
 # CHECK

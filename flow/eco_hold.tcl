@@ -13,19 +13,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # path from a later neighbour can lose hold: on one layout of 2.2 sign-off
 # read +3.6 ps against the release's 7 ps goal. The routed repair then runs
 # again in the functional mode, with a margin above the goal, buffers as in
-# the routing stage, and the APB and TAP inputs at their own margin. The
-# repair pads about 1,100 ends beyond its margin, so it runs only after a
-# clock edit.
+# the routing stage, and the APB and TAP inputs at their own margin. It
+# buffers only the ends under its margin, since the ends above it already
+# carry the routing stage's padding. ECO_HOLD=always runs it without a clock
+# edit, to show what it does on a layout.
 set record [open $build_dir/5_4_eco_leaves.txt]
 set upsized [string trim [read $record]]
 close $record
-if {$upsized > 0} {
+set forced [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "always"}]
+if {$upsized > 0 || $forced} {
     set_input_delay {*}$pclk_edge -min [expr {$eco_hold_margin - $port_hold_margin}] $apb_inputs
     set_input_delay {*}$tck_edge -min [expr {$eco_hold_margin - $port_hold_margin}] [get_ports {tms tdi}]
     set_dont_use $hold_cells
-    repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $eco_hold_margin \
-        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-    check_wiring
+    repair_routed $routed_setup_margin $eco_hold_margin $platform_dir/rcx_patterns.rules 1
+    check_routes
 } else {
     puts "ECO HOLD no clock buffer was upsized, so hold stands as routed"
 }

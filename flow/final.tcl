@@ -17,7 +17,8 @@ write_verilog -remove_cells [get_lib_cells $physical_only_cells] $build_dir/fina
 # PARASITICS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_spef -corner slow $build_dir/final.spef
+read_spef -corner fast $build_dir/final.spef
 
 # REPORTS
 report_design_area

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]

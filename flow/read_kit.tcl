@@ -36,3 +36,6 @@ source $platform_dir/setRC.tcl
 # The platform leaves M8 and M9 without resistance, which stops drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# LAYOUT TOOL STEPS
+source tools/layout.tcl

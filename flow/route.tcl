@@ -34,7 +34,7 @@ if {[check_antennas] > 0} {
 set top_signal_layer [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer -verbose 1
-check_wiring
+check_routes
 
 # POST-ROUTE REPAIR
 # Both corners are judged on extracted wires, setup at the slow one and hold
@@ -45,7 +45,6 @@ set_input_delay {*}$tck_edge -min [expr {$routed_hold_margin - $port_hold_margin
 # The delay cell stays out of this repair, since on the header write data
 # it would take the setup margin that the tree stage kept with buffers.
 set_dont_use $hold_cells
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-check_wiring
+repair_routed $routed_setup_margin $routed_hold_margin $platform_dir/rcx_patterns.rules
+check_routes
 write_db $build_dir/5_2_route.odb

@@ -16,7 +16,6 @@ set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 # As on the tree, this session keeps to buffers.
 set_dont_use $hold_cells
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-check_wiring
+repair_routed $routed_setup_margin $routed_hold_margin $platform_dir/rcx_patterns.rules
+check_routes
 write_db $build_dir/5_3_route_shift.odb

@@ -125,6 +125,14 @@ if {[llength $pclk_order]} {
         set pclk_order [lreverse $pclk_order]
     }
 }
+
+# Chain 15 ends on one named pclk register whatever the placement, because
+# the crossing entry of scan_out in the sign-off configuration names it.
+set tail_index [lsearch -exact [lmap inst $pclk_order {$inst getName}] $scan_tail]
+if {$tail_index < 0} {
+    error "scan tail $scan_tail is not a pclk scan flop"
+}
+set pclk_order [concat [lreplace $pclk_order $tail_index $tail_index] [lrange $pclk_order $tail_index $tail_index]]
 set order [concat $clk_order $pclk_order]
 
 # Where a band is sparse the serpentine leaves a lone flop far from its

@@ -1,7 +1,8 @@
 # RUN
 set thread_count 4
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set build_dir build/flow
+# STAGE_DIR puts a stage's databases in a folder of their own, for a trial.
+set build_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "build/flow"}]
 set netlist build/synth/tirano_prs.v
 set sdc_file constraints/tirano_prs_func.sdc
 set top tirano_prs
@@ -99,6 +100,7 @@ set scan_relocate_step 25.0         ;# longer steps around a flop get it moved
 set sync_first_stage {*_sync.meta*} ;# never a chain tail
 set reset_sync_first_stage {u_*_reset.meta*}
 set lockup_cell DLLx1_ASAP7_75t_L
+set scan_tail {u_apb_regs.trans_low\[4\]$_SDFFE_PP0P_}   ;# last flop of the last chain, named in the crossing of scan_out
 set scan_order_run 32               ;# chain flops regrouped by clock leaf at a time, after the tree
 set max_slvt_share 35.0             ;# percent of standard cells
 # Release 2.1's own counts: 60% of 2.0's 16,596 hold cells, 2.0's SLVT

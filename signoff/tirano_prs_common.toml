@@ -88,7 +88,8 @@ reason = "APB registers are 32-bit words, so the byte offset within a word is ig
 
 # CROSSINGS
 # The last pclk flop of chain 15 drives scan_out, which is timed against clk.
-# It is named from the stitching record, so a new stitching order renews it.
+# Stitching ends the chain on this register (scan_tail in the flow settings),
+# and make scan-tail checks the stitching record against this entry.
 [[crossing]]
 scheme = "static"
 from = ["u_apb_regs.trans_low[4]"]

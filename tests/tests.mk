@@ -76,7 +76,7 @@ bench:
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 SIGNOFF_GRADES = $(TOP)_1200 $(TOP)
-OWN_CHECKS = four-state scan-shift clocks-final targets-final
+OWN_CHECKS = four-state scan-shift clocks-final targets-final scan-tail
 # The checkerboard reading is a run of power and drop alone at each grade, so
 # it goes on beside the whole runs.
 signoff: release-1.2-def final
