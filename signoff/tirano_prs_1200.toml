@@ -56,17 +56,17 @@ start = "$release_12_dir/eco2/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.2 GHz grade takes the place of release 1.2 in the chip's floorplan"
 
-# RELEASE 2.2 TARGETS
-# The release's own targets, where sign-off gives the figure. Power and drop
-# are the full-rate workload's, averaged in the bench's window of saturated
-# traffic. 2.1's goal of 117.7 mW was 5% under 2.0's average over the whole
-# run, reset and table writes included, and no longer applies. The
-# checkerboard reading's 2.4% is the limit that its own runs hold at both
-# grades (make signoff-checkerboard), and the hold, SLVT and placed cell
-# counts are the project's own check (make targets-final).
+# RELEASE 2.3 TARGETS
+# The release's own targets, where sign-off gives the figure. They guard
+# against regression from 2.2. Power and drop are the full-rate workload's,
+# averaged in the bench's window of saturated traffic. The checkerboard
+# reading's 2.4% is the limit that its own runs hold at both grades (make
+# signoff-checkerboard), and the hold, SLVT and placed cell counts, clock
+# insertion and skew at every register are the project's own checks (make
+# targets-final, make clocks-final).
 [[goal]]
 figure = "power_mw"
-max = 139.9                  # 95% of 2.0's 147.2 mW in the window
+max = 129.9                  # 2.2's 128.6 mW and 1%
 
 [[goal]]
 figure = "setup_slack_ns"
@@ -79,3 +79,15 @@ min = 0.007
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.2                    # per rail, the grid's aim
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.080
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0417                 # 5% of the period
