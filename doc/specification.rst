@@ -5,7 +5,11 @@ Tirano-PRS is the deep header parser of one 400G port. It sits between the
 port's packet buffer (west) and its match-action stage (east), takes the
 first 256 bytes of each packet, walks a programmable parse graph and sends
 one 256-bit parse result per packet. The block is one flat hardened level,
-``tirano_prs``, in ASAP7 at 1.06 GHz, with 13 SRAM macros.
+``tirano_prs``, in ASAP7, with 13 SRAM macros. One layout is signed off at
+two grades of ``clk``: 833 ps (1.2 GHz) by ``signoff/tirano_prs_1200.toml``
+and the requirements' 943 ps (1.06 GHz) by ``signoff/tirano_prs.toml``.
+This note describes release 2.2. The release notes (Tirano-PRS releases)
+give what each release changed.
 
 Parsing follows the parse-graph model of the P4FPGA Expedition slides
 (section "Parser": each state extracts a header and selects the next state
@@ -15,7 +19,7 @@ A packet whose header stack does not fit in one window saves its state and
 offset and re-enters. The block grants one pass per clock.
 
 ``STEPS`` is 4. It was planned at 4 with 3 accepted, and the first synthesis
-kept 4 (see the run records).
+kept 4 (r01).
 
 Parse graph
 -----------
@@ -379,8 +383,8 @@ cleared the bit.
 End-reason events
 ~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds the read-only register EVENTS (0x00C), so that the line
-card's health monitor can learn whether any packet ended in error since
+The read-only register EVENTS (0x00C, from release 1.1) lets the line
+card's health monitor learn whether any packet ended in error since
 software last read, without taking every result. It holds a sticky bit for
 each of the end reasons MISS, LAYER_LIMIT and WINDOW_ERROR, set in the core
 cycle in which a result with that reason is taken at the result port. A read
@@ -390,7 +394,7 @@ and a result taken in the same cycle sets its bit again for the next read, so
 no error is missed between two reads. The bits and the access rules are in the
 interface description.
 
-Release 1.2 adds bit 3, BACKPRESSURE, which tells the health monitor that the
+Bit 3, BACKPRESSURE (from release 1.2), tells the health monitor that the
 line card has offered beats faster than the block could take them. It is set
 in a core cycle in which ``in_valid`` is 1 and ``in_ready`` is 0, and only
 when ``in_ready`` was decided with the core started and BIST not selected.
@@ -486,18 +490,18 @@ item                               area (um2)  basis
 4 x fakeram7_64x256                6,224       33.25 x 46.80 um each
 5 x fakeregfile_64x64              1,170       8.36 x 28.00 um each
 4 x fakeregfile_32x46              409         6.08 x 16.80 um each
-standard cells at synthesis        9,286       60,947 cells
+standard cells at synthesis        9,286       60,947 cells (r02)
 =================================  ==========  ============================
 
 The plan started from an estimate of 52,000 logic cells and 9,000 um2. The
-first synthesis gave 55,087 cells with ``STEPS`` = 4 and 47,916 with 3, and we
-kept 4 (see RTL freeze below). The held first beats and the four-entry write
-queues, which one pass per cycle on multi-beat traffic needs, added about
-2,660 registers and their multiplexers, so synthesis now gives 60,947 cells
-and 9,286 um2 of standard cells. Registers are about 29% of the cells. Scan
-swap, the clock tree, hold buffers and repair bring the placed and routed
-count to 84,497 cells without fill in release 1.0, about 14,600 of them hold
-buffers.
+first synthesis gave 55,087 cells with ``STEPS`` = 4 and 47,916 with 3 (r01),
+and we kept 4 (see RTL freeze below). The held first beats and the
+four-entry write queues, which one pass per cycle on multi-beat traffic
+needs, added about 2,660 registers and their multiplexers, so synthesis at
+freeze gave 60,947 cells and 9,286 um2 of standard cells (r02). Registers
+are about 29% of the cells. Scan swap, the clock tree, hold buffers and
+repair brought the placed and routed count of release 1.0 to 84,497 cells
+without fill, about 14,600 of them hold buffers (r10).
 
 At a starting utilization of 54% the core would be (9,286 + 7,803) / 0.54 =
 31,650 um2. The outline was fixed at freeze from the placed cell and macro
@@ -515,14 +519,18 @@ to the macro pins.
 Stage timing
 ~~~~~~~~~~~~
 
-This is the budget at the requirements' 943 ps. The 2.0 section gives it at
-833 ps. At the slow corner a cycle of 943 ps loses 28 ps to setup uncertainty, about
+At the slow corner a cycle of 943 ps loses 28 ps to setup uncertainty, about
 50 ps to a flop's clock to output and 25 ps to setup. The 5% late derate on
 data and the early/late derate on the part of the clock tree that two flops do
 not share (about 15 ps at 300 ps of insertion) leave about 700 ps for logic
 and wire. A path that starts at a macro output loses the read access of 218 ps
 plus its 10% derate instead of a flop's clock to output, and one that ends at
 a macro input pays the macro's setup, so about 560 ps is left there.
+
+At 833 ps a stage has about 595 ps for logic and wire, and about 455 ps
+after a macro read or into a macro behind its hold buffers. A west input has
+about 360 ps from its port to its first register and an east output about
+428 ps from the launching clock's mean arrival.
 
 Latency and slots
 ~~~~~~~~~~~~~~~~~
@@ -545,80 +553,83 @@ is 1,060 M bank cycles a second over two banks, or half of each bank's cycles.
 For 128-byte packets at 400G (338 Mpps, three passes of the Ethernet, MPLS,
 inner Ethernet, IPv4 and TCP stack) the four macros see about 3.0 G of their
 4.2 G accesses a second. With four entries a queue drains at the 256-byte
-line rate too; with two, some random 256-byte streams backed up (the run
-record of the throughput fix gives the sweep).
+line rate too. With two, some random 256-byte streams backed up (r02 gives
+the sweep).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The macros count 4 mW per 64x256, 1.5 mW per 64x64 and 0.8 mW per 32x46,
-26.7 mW together. With about 20 mW of clock and 30 mW of logic the block
-draws about 75 mW, near 2.4 W/mm2. The requirement of 3% static drop per rail
-at 1.25 times the workload's power is 2.4% at the workload's power, which is
-the limit that sign-off applies.
+The macros count 4 mW per 64x256, 1.5 mW per 64x64 and 0.8 mW per 32x46 at
+943 ps, 26.7 mW together, and 4.53, 1.70 and 0.91 mW at 833 ps (scaled by
+1.2/1.06). With about 20 mW of clock and 30 mW of logic the block was
+planned at about 75 mW at 943 ps, near 2.4 W/mm2. The requirement of 3%
+static drop per rail at 1.25 times the workload's power is 2.4% at the
+workload's power, which is the limit that sign-off applies.
 
 Sign-off counts each macro as its view's own power at the workload plus the
-figure above, about 91 mW of macro power in all, so a grid that meets 2.4%
-under its count also meets the requirement with room. We size the grid for
-that count and aim at 2.1% per rail, to leave room for later changes.
+figure above, so a grid that meets 2.4% under its count also meets the
+requirement with room. We size the grid for that count and aim at 2.2% per
+rail at 833 ps, a goal of the 1.2 GHz configuration, to leave room for later
+changes. Power and drop are computed at SS, 0.63 V and 100 C, where the
+targets are stated.
 
-Power and drop are computed at SS, 0.63 V and 100 C, where the targets are
-stated. At that corner the 1.0 layout draws 109.8 mW (91.4 mW of it macros)
-and drops 1.26% (7.95 mV) on VDD and 2.30% (14.5 mV) on VSS, and 1.69% and
-2.25% under the checkerboard reading (runs out3 and its checkerboard run).
-VSS misses the 2.1% aim by 0.2 points but meets the limit. Its worst point is
-the result store at the east edge, 45 um from the nearest VSS bump column.
-The ECO of release 1.1 leaves the grid as it is, since new straps on M5 to M7
-would cut routed signal wires. The next full layout takes the stronger grid:
-the horizontal spreading near the east edge widened (M6 from 0.416 um, M8
-already at its widest) and M7 at half its pitch over the result store, to be
-sized with the grid estimate against 2.1% at SS before placement.
-
-From release 2.2 power and drop are taken at full rate. The workload run
-is reset, the TAP reset, 64 table writes over APB and then saturated
-traffic, and only the traffic is the full-rate workload of the
+The workload run is reset, the TAP reset, 64 table writes over APB and then
+saturated traffic, and only the traffic is the full-rate workload of the
 requirements. Power is therefore averaged over the window of the bench's
 throughput figure, from the accept of packet 200 to that of packet 1200
-(``FIGURE power_from_ns`` and ``power_to_ns``): 1,000 packets and 1,780
-passes in 1,780 cycles, 3,439.874 to 4,922.614 ns at 833 ps and 3,478.256
-to 5,156.796 ns at 943 ps. The locked limits name these figures, so every
-configuration measures in the window. The workload's mix of 1.78 passes a
-packet draws more than two passes for every packet (128.5 against 124.6 mW
-on the 2.1 layout at 833 ps), so it is the power workload of both grades.
-The drop limit of 2.4% and the 2.2% aim per rail at 833 ps apply to the
-windowed power. Every earlier figure in this section and in the sections of
-releases up to 2.1 is a whole-run average. Run record r22 gives them all
-again in the window.
+(``FIGURE power_from_ns`` and ``power_to_ns``). The window holds 1,000
+packets and 1,780 passes in 1,780 cycles, 3,439.874 to 4,922.614 ns at
+833 ps and 3,478.256 to 5,156.796 ns at 943 ps (r22). The locked limits
+name these figures, so every configuration measures in the window, and the
+drop limit and the aim apply to the windowed power. The workload's mix of
+1.78 passes a packet draws more than two passes for every packet (128.5
+against 124.6 mW on the 2.1 layout at 833 ps, r22), so it is the power
+workload of both grades.
 
 Power grid
 ~~~~~~~~~~
 
 VDD bumps lie on a 50 um grid from (25 um, 25 um) of the die, and VSS bumps on
 the same grid moved 25 um in x and y, each with a 16 um pad. Only pads that
-lie wholly on the die feed the block. The nearest VSS bump column to the
-result store at the east edge is then 45 um away, so the horizontal layers
-carry most of the drop.
+lie wholly on the die feed the block, so VDD has three bump columns on the
+die and VSS two, at x = 50 and 100 um. The result store at the east edge is
+then 44 um from the nearest VSS bump column (r15), and the horizontal layers
+carry most of its drop.
 
-=====  ===========  ==========  ==========================================
-layer  width (um)   pitch (um)  role
-=====  ===========  ==========  ==========================================
-M1     0.018        rows        cell rails
-M2     0.018        rows        cell rails, joined to M5
-M5     0.12         2.16        vertical, 0.216 um over the macros
-M6     0.416        2.16        horizontal spreading
-M7     0.544        4.32        vertical, from M8 to M6
-M8     2.0          6.25        horizontal spreading under the bumps
-M9     2.0          6.25        vertical, under the bumps
-=====  ===========  ==========  ==========================================
+====================  ==========  =============  =====================================
+layer                 width (um)  pitch (um)     role
+====================  ==========  =============  =====================================
+M1                    0.018       rows           cell rails
+M2                    0.018       rows           cell rails, joined to M5
+M5                    0.12        2.16           vertical, 0.216 um over the macros
+M5 over result store  0.408       1.08           vertical, twice the straps for the
+                                                 descent into the macros
+M6                    0.416 VDD,  2.16           horizontal spreading
+                      0.64 VSS
+M7                    0.544       4.32           vertical, from M8 to M6
+M8                    2.0         3.125 a strap  horizontal spreading under the bumps,
+                                                 nets in periods of VDD, VSS, VSS
+M9                    2.0         6.25           vertical, under the bumps
+====================  ==========  =============  =====================================
 
 Pitches are per net, with VDD and VSS straps alternating at half the pitch.
-M8 is at its widest, and its spacing of 1.125 um meets the 1.0 um rule for
-wide metal. Eight strap pitches make one bump pitch, so a whole strap of each
-net lies under every pad. M6 and M7 carry a quarter to two fifths supply
-metal. Global routing of the placed cells left M6 at 24% and M7 at 25% of
-their signal capacity, which is why the spreading was put there and not into
-more M8, which is already full. The run record of the grid designs gives the
-drop of each design that was tried.
+M8 is the exception, with a strap every 3.125 um in periods of VDD, VSS and
+VSS, since VSS has the fewer bump columns. M8 is at its widest, and its
+spacing of 1.125 um meets the 1.0 um rule for wide metal. Eight M9 pitches
+make one bump pitch, so a whole strap of each net lies under every pad.
+Global routing of the placed cells left M6 at 24% and M7 at 25% of their
+signal capacity (r08), which is why the spreading was put there. M8 carries
+no signals, so its share to VSS costs no routing.
+
+At full rate the result store draws 33 mW, each of its four register files
+6.6 mW in Liberty power, with its clock running in every cycle of the
+window, and 1.70 mW stated (r22). About two thirds of its VSS drop is the
+sideways spread on M8 and M6, and one third the descent into the macros.
+The VSS straps on M6 are therefore 0.64 um wide, the widest that the deck
+allows (rule M6.W.2), while VDD's stay at 0.416 um, and M5 over the result
+store has twice the straps at 0.408 um, the widest with a V4 cut class. M6
+and M7 carry about half and a quarter supply metal. Run records r08, r15
+and r22 give the drop of each grid design that was tried.
 
 Macro enables and gated clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -694,12 +705,14 @@ transition bank is the eight field copies (``field``) and the state hits
 parse registers and the first two window copies stay on the C and output
 gates, since the still-parsing bits there are the valid bits.
 
-The macros' clock gates are from release 2.1. Each macro's views put
-nearly all its energy on its clock pins, on every edge whether it is enabled
-or not, so the clock runs only in the cycles of an access. A register file's
-``wclk`` and ``rclk`` stay on one gated net, because its read-during-write
-model and the macro's own timing take them as one clock. The flow hangs each
-macro's gate, not the macro, on the register tree (see the clock plan).
+Each macro's views put 1.345 pJ on every edge of each clock pin, whether
+the macro is enabled or not, and 0.013 pJ on an enable. Each macro wrapper
+therefore has a clock gate of its own (``u_gate``), enabled by the macro's
+own enables after the BIST mux, with ``scan_en`` as its test enable, so the
+clock runs only in the cycles of an access. A register file's ``wclk`` and
+``rclk`` stay on one gated net, because its read-during-write model and the
+macro's own timing take them as one clock. The flow hangs each macro's gate,
+not the macro, on the register tree (see Clock tree).
 
 An ended pass finds the parse registers, the state table's read data and the
 transition bank as an earlier pass left them, or unknown after reset. Its
@@ -713,337 +726,41 @@ The March takes 10 operations per word on 64 words, 640 cycles plus a few of
 pipeline, against the bound of 20,000 core cycles. Draining the traffic
 before it takes at most one packet's passes (16 x 16 cycles).
 
-RTL freeze
-----------
+Layout
+------
 
-The RTL is frozen at commit ``0ccebe4``, after the held first beats that
-multi-beat traffic needed. The reports of the first whole layout asked for no
-further RTL change. After freeze an RTL change needs a reason from a report,
-a review or a failing test, named in its commit.
+Floorplan
+~~~~~~~~~
 
-The outline joins the limits at freeze as a goal on the die area, 33,700 to
-33,850 um2. At 54% starting utilization the placed cell and macro area gave
-33,775 um2 of die. The first layouts gave the 3:2 shape to the core and added
-the margin around it, which left the die at 1.487 to 1 (150.714 um by
-224.100 um). The die itself is now 3:2 at that area, 150.120 um by
-225.180 um (33,804 um2), and the floorplan settings carry it as numbers.
+Die, core, macro places, halos and hold strips are those of the 1.x layouts.
+Every pin takes its place from the 1.2 layout (``flow/pin_places_1_2.tcl``,
+generated from its final DEF), since the placer's own pin placement follows
+the netlist, so the chip's floorplan takes either grade. The flow is timed at
+833 ps, and the func, capture and bist constraints take the core period
+from ``CORE_PERIOD``.
 
-``STEPS`` was set from the first synthesis, where 4 gave 55,087 cells and 3
-gave 47,916 against the plan's 52,000. The held beats and deeper write queues
-added about 5,800 cells later, so 3 would now lie nearer the plan. We keep 4,
-since a step fewer would put a quarter fewer headers in each pass and raise
-the re-entry rate that the throughput goal rests on.
+Clock tree
+~~~~~~~~~~
 
-Release 1.1 by ECO
-------------------
+The macros' clock pins come off before the tree is built. Each macro's clock
+gate hangs on the register tree three levels above its nearest leaf, and the
+gates are fed so that the macros' clocks stand as at 2.0. A header macro
+comes at most 30 ps before the latest register, and no macro group is
+clocked earlier than at 2.0. The tree's leaves aim at a slew a third above
+the libraries' pace (``-load_ratio 0.8``), so each leaf drives more
+registers. The tree keeps its 40 ps build target, and the port registers'
+branches are built as at 2.0, within sign-off's port skew of 41.7 ps at
+833 ps. The limits are 350 ps of insertion and 80 ps of skew, macro clock
+pins counted, since the root is shared with the neighbours.
 
-Releases 1.1 and 1.2 are built from commit ``ac90856`` (``make
-release-1.2``), whose tree holds the ECO scripts named below.
-
-Release 1.1 adds EVENTS and spare cells to the routed, filled 1.0 layout. The
-1.0 sources, scripts and sign-off configuration are kept, so the 1.0 database
-can be rebuilt and signed off as before. The RTL change is a patch that the
-build applies to a copy of the sources, and the layout change is a script on
-the 1.0 database that adds cells, rewires pins and reroutes only the nets that
-it touches. No 1.0 cell moves or changes.
-
-Logic change
-~~~~~~~~~~~~
-
-In the RTL, EVENTS is served as a control-kind request whose index (bit 3 of
-the address) is 1, and CONTROL is the same request with index 0. The netlist
-change follows that form, so that only a few cells of the 1.0 logic get new
-inputs:
-
-- The APB decode sees 0x00C as 0x004. A new gate clears ``paddr[3]`` for the
-  decode alone when the address is 0x004 or 0x00C, and the request index
-  keeps the true bit.
-- The answer of a control-kind read returns bits 2:1 of the answer register
-  as well, which are 0 for CONTROL. Two OR gates join this term to the read
-  word's bits 1 and 2.
-- In the cycle in which the core executes a control-kind read with index 1,
-  the answer register takes the three flags, and the flags are cleared. A
-  control-kind write with index 1 writes the stop bit's own value back.
-- The three flags sit by the result port and take the port's taken strobe
-  from the flop that already registers it, with the end reason from the
-  output register.
-
-The flags are scan flops on the ungated ``clk`` leaf of the output valid
-flop. That leaf is open in every cycle, as the flags can load in any cycle,
-and its registers already lie in the port window, since they read
-``res_ready``. Each flag joined a chain that was one flop short, between two
-``clk`` flops, at the gap that adds the least wire (see the test mode notes).
-A new register pin that came out under 10 ps of hold at the fast corner got
-delay buffers, which was the case for one scan input.
-
-Spare cells
-~~~~~~~~~~~
-
-Spare-cell clusters lie on a 27 um grid that starts 13.5 um from the die's
-lower left corner. A grid point gets a cluster where a free site lies within
-4 um of it, which leaves out the macros and their halos. The 33 clusters hold
-759 cells, 0.9% of the 85,320 standard cells (taps and fill aside). Each
-cluster has:
-
-========  =====  ====================================================
-cell      count  use
-========  =====  ====================================================
-INVx2     3      inversion, small buffering
-BUFx2     3      buffering, delay for hold
-NAND2x1   3      two-input logic
-NOR2x1    3      two-input logic
-AOI21x1   2      and-or with inversion
-OAI21x1   2      or-and with inversion
-XOR2x1    2      parity, compare
-AO22x1    2      two-input select (the library has no 2-to-1 mux)
-SDFHx1    1      one register bit, scan type
-TIELOx1   2      the ties of the cluster's inputs, 24 pins at most each
-========  =====  ====================================================
-
-The cells were placed into the free sites nearest their grid point, and fill
-and decap cells were removed only under them. Inputs are tied low, outputs
-are open, and the flop's clock is tied low, so the spares draw only leakage.
-They count in power, IR drop and the SLVT share, and they are in the
-hand-off netlist. The spare flops are off the scan chains.
-
-A metal-only change
-~~~~~~~~~~~~~~~~~~~
-
-A later change that fits the spares is made in vias V1 and up and in metal M2
-to M7, the block's signal layers, with every cell in place. The cell layers,
-M1 inside the cells and the M8 and M9 grid stay. At a 27 um grid no point of
-the standard-cell area lies more than about 20 um from a cluster (half the
-grid's diagonal), so a spare adds at most about 40 um of wire to a path. The
-tie wire of each input
-that is used is cut, and the new connections are routed like any net.
-
-A spare flop that is used joins ``clk`` on the ungated leaf nearest to it,
-never on a leaf behind a clock gate, since a gated leaf takes no edge in the
-cycles in which the gate is closed. Its clock arrival is then that of the
-leaf's registers. If it reads or drives a port, that leaf must be one whose
-registers already lie in the port window. The flop stays off the chains
-unless the change also rewires a chain gap to it.
-
-Release 1.2 by a metal-only ECO
--------------------------------
-
-Release 1.2 adds BACKPRESSURE (EVENTS bit 3) to the routed 1.1 layout with
-spare cells alone. No cell is added, removed, moved or resized, fill and decap
-included, and only signal wiring on M2 to M7 with its vias V1 to V6 changes.
-The 1.0 and 1.1 sources, scripts and configurations are kept, so both can be
-rebuilt and signed off as before. The RTL, model and bench change is a second
-patch applied after the 1.1 patch, and the layout change is a script on the
-1.1 database.
-
-Logic change
-~~~~~~~~~~~~
-
-The two new registers are spare SDFHx1 flops, which have no reset pin and
-only a QN output. Each stores the true value of its register, so the core
-reset enters as logic ahead of D, as the RTL's synchronous reset describes,
-and QN gives the inverse. The sign-off equivalence check matches the RTL's
-registers to the spare instances, which keep their names:
-
-==========================  ======================  ===========================
-RTL register                instance                D
-==========================  ======================  ===========================
-``u_apb_regs.started``      ``spare_24_sdfhx1_0``   out of core reset, STOP 0
-                                                    and BIST not selected
-``u_apb_regs.events[3]``    ``spare_25_sdfhx1_0``   set by a counted refusal,
-                                                    held until the clearing
-                                                    read, 0 in core reset
-==========================  ======================  ===========================
-
-The refusal is taken as ``in_valid`` with the inverse of the registered
-``in_ready`` flop, since ``in_ready`` differs from that flop only in core
-reset, which clears the flag anyway. STOP and the BIST drain state come from
-copies of those registers that already reach the ingress, and the clear
-strobe from the EVENTS logic of 1.1. The flag's way to the answer register in
-the south runs through three spare buffers on the column between, and the
-clear strobe through one more. The answer register's bit 3 takes the flag in
-the clearing read, and the read word's bit 3 takes bit 3 of the answer for a
-control-kind read, each through a spare AO22 with its inputs paired.
-
-Each flop joins the nearest ungated ``clk`` leaf among those whose registers
-already read the ingress ports, if every register arrival on that leaf lies
-at least 5 ps inside the port-register window at both corners. A new sink
-comes a little late on its leaf, and the three leaves nearest to the ingress
-flops hold registers at the window's edge, so the started flop hangs on a
-leaf 32 um away. Each flop joined a chain one flop short, at the gap that
-adds the least wire, and takes its scan enable from the flop after it (see
-the test mode notes). Scan inputs that came out under 10 ps of hold at the
-fast corner got spare buffers, two on each.
-
-Layers
-~~~~~~
-
-The change routes on M2 to M7, like every signal net of the block. A
-connection to a cell pin, which is on M1, needs a V1 via whose lower
-enclosure lies on the pin's M1 shape, so each net that gains or loses a
-spare pin has new vias that the sign-off frozen check counts as M1 changes.
-Those nets are listed in the configuration with this reason. The merged M1
-layer of the GDS is the same as at 1.1, as are V7, M8, V8 and M9
-(``make eco2-masks``), so the masks below V1 and above V6 do not change.
-
-Spares used and left
-~~~~~~~~~~~~~~~~~~~~
-
-=======  ================================================  ==================
-cluster  cells used                                        use
-=======  ================================================  ==================
-24       SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 BUFx2              started state,
-                                                           refusal, hold
-25       SDFHx1, 3 NOR2x1, 2 BUFx2                         flag, hold
-21       2 BUFx2                                           clear strobe, flag
-16, 7    1 BUFx2 each                                      flag to the south
-2        2 NOR2x1, 2 AO22x1                                answer and read
-                                                           word bit 3
-=======  ================================================  ==================
-
-The change used 19 of the 660 spare gates and 2 of the 33 spare flops, so 641
-gates and 31 flops remain, with some in every cluster. Cluster 25 has no NOR2
-left and cluster 2 no AO22.
-
-Release 2.0: the 1.2 GHz grade
-------------------------------
-
-Release 2.0 is a full new layout with the function of 1.2, for a second
-speed grade of 833 ps (1.2 GHz), so that every 64-byte packet at 400G can
-take two passes. Ports, outline, macro places and pin places are those of
-1.2, so the chip's floorplan takes either grade. The one layout is signed off
-at 833 ps by ``signoff/tirano_prs_1200.toml`` and at the requirements'
-943 ps by ``signoff/tirano_prs.toml``. The func, capture and bist
-constraints take the core period from ``CORE_PERIOD``, and the flow is timed
-at 833 ps.
-
-Speed changes
-~~~~~~~~~~~~~
-
-At 833 ps a stage has about 595 ps for logic and wire, and about 455 ps
-after a macro read or into a macro behind its hold buffers. A west input has
-about 360 ps from its port to its first register and an east output about
-428 ps from the launching clock's mean arrival. The 1.2 sources missed by
-32.8 ps at placement in five classes, each fixed in the RTL with no added
-cycle:
-
-- The March's ``active`` and ``bist_data`` and the header buffer's line 0
-  selects have one register copy for each header macro, each driving only
-  that macro's write data, and placed at its pin face.
-- The transition table takes the key in the step's B cycle, matches the
-  state part there and registers the hits (``state_hit``) and eight copies
-  of the select field beside the compare. The C cycle finishes the field
-  compare, the priority tree and the next-state select.
-- The B cycle decodes the field byte position as a row and a column of
-  eight, and registers the distance to the last received byte, so the C
-  cycle has no adder.
-- ``u_ingress.ready_q`` and the BACKPRESSURE flag each load one of two
-  values prepared from registers, selected by ``in_valid`` through one gate.
-  A slot's drained bit is decided a cycle ahead and registered.
-- ``in_ready`` and ``res_valid`` are one AND gate each of the ``rst_n`` pin
-  and their register. Every ``res_*`` output comes from a register.
-- The test bypass of each reset synchronizer is built of kit gates, so
-  that test mode held at 0 stops ``rst_n`` at the bypass for timing.
-
-The cycle plan, and so the latency, is unchanged: a result leaves at G+18
-and a re-entry reaches step 1 at E+4. The locked bench reads 18 and 4
-cycles, 1,000 passes per kcycle and 869 BIST cycles.
-
-The test-mode register is a kit flop with only an inverted output. Every mode
-file now sets its case value on that pin's true polarity. Up to 1.2 the
-value was set as if the pin carried test mode itself, so the func and bist
-modes were timed with test mode 1 and the shift and capture modes with 0.
-That added paths (``rst_n`` through the bypass in func and bist, the
-synchronized reset in shift and capture) and removed none, since test mode
-steers only the reset bypasses, so the earlier timing was pessimistic and
-hid no miss.
-
-Floorplan and spares
-~~~~~~~~~~~~~~~~~~~~
-
-Die, core, macro places, halos and hold strips are those of 1.x. Every pin
-takes its place from the 1.2 layout (``flow/pin_places_1_2.tcl``, generated
-from its final DEF), since the placer's own pin placement follows the
-netlist. The 33 spare clusters of 1.1 are placed after global placement, at
-1.1's grid points and with 1.1's contents and names. The three grid points
-by the macro pin faces where 1.1 found no free site stay empty.
-
-Power grid of the grade
-~~~~~~~~~~~~~~~~~~~~~~~
-
-At 833 ps the block draws 124 mW at SS (sign-off's count, with the macro
-figures scaled by 1.2/1.06 to 4.53, 1.70 and 0.91 mW), and the 1.x grid would
-drop about 2.6% on VSS. VSS has two bump columns on the die to VDD's three,
-so the result store on the east edge is fed 44 um from the west, and M8
-carries most of that spread. The 2.0 grid changes two things and keeps the
-rest of the table above:
-
-=====================  ===========  =============  ================================
-layer                  width (um)   pitch (um)     change
-=====================  ===========  =============  ================================
-M8                     2.0          3.125 a strap  nets in periods of VDD, VSS, VSS
-M5 over result store   0.408        2.16           was 0.216, the widest with a V4
-                                                   cut class
-=====================  ===========  =============  ================================
-
-M8 carries no signals, so the share costs no routing, and M9 and the bump
-sources are unchanged. Sign-off reads 1.63% on VDD and 2.10% on VSS per rail
-at 123.9 mW on the 2.0 layout, within the 2.2% aim, and 2.28% and 2.06%
-under the checkerboard reading (run records r15 and r17). At 1.06 GHz the
-same layout reads 1.45% and 1.86% at 110.8 mW.
-
-Clock plan of the grade
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The tree is built as at 1.x: the macros' clock pins come off before the tree
-and each macro gets its own buffer at its pin face, fed one level above the
-nearest register leaf, with delay stages where it would come too early. The
-limits stay 350 ps of insertion and 80 ps of skew, macro clock pins counted,
-since the root is shared with the neighbours. On the 2.0 layout the
-insertion is 289.6 ps at SS and 175.5 ps at FF, and the skew 70.9 ps and
-35.6 ps. The macro clock pins lie between 218.7 and 267.0 ps at SS, up to
-71 ps ahead of the latest register, which helps their input hold and is
-counted in the skew.
-
-SLVT and leakage
-~~~~~~~~~~~~~~~~
-
-Timing repair may take SLVT cells wherever a path needs them, and took 6.9%
-of the cells (5,597 of 81,125). They leak 0.720 mW at SS, 0.607 mW more than
-the same cells would in LVT, on 1.902 mW of cell leakage in all
-(``flow/slvt_leakage.py``).
-
-Release 2.1: power and area recovery
-------------------------------------
-
-Release 2.1 is a new layout of the 2.0 function, for less power and fewer
-cells at the 1.2 GHz grade. Ports, outline, macro places and pin places are
-those of 2.0, and the same two configurations sign it off with the same
-locked limits. The breakdown of 2.0 (run record r18) set the plan: the
-macros drew 103 of 124 mW, nearly all of it on their clock pins, and two
-thirds of the 16,596 hold cells sat at scan inputs.
-
-Macro clock gates
-~~~~~~~~~~~~~~~~~
-
-Each macro's views put 1.345 pJ on every edge of each clock pin, enabled or
-not, and 0.013 pJ on an enable. Each macro wrapper therefore has a clock gate
-of its own (``u_gate``), enabled by the macro's own enables after the BIST
-mux, with ``scan_en`` as its test enable. A register file's ``wclk`` and
-``rclk`` stay on the one gated net. On the workload the macros are enabled in
-14 to 36% of the cycles (``make macro-duty``), so their Liberty power falls
-from 73.0 mW to 22.4 mW. The enables, and so the function and the
-enable rule, are unchanged.
-
-Gating by parse
-~~~~~~~~~~~~~~~
-
-A pass still parses in a step while it is valid with reason 0 and
-``pass_end`` 0. A step reads its state table, copies its window and loads
-its parse registers and its compare bank only for such a pass (table of
-gated clocks above). Nine new gates take 2,883 flops, 640 of them from the
-ungated ``clk``. On the workload steps 2 to 4 still parse in 78.4, 78.4 and
-69.5% of their valid cycles. No cycle is added, so the latency stays 18 and
-4 cycles.
+The tree is built on estimated wires. On one trial layout two header
+write-queue subtrees, each a clock gate's long net to small buffers, came
+out of routing 84 ps after the earliest clock pin (r22). The ECO stage on
+the routed layout therefore gives BUFx12 to a leaf whose registers arrive
+later than 72 ps after the earliest clock pin, 8 ps inside the skew limit,
+and to the buffer that drives it. Hold is then repaired again in the
+functional mode to 9 ps. That second repair pads about 1,100 ends beyond its
+margin (r22), so it runs only after a leaf was upsized.
 
 Hold plan
 ~~~~~~~~~
@@ -1061,117 +778,87 @@ falls only where the need goes away:
   72.3 ps at SS, the area of a BUFx4) and keeps the setup margin. The header
   macros' write data, the worst setup path, are padded with buffers in a
   second pass, as are the shift sessions, which cannot see the functional
-  setup of what they pad, and the routed repair. The trial of the delay
-  cells is run record r19.
-- The macro gates are fed so that the macros' clocks stand as at 2.0, and a
-  header macro comes at most 30 ps before the latest register. No macro
-  group is clocked earlier than at 2.0.
+  setup of what they pad, and the routed repair. Run record r19 gives the
+  trial of the delay cells.
 - The margins follow the gap between the flow's final report and sign-off.
   Sign-off read hold about 1 ps below the report, so the routed hold margin
-  is 5 ps. The setup gap varied from 5 to 19 ps between layouts, so the
-  setup margins stay at 25 and 12 ps.
-
-Clock tree
-~~~~~~~~~~
-
-The tree's leaves aim at a slew a third above the libraries' pace
-(``-load_ratio 0.8``), so each leaf drives more registers. The tree keeps its
-40 ps build target, the macro gates hang three levels above their nearest
-leaf, and the port registers' branches are built as at 2.0, within
-sign-off's port skew of 41.7 ps at 833 ps.
+  is 5 ps. The setup gap varied from 5 to 19 ps between layouts (r20), so
+  the setup margins stay at 25 and 12 ps.
 
 SLVT
 ~~~~
 
-After setup repair on the tree, slack beyond the margin goes back to power
-(cells leave SLVT and shrink). Timing repair may still take SLVT wherever a
-path needs it, within 2.0's count of 5,597 cells.
+Timing repair may take SLVT cells wherever a path needs them, within 5,597
+cells. After setup repair on the tree, slack beyond the margin goes back to
+power, so cells leave SLVT and shrink. ``flow/slvt_leakage.py`` gives the
+leakage of the SLVT cells over LVT.
 
-Figures of 2.1
-~~~~~~~~~~~~~~
+Spare cells
+-----------
 
-From the whole sign-off runs of the 2.1 layout (run record r21), against
-2.0 (r17):
+Spare-cell clusters lie on a 27 um grid that starts 13.5 um from the die's
+lower left corner. A grid point gets a cluster where a free site lies within
+4 um of it, which leaves out the macros and their halos. The flow places the
+33 clusters of release 1.1 after global placement, at 1.1's grid points and
+with 1.1's contents and names. The three grid points by the macro pin faces
+where 1.1 found no free site stay empty. Each cluster has 23 cells, 759 in
+all:
 
-==================================  ====================  ====================
-figure                              2.0                   2.1
-==================================  ====================  ====================
-power at SS, 833 ps workload        123.9 mW              70.4 mW
-of it macros (stated and Liberty)   103.2 mW              52.6 mW
-clock network, registers, logic     4.7, 10.7, 5.2 mW     4.0, 9.4, 4.4 mW
-power at SS, 943 ps workload        110.8 mW              64.9 mW
-hold cells                          16,596                9,346
-placed cells (no fill, taps,        81,125                74,574
-macros)
-SLVT cells                          5,597                 4,046
-setup at SS, hold at FF (833 ps)    +30.9, +7.1 ps        +25.8, +7.7 ps
-drop per rail (VDD, VSS)            1.63, 2.10%           0.76, 1.09%
-drop, checkerboard (VDD, VSS)       2.28, 2.06%           1.16, 1.06%
-clk insertion, skew at SS           289.6, 70.9 ps        285.3, 61.8 ps
-port skew at 833 ps                 33.4 ps               17.9 ps
-==================================  ====================  ====================
+========  =====  ====================================================
+cell      count  use
+========  =====  ====================================================
+INVx2     3      inversion, small buffering
+BUFx2     3      buffering, delay for hold
+NAND2x1   3      two-input logic
+NOR2x1    3      two-input logic
+AOI21x1   2      and-or with inversion
+OAI21x1   2      or-and with inversion
+XOR2x1    2      parity, compare
+AO22x1    2      two-input select (the library has no 2-to-1 mux)
+SDFHx1    1      one register bit, scan type
+TIELOx1   2      the ties of the cluster's inputs, 24 pins at most each
+========  =====  ====================================================
 
-The macros' stated power (30.26 mW at 833 ps) is the same in both, so their
-Liberty power fell from 73.0 to 22.4 mW.
+Inputs are tied low, outputs are open, and the flop's clock is tied low, so
+the spares draw only leakage. They count in power, IR drop and the SLVT
+share, and they are in the hand-off netlist. The spare flops are off the
+scan chains.
 
-Release 2.2: power and drop at full rate
-----------------------------------------
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
 
-Release 2.2 is a new layout of the 2.1 RTL. Its grid is fixed for the drop
-at full rate, and every 2.1 target stands. Ports, outline and pin places are
-those of 2.0 and 2.1.
+A later change that fits the spares is made in vias V1 and up and in metal M2
+to M7, the block's signal layers, with every cell in place. The cell layers,
+M1 inside the cells and the M8 and M9 grid stay. At a 27 um grid no point of
+the standard-cell area lies more than about 20 um from a cluster (half the
+grid's diagonal), so a spare adds at most about 40 um of wire to a path. The
+tie wire of each input that is used is cut, and the new connections are
+routed like any net.
 
-In the window 2.1 draws 128.5 mW at 833 ps and its VSS drops 2.21% per
-rail at the result store, over the 2.2% aim, and its VDD 2.29% there under
-the checkerboard reading. The result store draws 33 mW at full rate (each
-of its four register files 6.6 mW in Liberty power, its clock running in
-every cycle of the window, and 1.70 mW stated), 44 um east of the nearest
-VSS bump column. About two thirds of the drop is the sideways spread on M8
-and M6, and one third the descent into the macros.
+A spare flop that is used joins ``clk`` on the ungated leaf nearest to it,
+never on a leaf behind a clock gate, since a gated leaf takes no edge in the
+cycles in which the gate is closed. Its clock arrival is then that of the
+leaf's registers. If it reads or drives a port, that leaf must be one whose
+registers already lie in the port window. The flop stays off the chains
+unless the change also rewires a chain gap to it.
 
-=====================  ===========  =============  ====================================
-layer                  width (um)   pitch (um)     change from 2.1
-=====================  ===========  =============  ====================================
-M6, VSS straps         0.64         2.16           was 0.416, the widest the deck
-                                                   allows (M6.W.2)
-M5 over result store   0.408        1.08           was 2.16, twice the straps for the
-                                                   descent into the macros
-=====================  ===========  =============  ====================================
+RTL freeze
+----------
 
-The VDD straps on M6 stay at 0.416 um, so M6 gives 0.22 um more of every
-2.16 um to supply. The grid estimate with the window's instance powers gave
-1.97% on VSS per rail and 2.14% on VDD under the checkerboard reading
-(r22).
+The RTL was frozen at commit ``0ccebe4``, after the held first beats that
+multi-beat traffic needed, and the reports of the first whole layout asked
+for no further RTL change. Since freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
-The ECO stage on the routed layout gained a step for the clock tree. The
-tree is built on estimated wires, and on one layout two header write-queue
-subtrees, each a clock gate's long net to small buffers, came out of
-routing 84 ps after the earliest clock pin. A leaf whose registers arrive
-later than 72 ps after the earliest clock pin now takes BUFx12, as does the
-buffer that drives it, and hold is then repaired again in the functional
-mode to 9 ps. The release layout needs neither.
+The outline joins the limits at freeze as a goal on the die area, 33,700 to
+33,850 um2. At 54% starting utilization the placed cell and macro area gave
+33,775 um2 of die. The first layouts gave the 3:2 shape to the core and added
+the margin around it, which left the die at 1.487 to 1 (150.714 um by
+224.100 um). The die itself is now 3:2 at that area, 150.120 um by
+225.180 um (33,804 um2), and the floorplan settings carry it as numbers.
 
-
-Figures of 2.2
-~~~~~~~~~~~~~~
-
-From the whole sign-off runs and checkerboard runs of the 2.2 layout (run
-record r23), all in the window, against 2.1 in the window (r22):
-
-==================================  ====================  ====================
-figure                              2.1                   2.2
-==================================  ====================  ====================
-power at SS, 833 ps                 128.5 mW              128.6 mW
-power at SS, 943 ps                 114.2 mW              114.3 mW
-drop per rail, 833 ps (VDD, VSS)    1.65, 2.21%           1.64, 1.91%
-drop, checkerboard, 833 ps          2.29, 2.17%           2.26, 1.90%
-drop per rail, 943 ps               1.46, 1.96%           1.46, 1.70%
-drop, checkerboard, 943 ps          2.03, 1.93%           2.01, 1.69%
-setup at SS, hold at FF (833 ps)    +25.8, +7.7 ps        +28.5, +8.05 ps
-hold, SLVT and placed cells         9,346, 4,046, 74,574  9,587, 3,613, 74,512
-clk insertion, skew at SS           285.3, 61.8 ps        284.7, 68.0 ps
-port skew at 833 ps                 17.9 ps               20.9 ps
-==================================  ====================  ====================
-
-2.0 draws 147.2 mW in the window at 833 ps, so 2.2 draws 87% of it, within
-the release's target of 95%.
+``STEPS`` was set from the first synthesis (Area and outline) against the
+plan's 52,000 cells. The held beats and deeper write queues
+added about 5,800 cells later, so 3 would now lie nearer the plan. We keep 4,
+since a step fewer would put a quarter fewer headers in each pass and raise
+the re-entry rate that the throughput goal rests on.

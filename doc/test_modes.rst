@@ -15,8 +15,8 @@ forces every clock gate open.
 The test-mode register is a kit flop with only an inverted output, so each
 mode file sets its case value on that pin inverted, and ``make constraints``
 checks the value that reaches the two bypasses. Up to release 1.2 the value
-was set as if the pin carried test mode itself, which the specification's
-2.0 section discusses.
+was set as if the pin carried test mode itself, which the release notes
+discuss (Tirano-PRS releases, section Release 2.0).
 
 Modes
 -----
