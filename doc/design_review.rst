@@ -472,9 +472,9 @@ and the recorded figures of every release.
        off at a drop that 1.2 fails, and ``make release-1.2`` and ``make
        release-2.0`` print SIGNOFF PASS from their trees' whole-run figures.
      - misleads the chip
-     - 1.0, 1.1 and 1.2 are all measured in the window at 943 ps. The README
-       says that those targets judge the drop over the whole run, and the
-       windowed table replaces the old IR reports for supply planning.
+     - 1.0, 1.1 and 1.2 are all measured in the window at 943 ps. The release
+       notes say that those targets judge the drop over the whole run, and
+       the windowed table replaces the old IR reports for supply planning.
      - windowed ``power,ir`` runs of every released layout (r22)
    * - W4
      - The draft also unlocked the graph package. Since 2.1 a step whose
@@ -483,8 +483,8 @@ and the recorded figures of every release.
        22% of passes, and the windowed power falls.
      - weakens a check
      - Only the bench file leaves the lock. The graph package, model,
-       enable checker and ``tb/pending`` stay locked, and the bench's whole
-       diff is listed in the run record.
+       enable checker and ``tb/pending`` stay locked, and the run record
+       gives the command that prints the bench's whole diff.
      - lock check; r22
    * - W5
      - At 833 ps the workload's mix of 1.78 passes a packet gives 674 Mpps

@@ -446,7 +446,7 @@ Release 2.2
 
 Only the bench file left the lock for 2.2, and only for three changes. The
 model, the graph package, the enable checker and ``tb/pending`` stayed
-locked. The bench's whole diff is listed in run record r22.
+locked. Run record r22 gives the command that prints the bench's whole diff.
 
 - The workload run prints ``FIGURE power_from_ns`` and ``FIGURE
   power_to_ns``, the times of the accepts of packets 200 and 1200, which

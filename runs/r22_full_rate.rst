@@ -16,8 +16,8 @@ The window
 Both locked limits files now set ``[power] from_ns = "power_from_ns"`` and
 ``to_ns = "power_to_ns"``. The bench's workload run prints those figures:
 the accept times of packets 200 and 1200, the same events as its throughput
-window. Only the bench file left the lock, and its whole diff is listed at
-the end (commit ``78c3826``). It adds:
+window. Only the bench file left the lock, in commit ``78c3826`` (Bench diff
+below). It adds:
 
 - the two window lines, from a time stamp taken with each accept;
 - ``+mix=two_pass``, under which every workload packet takes two passes,
@@ -265,272 +265,22 @@ Not run or not judged here
 Bench diff
 ----------
 
-``git diff ac0dd01 78c3826 -- tb/tb_tirano_prs.sv``, written into this
-record by that command:
+The bench changed in one commit, ``78c3826``. The commit before it that
+touched the file is ``049c61c`` (``git log -- tb/tb_tirano_prs.sv``), so
+this prints the whole diff, 186 lines added and 3 removed::
 
-.. code-block:: diff
+    git diff 049c61c 78c3826 -- tb/tb_tirano_prs.sv
 
-    diff --git a/tb/tb_tirano_prs.sv b/tb/tb_tirano_prs.sv
-    index aad64ba..af52b87 100644
-    --- a/tb/tb_tirano_prs.sv
-    +++ b/tb/tb_tirano_prs.sv
-    @@ -182,7 +182,9 @@ module tb_tirano_prs;
-       int           stall_first_beat = 0;             // in_valid without in_ready, by position
-       int           stall_later_beat = 0;
-       int           accept_cycle_of [int];
-    +  realtime      accept_time_of [int];
-       int           passes_of [int];
-    +  logic [255:0] open_result [int];              // results judged by their run, not against the model
-       event_register event_model = new();
-
-       // Traffic settings, changed by the runs
-    @@ -203,6 +205,7 @@ module tb_tirano_prs;
-       int           late_beat = 0;                      // beat (from 0) held back in every packet, 0 for none
-       int           late_cycles = 0;                    // cycles it is held back
-       int           ready_percent = 100;
-    +  bit           two_pass_mix = 1'b0;               // +mix=two_pass
-       int           orphan_percent = 0;
-       bit           noisy_fields = 1'b0;
-       bit           allow_spare = 1'b0;
-    @@ -252,7 +255,8 @@ module tb_tirano_prs;
-       endfunction
-
-       // WORKLOAD PATTERN
-    -  // 11 one-pass and 39 two-pass packets in every 50, spread evenly
-    +  // 11 one-pass and 39 two-pass packets in every 50, spread evenly, or two
-    +  // passes for every packet with +mix=two_pass
-       function automatic bit workload_one_pass(int index);
-         int position;
-         position = index % 50;
-    @@ -266,7 +270,7 @@ module tb_tirano_prs;
-         tx_packet_t    packet;
-         bit            single;
-
-    -    single = workload_one_pass(packets_made);
-    +    single = !two_pass_mix && workload_one_pass(packets_made);
-         image = packet_builder::build_stack(single ? one_pass[packet_builder::random_below(4)] : two_pass[packet_builder::random_below(2)]);
-         packet_builder::pad_to(image, 64);
-         packet = make_packet(image, 64);
-    @@ -398,7 +402,9 @@ module tb_tirano_prs;
-         entry = expected[int'(tag)];
-         expected.delete(int'(tag));
-         latency = cycle - entry.accept_cycle;
-    -    if (data !== entry.outcome.result) begin
-    +    if (open_result.exists(entry.index)) begin
-    +      open_result[entry.index] = data;
-    +    end else if (data !== entry.outcome.result) begin
-           fail($sformatf("tag %h packet %0d (%0d bytes, %0d beats, accepted at %0d): result %h, expected %h",
-                          tag, entry.index, entry.length, entry.beats, entry.accept_cycle, data, entry.outcome.result));
-           $display("  got      reason %0d layers %0d passes %0d flags %b", data[255:253], data[252:248],
-    @@ -428,6 +434,7 @@ module tb_tirano_prs;
-           expected[int'(current.tag)] = '{outcome: current.outcome, accept_cycle: cycle, index: current.index,
-                                           length: current.length, beats: current.beats};
-           accept_cycle_of[current.index] = cycle;
-    +      accept_time_of[current.index] = $realtime;
-           passes_of[current.index] = int'(current.outcome.passes);
-           packets_accepted++;
-           if (expected.size() > max_in_flight)
-    @@ -1180,6 +1187,14 @@ module tb_tirano_prs;
-         int     window_cycles;
-         real    passes_per_kcycle;
-         real    packet_mpps;
-    +    string  mix;
-    +
-    +    if ($value$plusargs("mix=%s", mix)) begin
-    +      if (mix != "two_pass")
-    +        fail($sformatf("unknown mix %s", mix));
-    +      two_pass_mix = mix == "two_pass";
-    +      note($sformatf("mix %s", mix));
-    +    end
-
-         bring_up(TRAFFIC_WORKLOAD);
-         ready_mode = READY_ALWAYS;
-    @@ -1196,6 +1211,10 @@ module tb_tirano_prs;
-         note($sformatf("%0d packets, %0d passes in %0d cycles", WINDOW_PACKETS, passes, window_cycles));
-         $display("FIGURE passes_per_kcycle %0.1f", passes_per_kcycle);
-         $display("FIGURE packet_mpps %0.1f", packet_mpps);
-    +
-    +    // Power window over the same two accepts
-    +    $display("FIGURE power_from_ns %0.3f", accept_time_of[WARMUP]);
-    +    $display("FIGURE power_to_ns %0.3f", accept_time_of[WARMUP + WINDOW_PACKETS]);
-         if ($rtoi(passes_per_kcycle * 10.0 + 0.5) < 10000)
-           fail($sformatf("passes_per_kcycle %0.1f is below 1000", passes_per_kcycle));
-       endtask
-    @@ -1453,6 +1472,167 @@ module tb_tirano_prs;
-           fail("no EVENTS read returned BACKPRESSURE");
-       endtask
-
-    +  // STATE WRITE ACROSS A PASS END
-    +  // A probe is one beat: Ethernet, then SWEPT headers of 4 bytes at 14 to 30,
-    +  // the last of which selects TAIL at 34. The old SWEPT entry takes its select
-    +  // field 46 bytes on, so the header at 18 misses the first window in step 3
-    +  // and reads past the 64 bytes in the next pass. The new entry takes it 2
-    +  // bytes on. A write reaches every step's copy in one cycle, and step k of a
-    +  // pass granted in cycle g reads in g + 3k, so each outcome bounds the cycle
-    +  // of the write:
-    +  //
-    +  //   outcome                                   write cycle
-    +  //   step 2 new, 2 passes                      g + 6 or before
-    +  //   step 2 old and step 3 new, 2 passes       g + 7 to g + 9
-    +  //   step 3 old, 3 passes or DATA_END          g + 10 or after
-    +  //
-    +  // The probes of a round are granted one a cycle and must agree on one
-    +  // cycle. A step 4 that parses after step 3 has ended the pass shows as the
-    +  // second outcome for a write in g + 10 to g + 12, which the step 2 reads
-    +  // of the probes granted 3 to 5 cycles later contradict.
-    +  localparam logic [4:0]  S_SWEPT       = 5'd24;
-    +  localparam logic [4:0]  S_SWEPT_OLD   = 5'd25;   // the model's copy of the old entry
-    +  localparam int          T_SWEPT_IN    = 24;
-    +  localparam int          T_SWEPT_OUT   = 25;
-    +  localparam logic [15:0] ET_SWEPT      = 16'h9100;
-    +  localparam logic [15:0] SWEPT_END     = 16'h7e7e;
-    +  localparam int          SWEEP_PROBES  = 15;
-    +  localparam int          STEP2_READ    = 6;       // cycles after the grant
-    +  localparam int          STEP3_READ    = 9;
-    +  localparam int          FIRST_REENTRY = 16;      // cycles after the first probe's grant
-    +
-    +  function automatic logic [45:0] swept_entry(bit fits);
-    +    return state_entry(fits ? 7'd101 : 7'd100, 4, 0, 0, 0, fits ? 2 : 46, S_SWEPT, 1'b1, 1'b0, 4'b0000);
-    +  endfunction
-    +
-    +  function automatic packet_image_t sweep_image();
-    +    packet_image_t image;
-    +    image = '0;
-    +    packet_builder::put_eth(image, ET_SWEPT);
-    +    image.data[8*32 +: 16] = {SWEPT_END[7:0], SWEPT_END[15:8]};
-    +    return image;
-    +  endfunction
-    +
-    +  task automatic state_write_sweep(int rounds);
-    +    packet_image_t image;
-    +    parse_graph_t  graph;
-    +    logic [255:0]  outcomes [4];
-    +    int            seen [4] = '{0, 0, 0, 0};
-    +    logic [45:0]   entry;
-    +    tx_packet_t    probe;
-    +    int            placed;
-    +
-    +    write_trans(T_SWEPT_OUT, trans_entry(S_SWEPT, 5'b11111, SWEPT_END, 16'hffff, S_TAIL));
-    +    write_state(S_SWEPT, swept_entry(1'b0));
-    +    write_trans(T_SWEPT_IN, trans_entry(S_ETH, 5'b11111, ET_SWEPT, 16'hffff, S_SWEPT));
-    +
-    +    // Outcomes by the read that first sees the new entry
-    +    image = sweep_image();
-    +    graph = current_graph;
-    +    outcomes[3] = parse_model::parse_packet(graph.states, graph.transitions, image.data, 64).result;
-    +    graph.states[S_SWEPT] = swept_entry(1'b1);
-    +    outcomes[0] = parse_model::parse_packet(graph.states, graph.transitions, image.data, 64).result;
-    +    graph.states[S_SWEPT_OLD] = swept_entry(1'b0);
-    +    graph.transitions[T_SWEPT_IN] = trans_entry(S_ETH, 5'b11111, ET_SWEPT, 16'hffff, S_SWEPT_OLD);
-    +    outcomes[1] = parse_model::parse_packet(graph.states, graph.transitions, image.data, 64).result;
-    +    outcomes[2] = outcomes[1];
-    +    outcomes[2][247:244] = 4'd2;
-    +    if (outcomes[0][255:253] != REASON_ACCEPT || outcomes[0][247:244] != 4'd1 || outcomes[1][247:244] != 4'd1
-    +        || outcomes[1] == outcomes[0] || outcomes[3][255:253] != REASON_DATA_END)
-    +      fail("sweep probes do not parse as planned");
-    +
-    +    placed = 0;
-    +    for (int round = 0; round < rounds; round++) begin
-    +      int indices [$];
-    +      bit taken [int];
-    +      int first_grant;
-    +      int earliest;
-    +      int latest;
-    +      bit telling;
-    +
-    +      if (round > 0)
-    +        write_state(S_SWEPT, swept_entry(1'b0));
-    +      entry = swept_entry(1'b1);
-    +      fork
-    +        begin
-    +          reg_write(A_STATE + 12'(8 * S_SWEPT), entry[31:0]);
-    +          reg_write(A_STATE + 12'(8 * S_SWEPT + 4), {18'd0, entry[45:32]});
-    +        end
-    +        // One cycle later against the write in each round
-    +        begin
-    +          wait (psel === 1'b1);
-    +          wait_cycles(round);
-    +          repeat (SWEEP_PROBES) begin
-    +            probe = make_packet(sweep_image(), 64);
-    +            indices.push_back(probe.index);
-    +            open_result[probe.index] = 'x;
-    +            send_queue.push_back(probe);
-    +          end
-    +        end
-    +      join
-    +      current_graph.states[S_SWEPT] = entry;
-    +      wait_drain();
-    +
-    +      // Bounds on the write cycle
-    +      earliest = -1000000;
-    +      latest = 1000000;
-    +      first_grant = accept_cycle_of[indices[0]];
-    +      foreach (indices[position]) begin
-    +        int index;
-    +        int at;
-    +        int kind;
-    +
-    +        index = indices[position];
-    +        at = accept_cycle_of[index];
-    +        kind = -1;
-    +        foreach (outcomes[outcome])
-    +          if (open_result[index] === outcomes[outcome])
-    +            kind = outcome;
-    +        if (kind < 0) begin
-    +          fail($sformatf("sweep probe %0d gave %h, none of its four outcomes", index, open_result[index]));
-    +          continue;
-    +        end
-    +        seen[kind]++;
-    +        open_result.delete(index);
-    +
-    +        // A first beat that meets a re-entry is held, so its grant is not known
-    +        if (at - first_grant >= FIRST_REENTRY)
-    +          continue;
-    +        taken[at] = 1'b1;
-    +        if (kind == 0 && at + STEP2_READ < latest)
-    +          latest = at + STEP2_READ;
-    +        if (kind == 1 && at + STEP3_READ < latest)
-    +          latest = at + STEP3_READ;
-    +        if (kind == 1 && at + STEP2_READ + 1 > earliest)
-    +          earliest = at + STEP2_READ + 1;
-    +        if (kind >= 2 && at + STEP3_READ + 1 > earliest)
-    +          earliest = at + STEP3_READ + 1;
-    +      end
-    +
-    +      // A round tells when it has a probe whose step 3 read came 1 to 3
-    +      // cycles before the write, and a later one whose step 2 read came
-    +      // at or after that
-    +      telling = 1'b0;
-    +      if (earliest > latest)
-    +        fail($sformatf("sweep round %0d: probes put the state write after cycle %0d and at or before cycle %0d",
-    +                       round, earliest - 1, latest));
-    +      else if (earliest == latest)
-    +        for (int early = earliest - STEP3_READ - 3; early < earliest - STEP3_READ; early++)
-    +          for (int late = early + STEP3_READ - STEP2_READ; late < earliest - STEP2_READ; late++)
-    +            if (taken.exists(early) && taken.exists(late))
-    +              telling = 1'b1;
-    +      if (telling)
-    +        placed++;
-    +    end
-    +
-    +    note($sformatf("state write sweep: %0d of %0d rounds place the write 1 to 3 cycles after a step 3 read; outcomes %0d new, %0d mixed, %0d in 3 passes, %0d old",
-    +                   placed, rounds, seen[0], seen[1], seen[2], seen[3]));
-    +    if (placed < 3)
-    +      fail($sformatf("%0d of %0d sweep rounds placed the state write just after a step 3 read, fewer than 3",
-    +                     placed, rounds));
-    +    write_trans(T_SWEPT_IN, {1'b0, current_graph.transitions[T_SWEPT_IN][46:0]});
-    +  endtask
-    +
-       task automatic run_tables();
-         int          live_states [9] = '{S_ETH, S_VLAN, S_MPLS, S_CW, S_IPV4, S_TCP, S_UDP, S_IPV6, S_HOPOPT};
-         int          deep_states [4] = '{S_MPLS, S_IPV4, S_MPLS, S_ROUTING};
-    @@ -1556,6 +1736,9 @@ module tb_tirano_prs;
-         check_state(S_ETH);
-         wait_drain();
-
-    +    // State writes that land between the reads of a pass's last steps
-    +    state_write_sweep(24);
-    +
-         // EVENTS while stopped. A write neither clears nor sets a bit.
-         reg_write(A_CONTROL, 32'd1);
-         expect_stopped = 1'b1;
+- Window lines. Each accept also stores its time (``accept_time_of``), and
+  the workload run prints ``FIGURE power_from_ns`` and ``FIGURE
+  power_to_ns``, the accept times of packets ``WARMUP`` and ``WARMUP +
+  WINDOW_PACKETS`` (200 and 1200), after its throughput figures.
+- ``+mix=two_pass``. The workload task reads the option and sets
+  ``two_pass_mix``, which makes every packet take the two-pass pattern. Any
+  other value of ``mix`` fails the run.
+- State-write sweep. ``run_tables`` calls ``state_write_sweep(24)`` before
+  its EVENTS checks while stopped. Each of the 24 rounds sends 15 one-beat
+  probes while state entry 24 is rewritten, and the run fails if fewer than
+  3 rounds place the write 1 to 3 cycles after a step 3 read. The probes' results
+  are kept apart in ``open_result`` and judged against the sweep's four
+  outcomes rather than the model's one result.
