@@ -206,8 +206,8 @@ checkerboard, VSS  2.25% (14.2 mV)             2.25% (14.2 mV)
 The worst VSS point is the result store at the east edge (143.78, 97.44).
 Both meet 2.4%; VSS misses the specification's 2.1% aim by 0.2 points, as it
 did at 1.0 once power moved to SS (run out2 read 1.88% at TT). The ECO left
-the grid as it was, and the specification names the stronger grid for the
-next full layout. The spares and new cells added 0.01 mW.
+the grid as it was, and the release notes (section Release 1.1, "Spares and
+grid") name the stronger grid for the next full layout. The spares and new cells added 0.01 mW.
 
 Hand-off parasitics
 -------------------

@@ -74,8 +74,8 @@ than the RTL and the netlist edits.
 
 ``eco/eco2.tcl`` works on the 1.1 database that make rebuilds. The frozen
 check lists every instance by name, master, place and orientation for
-``base_layers``, so a used spare must keep its name; the specification maps
-the two spare flops to the RTL's registers. The script takes spares by
+``base_layers``, so a used spare must keep its name. The release notes
+(section Release 1.2) map the two spare flops to the RTL's registers. The script takes spares by
 name, cuts the tie of each input that it uses, and connects the new nets. Every net whose pins changed loses its wires and is routed again
 by the incremental global router and the detailed router, on M2 to M7. No
 cell is placed, moved or sized, and fill stays. The first try of the script
@@ -133,7 +133,7 @@ the scan data net of one chain gap and two scan-enable copies. The reason
 stands in the configuration.
 
 Spares used: 21 cells in clusters 24, 25, 21, 16, 7 and 2 (table in the
-specification, "Release 1.2 by a metal-only ECO"). 641 spare gates and 31
+release notes, section Release 1.2, "Spares used and left"). 641 spare gates and 31
 spare flops remain.
 
 Hand-off
