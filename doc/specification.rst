@@ -759,8 +759,17 @@ out of routing 84 ps after the earliest clock pin (r22). The ECO stage on
 the routed layout therefore gives BUFx12 to a leaf whose registers arrive
 later than 72 ps after the earliest clock pin, 8 ps inside the skew limit,
 and to the buffer that drives it. Hold is then repaired again in the
-functional mode to 9 ps. That second repair pads about 1,100 ends beyond its
-margin (r22), so it runs only after a leaf was upsized.
+functional mode to 9 ps, only after a leaf was upsized. That second repair
+buffers only the ends under its margin. By default the layout tool's routed
+repair also pads ends that meet its margin narrowly, which took 1,204
+buffers for one end under 9 ps on the 2.2 layout, and one buffer with the
+padding off (r24). ``make eco-hold-forced`` runs it on the current layout
+whatever the ECO did, in a folder of its own, and judges the result by the
+cell counts and sign-off timing.
+
+The routing stage's own repair keeps the default padding. It adds about
+1,600 buffers where some two dozen ends miss its 5 ps margin, and that
+padding is what sign-off reads as hold above the margin (+8.05 ps at FF).
 
 Hold plan
 ~~~~~~~~~

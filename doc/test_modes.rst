@@ -244,7 +244,10 @@ At 2.1 five more flops carry the still-parsing bits, and chains 0 to 4
 hold 1142 flops and chains 5 to 15 hold 1143, so ``scan_out`` is inverted
 against ``scan_in`` on chains 5 to 15. Chain 15 still has ``clk`` flops at
 positions 0 to 972, the lockup latch, and the 170 ``pclk`` flops at 973 to
-1142, ending at ``u_apb_regs.trans_low[4]``. Once the clock tree is built,
+1142, ending at ``u_apb_regs.trans_low[4]``. From 2.3 the stitching ends
+chain 15 on that register whatever the placement (``scan_tail`` in the flow
+settings), since the sign-off configuration names it as the source of
+``scan_out[15]``. Once the clock tree is built,
 each run of 32 neighbouring ``clk`` flops in a chain is regrouped by clock
 leaf, so the order follows the placement by band and the clock leaves
 within a run. Chain ends and the flops around the lockup latch keep their

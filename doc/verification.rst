@@ -494,6 +494,64 @@ Weak points of the sweep:
 - The bench's ``packet_mpps`` figure uses the 1.06 GHz clock whatever the
   run's period, so at 833 ps it reads 595.5 where the rate is 674 Mpps.
 
+Release 2.3
+-----------
+
+The bench file stayed out of the lock for 2.3 and changed in two places.
+The model, the graph package, the enable checker and ``tb/pending`` stayed
+locked, and the bench keeps its twelve runs. ``git diff e6f8b7d 876c6b6 --
+tb/tb_tirano_prs.sv`` prints the whole diff.
+
+- ``FIGURE packet_mpps`` counts at the run's own clock, rounded to 10 MHz
+  so that the grades read as 1.06 and 1.20 GHz. The workload reads 674.2
+  Mpps at 833 ps and 595.5 at 943 ps (674.4 and 595.8 without the
+  rounding).
+- The state-write sweep of ``+test=tables`` gets 24 more rounds, aimed at
+  a pass that ends in step 2. Two kinds of probe alternate, one a cycle. A
+  near probe meets the swept state entry first in step 2, and a VLAN probe
+  (a VLAN header first) meets it in step 3. The old entry's select field
+  misses the first window at bytes 14 and 18, and the new entry fits. The
+  rules and bounds are those of the step 3 sweep. For these rounds the
+  bench sets ``T_SWEPT_IN`` again and uses transition entry 26 (VLAN and
+  0x9100 to the swept state), and clears both afterwards. The run fails if
+  fewer than 3 rounds place the write between a near probe's step 2 and
+  step 3 reads (12 of 24 do at 943 ps, 13 at 833 ps).
+
+Under step 2's ``out_pass_end`` held at 0 a near probe whose step 2 read
+missed parses in step 3 instead, which alone looks like a write 3 cycles
+earlier. The VLAN probes' own step 3 reads contradict that cycle, and the
+round fails. On a copy of the RTL with that one change (in ``g_step[1]``
+alone, not kept) ``+test=tables`` stops with 14 errors at 943 ps and 15 at
+833 ps, such as::
+
+    ERROR cycle 20907: step 2 sweep round 2: probes put the state write after cycle 20862 and at or before cycle 20860
+
+The step 3 rounds pass on that copy. On the RTL, ``tables`` and
+``workload`` pass at both periods in the simulator, and the sign-off
+``bench`` check passes in its own build.
+
+The written-half-line reset in ``prs_ingress`` still survives, and no test
+at the ports can catch it. The argument under "The survivor of both
+benches" holds, with one correction: the written bits also reach
+``drained_next`` in ``prs_ingress``, and through it the arbiter's free
+list. With a slot's length at 0 and its complete bit at 1 that term needs
+no half-line written, so the same masking covers it. A test of a core reset
+with a deep packet half received, followed by four stalled deep packets
+that take the freed slots at once, passed on the RTL and on a copy with
+the mutant. It was not kept, since it would have been a thirteenth run and
+told the mutant apart no better than the others.
+
+Weak points of the new rounds:
+
+- They rest on the same cycle plan and APB handshake as the step 3 sweep.
+- About half of them place the write (12 and 13 of 24), against a floor
+  of 3.
+- The extra probes shift the random stream of the rest of the ``tables``
+  run. It passes at both periods.
+- The sign-off build of the bench (Verilator) ran the new rounds once, in
+  the ``bench`` check. The other nine runs and the two-pass mix were not
+  rerun in the simulator, since their code is unchanged.
+
 Checks of our own
 -----------------
 
@@ -517,7 +575,7 @@ gate duty                 cycles in which each of the 99 clock gates is         
                           the RTL (``make gate-duty``)
 ========================  ====================================================  ===============================
 
-The flow adds three checks of its own on the placed and the final layout:
+The flow adds checks of its own on the placed and the final layout:
 
 ========================  ====================================================  ===============================
 check                     what it does                                          seen to fail on
@@ -542,6 +600,9 @@ cell counts of 2.1        hold cells, SLVT cells and placed cells without       
                           76,000 (part of ``make targets-final``)
 scan output ECO           after the ECO stage, each ``scan_out``'s shift hold   a spare of -60 ps (six cells
                           at FF over the routed margin (``make eco``)           out, -46.4 ps)
+scan tail                 the last chain's tail in the stitching record         a stale name in the entry
+                          against the crossing entry of ``scan_out`` in the     (``trans_low[10]``)
+                          sign-off configuration (``make scan-tail``)
 layout breakdown          power by group and unit, cells by kind, hold chains   a DEF cut short
                           by class (``flow/breakdown.py``)
 pin places                the 1.2 DEF's pins written as the floorplan's         a pin placed other than N
