@@ -3,11 +3,13 @@ Integration notes
 
 Tirano-PRS is delivered as one flat hardened block, ``tirano_prs``, for
 placement between a port's packet buffer (west) and its match-action stage
-(east). The current release is 2.2, one layout that the chip can clock at
-833 ps (1.2 GHz) or at the requirements' 943 ps (1.06 GHz). Ports, pins,
-pin order, outline and every constraint file are those of 2.0 and 2.1, so
-2.2 takes the place of either at both grades. The release notes (Tirano-PRS
-releases) give what each release changed for the top.
+(east). The current release is 2.3, one layout that the chip can clock at
+833 ps (1.2 GHz) or at the requirements' 943 ps (1.06 GHz). It keeps the
+layout of 2.2 (final DEF ``b4720616c0b8``), so its hand-off describes
+the same block as 2.2's. Ports, pins, pin order, outline and every constraint file are
+those of 2.0 to 2.2, so 2.3 takes the place of any of them at both grades.
+The release notes (Tirano-PRS releases) give what each release changed for
+the top.
 
 Hand-off
 --------
@@ -112,7 +114,8 @@ constraints without driving cells, since a driving cell on the clock port
 would be counted into every arc. The timing reports use the signed-off
 constraints as they are, with a BUFx4 on every input. All times are in ps.
 
-The hand-off of 2.2 was built from the runs of r23. At 833 ps 15 of 16
+The hand-off of 2.3 was built from the runs of r25, and every figure
+equals 2.2's of r23. At 833 ps 15 of 16
 timing figures agree with ``tirano_prs_1200`` within 1 ps. The other is the
 shift mode's hold at FF, set in the hand-off by the output hold at
 ``scan_out[15]`` (+3.7 ps against sign-off's +24.0 ps). At 943 ps 10 of 16
@@ -129,7 +132,7 @@ files, counting logic cells and macros as the run does, and check that their
 worst point gives the run's own figure. The drop is computed at the slow
 corner's 0.63 V, where the specification states its targets. Each report
 names its window, at 833 ps 3,439.87 to 4,922.61 ns of the run's
-5,037.57 ns (r23).
+5,037.57 ns (r25).
 
 The macros' views are the kit's typical-only views, so every figure that
 rests on them is an estimate. The mode constraints refer the port budgets to
@@ -201,10 +204,10 @@ APB hold at the top
 
 Sign-off has the APB inputs change at the mean ``pclk`` arrival at the
 block's registers (minimum input delay 0), and the flow repairs every APB
-and TAP input to 12 ps of hold or more. In release 2.2 that arrival is
+and TAP input to 12 ps of hold or more. In release 2.3 that arrival is
 32.6 ps after ``pclk`` reaches the block's ``pclk`` pin at FF. The worst APB
 input is ``pwdata[13]`` with 19.7 ps of hold at FF (the hand-off's
-fast-corner reports on sign-off's parasitics, r23), so it needs the input
+fast-corner reports on sign-off's parasitics, r25), so it needs the input
 to change no earlier than 12.9 ps after ``pclk`` at the pin. Flat timing at
 a top reads hold inside a block 4 to 6 ps worse than the block alone, and we
 keep 6 ps for that. The top must provide the following on ``paddr``,
@@ -221,7 +224,7 @@ minimum input delay   18.9 ps  from ``pclk`` rising at the block's ``pclk`` pin 
 
 ``tdi`` has 21.3 ps of hold at FF against a ``tck`` mean arrival of
 35.4 ps, so it needs 20.1 ps of minimum input delay from ``tck`` at the
-pin, and ``tms`` (26.0 ps) needs 15.4 ps (r23). A top that launches them
+pin, and ``tms`` (26.0 ps) needs 15.4 ps (r25). A top that launches them
 from the falling edge of ``tck``, as IEEE 1149.1 does, gives them half a
 ``tck`` period.
 
@@ -242,8 +245,8 @@ Power
   (section Standing at full rate). 1.0 to 1.2 do not meet 2.4% at full
   rate, nor does 2.0 at 833 ps.
 
-For supply planning, 2.2 at SS (0.63 V, 100 C), with the macros counted as
-sign-off counts them, from the whole runs and checkerboard runs of r23:
+For supply planning, 2.3 at SS (0.63 V, 100 C), with the macros counted as
+sign-off counts them, from the whole runs and checkerboard runs of r25:
 
 ==========  ==========  ===================  ======================
 grade       power       drop per rail        drop, checkerboard
