@@ -1,12 +1,12 @@
 Tirano-PRS releases
 ===================
 
-Tirano-PRS has had six releases of its one flat level, ``tirano_prs``.
+Tirano-PRS has had seven releases of its one flat level, ``tirano_prs``.
 Release 1.0 is the first layout, signed off at the requirements' 943 ps
 (1.06 GHz). Releases 1.1 and 1.2 change it by ECO on the routed layout. From
 2.0 each release is a new layout signed off at two grades, 833 ps (1.2 GHz)
 and 943 ps, and from 2.2 power and drop are those of the full-rate workload.
-Release 2.2 is the current release.
+Release 2.3 is the current release.
 
 An older release is rebuilt from its own commit by the targets of
 ``flow/releases.mk``. Each exports the commit with ``git archive`` into the
@@ -31,13 +31,16 @@ same times (r22).
 Power is at SS in mW. Drop is the worst point of each rail in percent of
 0.63 V at SS, VDD / VSS. The whole-run figures are those recorded at each
 release (r11 for 1.0 and 1.1, r12, r17, r21), and 2.0's at 943 ps come from
-``make release-2.0``. The window figures are r22's, and 2.2's are r23's.
+``make release-2.0``. The window figures are r22's, 2.2's are r23's and
+2.3's r25's.
 Bold marks a reading over 2.4%.
 
 =======  ======  ============  ======  ============  ===============  =============  ===============  ============
 release  grade   power,        power,  per rail,     per rail,        checkerboard,  checkerboard,    meets 2.4%
                  whole run     window  whole run     window           whole run      window           at full rate
 =======  ======  ============  ======  ============  ===============  =============  ===============  ============
+2.3      833 ps  not measured  128.6   not measured  1.64 / 1.91      not measured   2.26 / 1.90      yes
+2.3      943 ps  not measured  114.3   not measured  1.46 / 1.70      not measured   2.01 / 1.69      yes
 2.2      833 ps  not measured  128.6   not measured  1.64 / 1.91      not measured   2.26 / 1.90      yes
 2.2      943 ps  not measured  114.3   not measured  1.46 / 1.70      not measured   2.01 / 1.69      yes
 2.1      833 ps  70.4          128.5   0.76 / 1.09   1.65 / 2.21      1.16 / 1.06    2.29 / 2.17      yes
@@ -53,6 +56,74 @@ This table replaces the hand-off IR reports of 1.0 to 2.1 for supply
 planning. ``make release-1.2`` and ``make release-2.0`` still judge the
 drop over the whole run, as those trees did, so their SIGNOFF PASS does not
 cover full rate. 1.0 to 1.2, and 2.0 at 833 ps, stay as released.
+
+Release 2.3
+-----------
+
+Release 2.3 keeps the layout of 2.2 (final DEF hash ``b4720616c0b8``) and
+changes the flow, the bench and the documents around it. No unit, memory,
+clock, mode, port or pin changes, and every 2.0 to 2.2 target stands. It is
+released from commit ``f9127dc``, and ``make signoff`` there rebuilds
+and signs it off. Since the layout did not change, no target rebuilds 2.2
+on its own: its commit ``0ed50bc`` gives the same final DEF.
+
+What changed
+~~~~~~~~~~~~
+
+- **ECO hold repair.** The ECO's second hold repair, run only after a clock
+  leaf is upsized, buffers only the ends under its margin. By default the
+  layout tool's repair also pads ends that meet the margin narrowly, which
+  took 1,204 buffers for one end under 9 ps when forced on this layout, and
+  1 with the padding off (r24). ``make eco-hold-forced`` forces it on the
+  current layout and judges it by the cell counts and sign-off timing.
+- **Layout tool steps.** The stage scripts reach the layout tool's own
+  commands and options through ``tools/layout.tcl``, and otherwise keep to
+  OpenROAD's.
+- **Chain 15's tail.** Stitching ends chain 15 on
+  ``u_apb_regs.trans_low[4]`` whatever the placement, so the crossing entry
+  of ``scan_out`` in the sign-off configuration holds, and ``make
+  scan-tail`` checks the stitching record against it.
+- **Loops on clock nets.** The three loops of r22 and r23 are not in this
+  layout. The wiring check reports no fault at any stage (r24).
+- **Bench.** ``packet_mpps`` counts at the run's own clock, and the
+  state-write sweep has rounds that catch step 2's ``out_pass_end`` held at
+  0. The written-half-line reset survives, since no test at the ports can
+  tell it apart (verification notes, section Release 2.3).
+- **Goals.** Power in the window at 833 ps is held to 129.9 mW (2.2's
+  128.6 mW and 1%), and clock insertion, skew and port skew have sign-off
+  goals of their own at 350, 80 and 41.7 ps.
+- **Documents.** The README is short, and this file holds the history.
+
+For the top, nothing changes: the hand-off files of 2.2 stand, renewed by
+the release's runs.
+
+Runs
+~~~~
+
+r24 found the cause of the ECO repair's padding, forced the repair on the
+layout and looked for the loops. r25 is the release. A clean clone of
+``f9127dc`` with an empty build folder ran ``make -j2 signoff
+SIGNOFF_FLAGS="--record -j 10"``, which rebuilt 1.0 to 1.2 with r12's
+hashes and gave final DEF ``b4720616c0b8`` again. ``tirano_prs_1200``
+passed with 29 checks and its 14 goals, ``tirano_prs`` with 28, both
+checkerboard readings and every own check (``make scan-tail`` among them)
+passed, and the release run in the same clone passed with 30 checks and
+the record check (22 of 22). Every figure equals 2.2's, so the Figures
+table of 2.2 stands for 2.3 as well, and ``runs/signoff.csv`` did not
+change. ``make release-2.0-def`` gave ``1e994536bc95``, ``make handoff``
+covered both grades, and CI passed 4 of 4 steps from a fresh clone in
+about 15 minutes. Nothing stands in ``signoff/pending``, and
+``tb/pending`` holds only the locked row.
+
+These were not clean or not checked:
+
+- The written-half-line reset survives the main bench, and no test at the
+  ports can tell it apart.
+- DRC is sampled. The whole runs and the release run draw the same 74
+  windows, and with DRC seeds 28 to 35 the 2.3 runs drew 245 of 368, or
+  269 with 2.2's runs of the same layout (r25).
+- Margins are 2.2's: the checkerboard drop at 833 ps 0.14 points under
+  2.4%, setup and hold 3.5 and 1.05 ps over their targets.
 
 Release 2.2
 -----------
@@ -161,8 +232,8 @@ These were not clean or not checked:
   windows in all, short of the aim that 2.1 also missed. Of the 130 never
   drawn, 78 lie in the four columns over the header macros, 18 over the
   result store and 16 on the south and north rows.
-- The router leaves three loops on clock nets, which it does not count as
-  violations (r22, r23).
+- The router was said to leave three loops on clock nets (r22, r23). Run
+  record r24 found no loop in this layout.
 - The checkerboard drop at 833 ps leaves 0.14 points under 2.4% (VDD at the
   state tables), and setup and hold are 3.5 and 1.05 ps over their targets
   (header write data, a scan link).

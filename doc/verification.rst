@@ -539,7 +539,11 @@ no half-line written, so the same masking covers it. A test of a core reset
 with a deep packet half received, followed by four stalled deep packets
 that take the freed slots at once, passed on the RTL and on a copy with
 the mutant. It was not kept, since it would have been a thirteenth run and
-told the mutant apart no better than the others.
+told the mutant apart no better than the others. Sign-off's own proof of
+the mutant (a miter of the design and the mutant from a start of zeros)
+gives up after 20 s of CPU. A run of the mutant check with ``patience``
+raised from 3 to 20 left that limit as it was, and the mutant stayed a
+survivor (r25).
 
 Weak points of the new rounds:
 

@@ -67,4 +67,8 @@ r23    0ed50bc     release      rel22        +28.5   0       +8.1    ..        0
 r24    1fe4825     route        2.3 layout   +24.0   0       +8.2    ..        0      20,333
 r24    1fe4825     ECO route    hold forced  +28.8   0       +9.9    ..        0      20,333
 r24    1fe4825     sign-off     forced       +28.5   0       +9.7    ..        ..     20,333
+r25    f9127dc     route        2.3 layout   +24.0   0       +8.2    ..        0      20,333
+r25    f9127dc     sign-off     833 ps       +28.5   0       +8.1    ..        0      20,333
+r25    f9127dc     sign-off     943 ps       +138.5  0       +8.1    ..        0      20,333
+r25    f9127dc     release      rel23        +28.5   0       +8.1    ..        0      20,333
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======

@@ -10,69 +10,74 @@ the packet's tag. The block is one flat hardened level, `tirano_prs`, in
 ASAP7, with 13 SRAM macros, full scan, March C- memory BIST and an IEEE
 1149.1 TAP. One layout is signed off at two grades, 1.2 GHz (833 ps) and
 the requirements' 1.06 GHz (943 ps), with power and IR drop taken at the
-full-rate workload. The current release is 2.2.
+full-rate workload. The current release is 2.3, which keeps the layout of
+2.2.
 
-![placed cells by unit, spare cells and the macros, release 2.2 layout](runs/layout.png)
+![placed cells by unit, spare cells and the macros, the layout of 2.2 and 2.3](runs/layout.png)
 
-Drawn from the final DEF of 2.2 (r23). Macros are a darker shade of their
-unit's colour and the 33 spare-cell clusters magenta. Logic cells take the
-unit of the registers they feed, so their colours are an estimate.
+Drawn from the final DEF of 2.2 (r23), which 2.3 keeps. Macros are a
+darker shade of their unit's colour and the 33 spare-cell clusters magenta.
+Logic cells take the unit of the registers they feed, so their colours are
+an estimate.
 
 Targets and results
 -------------------
 
-Release 2.2, final DEF `b4720616c0b8`. Runs are those of r23 unless a cell
-names another. `..` marks a figure of the one layout, shared by both grades.
+Release 2.3, final DEF `b4720616c0b8`, signed off at both grades from a
+clean clone of `f9127dc` with an empty build folder. Runs are those
+of r25 unless a cell names another. `..` marks a figure of the one layout,
+shared by both grades.
 
 | target | limit | 1.2 GHz, 833 ps | run | 1.06 GHz, 943 ps | run |
 |---|---|---|---|---|---|
-| power at SS, full-rate window | <= 139.9 mW at 833 ps (95% of 2.0's 147.2 mW, r22) | 128.6 mW | `tirano_prs_1200` | 114.3 mW | `tirano_prs` |
-| drop per rail, VDD / VSS, window | <= 2.2% at 833 ps, <= 2.4% | 1.64 / 1.91% | `tirano_prs_1200` | 1.46 / 1.70% | `tirano_prs` |
+| power at SS, full-rate window | <= 129.9 mW at 833 ps (2.2's 128.6 mW and 1%) | 128.6 mW | `tirano_prs_1200` | 114.3 mW | `tirano_prs` |
+| drop per rail, VDD / VSS, window | <= 2.2% at 833 ps, <= 2.4% at 943 ps | 1.64 / 1.91% | `tirano_prs_1200` | 1.46 / 1.70% | `tirano_prs` |
 | drop under the checkerboard reading, VDD / VSS | <= 2.4% | 2.26 / 1.90% | `checkerboard` | 2.01 / 1.69% | `checkerboard_1060` |
 | setup at SS | >= +25 ps at 833 ps | +28.5 ps | `tirano_prs_1200` | +138.5 ps | `tirano_prs` |
 | hold at FF | >= +7 ps | +8.05 ps | `tirano_prs_1200` | +8.05 ps | `tirano_prs` |
 | clk insertion at SS, FF | <= 350 ps | 284.7, 174.4 ps | `make clocks-final` | .. | |
 | clk skew at SS, FF, macros included | <= 80 ps | 68.0, 46.5 ps | `make clocks-final` | .. | |
-| port skew | <= 41.7 ps at 833 ps | 20.9 ps | `tirano_prs_1200` | `clocks` passed, figure not recorded | `tirano_prs` |
+| port skew, func at SS (worst mode) | <= 41.7 ps at 833 ps | 20.9 ps (23.5 ps, shift) | `tirano_prs_1200` | 20.9 ps, limit 47.2 ps | `tirano_prs` |
 | hold-repair cells | <= 9,957 | 9,587 | `make targets-final` | .. | |
 | placed cells without fill, taps and macros | <= 76,000 | 74,512 | `make targets-final` | .. | |
 | SLVT cells | <= 5,597 | 3,613 | `make targets-final` | .. | |
-| spare clusters, scan chains | 33 clusters, chains within one flop, steps <= 50 um | 33; 16 chains of 1142 to 1143 flops, steps up to 48.5 um | `make targets-final` | .. | |
-| function | every bench run on the RTL, gate simulation | 12 of 12 runs, the state-write sweep among them; 24 of 24 | `tirano_prs_1200` | passed | `tirano_prs` |
-| latency, passes, BIST | <= 20 and 6 cycles, 1,000 passes per kcycle | 18 and 4 cycles, 1,000 passes per kcycle, 869 BIST cycles (674 Mpps, r22; the bench prints 595.5) | `tirano_prs_1200` | the same, 595.5 Mpps | `tirano_prs` |
+| ECO hold repair forced | hold >= +7 ps, <= 9,957 hold cells | +9.69 ps, 9,588 (r24) | `eco_hold_forced` | .. | |
+| loops on clock nets | none, or listed with their cause | none, wiring check clean at every stage (r24) | `make final` | .. | |
+| spare clusters, scan chains | 33 clusters, chains within one flop, steps <= 50 um, chain 15 ending on its named flop | 33; 16 chains of 1142 to 1143 flops, steps up to 48.5 um; tail as named | `make targets-final`, `make scan-tail` | .. | |
+| function | every bench run on the RTL, gate simulation | 12 of 12 runs; 24 of 24 | `tirano_prs_1200` | passed | `tirano_prs` |
+| latency, passes, BIST | <= 20 and 6 cycles, 1,000 passes per kcycle | 18 and 4 cycles, 1,000 passes per kcycle, 869 BIST cycles, 674.2 Mpps in the power run | `tirano_prs_1200` | the same, 595.5 Mpps | `tirano_prs` |
 | pins against the 1.2 DEF | ports, pins, pin order, outline kept | kept | `tirano_prs_1200` | checked at 833 ps alone | |
 | APB and TAP input hold for the top | >= 12 ps at FF | `pwdata[13]` +19.7 ps, `tdi` +21.3 ps, `tms` +26.0 ps | hand-off reports | .. | |
 | scan shift, final netlist | pass | pass | `make scan-shift` | .. | |
 | no control output unknown after reset, two `clk` edges in reset | pass | pass | `make four-state` | .. | |
+| main-bench mutants | both 2.2 survivors in control logic caught | step 2's `out_pass_end` caught on a mutated copy; the written half-line reset **not caught**, no test at the ports can tell it (r24) | simulator | .. | |
 | coverage, mutants (enable checker / main bench) | | 98.5% lines, 95.1% branches; 30 of 30 and 19 of 20 in control logic (one more proved equivalent) / 27 of 30 and 18 of 20 | `tirano_prs_1200` | passed | `tirano_prs` |
 | equivalence, DRC, LVS, routing | pass | pass, 0 router violations | `tirano_prs_1200` | pass | `tirano_prs` |
 
 What is open
 ------------
 
-- The first release run died on a full disk and ran again in the same clone
-  with its own `--out`, without emptying the build folder as the release
-  plan asks. The layout and whole runs predate the full disk (r23).
-- DRC is sampled, 74 of 368 windows a run. Ten clean runs drew 238, short of
-  the 300 aimed at. Of the 130 never drawn, 78 lie over the header macros,
-  18 over the result store and 16 on the south and north rows (r23).
+- The written half-line reset in the ingress survives the main bench. It
+  changes nothing at the ports, since every reader of those bits ignores
+  them until they are loaded afresh (verification notes, section Release
+  2.3). The main bench also misses three mutants that hold an enable on and
+  step 4's still-parsing bit held at 1, which the enable checker catches.
+- DRC is sampled, 74 of 368 windows a run. The eleven clean runs of 2.3
+  (three whole runs, which draw the same windows, and seeds 28 to 35) drew
+  245, and 269 with 2.2's runs of the same layout, short of the 300 aimed
+  at. Most of the 99 never drawn lie over the header macros and the result
+  store (r25).
 - The checkerboard drop at 833 ps has 0.14 points left (VDD at the state
   tables). Setup and hold are 3.5 and 1.05 ps over their targets.
-- The ECO stage's second hold repair, run only after a clock leaf is
-  upsized, pads about 1,100 ends beyond its margin and would likely break
-  the hold cell count (r22).
-- The main bench misses three mutants that hold an enable on and step 4's
-  still-parsing bit held at 1 (the enable checker catches them) and the
-  written half-line reset in the ingress. The state-write sweep catches
-  step 3's `out_pass_end` held at 0 (not drawn in r23), not step 2's.
-- The bench's `packet_mpps` assumes 1.06 GHz, and the two-pass mix meets
-  1,000 passes per kcycle only by waiting at its window's ends
-  (verification notes, section Release 2.2).
+- The routing stage's own hold repair pads ends that meet its margin, about
+  1,600 buffers for some two dozen ends under 5 ps. That padding is the
+  hold that sign-off reads above the margin, so it stays (r24).
+- The two-pass mix meets 1,000 passes per kcycle only by waiting at its
+  window's ends (verification notes, section Release 2.2).
 - 1.0 to 1.2, and 2.0 at 833 ps, do not meet 2.4% at full rate and stay as
   released.
 - Power and drop are estimates on the kit's placeholder macro views plus the
-  specification's macro power. The router leaves three loops on clock nets,
-  not counted as violations. `in_valid` reaches four ingress registers
+  specification's macro power. `in_valid` reaches four ingress registers
   through the shared accept logic. No ATPG pattern set is made here.
 
 Building
@@ -86,10 +91,11 @@ counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the 2.2 stages at 833 ps; a stage runs again only when its inputs' content changes |
-| `make signoff` | the 1.2 DEF, then 2.2 to GDS, a whole sign-off run at each grade, the checkerboard reading at both and every own check; fails if any fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the stages at 833 ps; a stage runs again only when its inputs' content changes |
+| `make signoff` | the 1.2 DEF, then this layout to GDS, a whole sign-off run at each grade, the checkerboard reading at both and every own check; fails if any fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make signoff-early`, `signoff-checkerboard`, `handoff` | early sign-off of both grades on the placed layout; power and drop of both grades under the checkerboard reading; the hand-off of both grades, checked against their runs |
-| `make constraints`, `equivalence`, `targets`, `clocks`, `targets-final`, `clocks-final` | strict constraints of every mode, equivalence of the synthesized netlist, floorplan, scan and spare targets, clock insertion and skew |
+| `make constraints`, `equivalence`, `targets`, `clocks`, `targets-final`, `clocks-final`, `scan-tail` | strict constraints of every mode, equivalence of the synthesized netlist, floorplan, scan and spare targets, clock insertion and skew, chain 15's tail against its crossing entry |
+| `make eco-hold-forced` | the ECO's second hold repair forced on this layout in a folder of its own, judged by the cell counts and sign-off timing |
 | `make four-state`, `scan-shift`, `macro-duty`, `gate-duty` | the project's own simulation checks, and the enabled cycles of each macro and of each clock gate in the power window |
 | `make sim TEST=+test=...`, `make bench` | one bench run on the RTL; the bench through sign-off |
 | `make picture`, `ir-maps` | the layout picture and the drop maps of the 1.2 GHz run |
@@ -115,6 +121,7 @@ Each release's changes, runs and figures are in `doc/releases.rst`.
 
 | release | commit | final DEF | rebuilt by | signed off at | 2.4% drop at full rate |
 |---|---|---|---|---|---|
+| 2.3 | `f9127dc` | `b4720616c0b8` | `make signoff` at that commit | 833 and 943 ps, r25 | met at both grades |
 | 2.2 | `0ed50bc` | `b4720616c0b8` | `make signoff` at that commit | 833 and 943 ps, r23 | met at both grades |
 | 2.1 | `17bbd5d` | `1d83e9600040` | no target here; `make signoff` at that commit (r21) | 833 and 943 ps, r21 | met at both grades, VSS over its own 2.2% goal at 833 ps |
 | 2.0 | `56631ed` | `1e994536bc95` | `make release-2.0-def`, `make release-2.0` | 833 and 943 ps, r17 | **not met at 833 ps**, met at 943 ps |
