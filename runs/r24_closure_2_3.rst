@@ -103,7 +103,14 @@ fails::
 Bench
 -----
 
-The verification notes (section Release 2.3) give the bench's two changes.
+The bench's whole diff is printed by::
+
+    git diff e6f8b7d 876c6b6 -- tb/tb_tirano_prs.sv
+
+It changes two things, and removes or weakens no check: ``packet_mpps``
+counts at the run's own clock (the fixed 1.06 GHz constant goes), and the
+state-write sweep of ``+test=tables`` gains 24 rounds across a step 2 pass
+end. The verification notes (section Release 2.3) describe both.
 Step 2's ``out_pass_end`` held at 0 now fails ``+test=tables`` at both
 periods on a mutated copy of the RTL. The written-half-line reset still
 survives, since no test at the ports can tell it apart. ``packet_mpps``
