@@ -35,12 +35,9 @@ shared by both grades.
 | drop under the checkerboard reading, VDD / VSS | <= 2.4% | 2.26 / 1.90% | `checkerboard` | 2.01 / 1.69% | `checkerboard_1060` |
 | setup at SS | >= +25 ps at 833 ps | +28.5 ps | `tirano_prs_1200` | +138.5 ps | `tirano_prs` |
 | hold at FF | >= +7 ps | +8.05 ps | `tirano_prs_1200` | +8.05 ps | `tirano_prs` |
-| clk insertion at SS, FF | <= 350 ps | 284.7, 174.4 ps | `make clocks-final` | .. | |
-| clk skew at SS, FF, macros included | <= 80 ps | 68.0, 46.5 ps | `make clocks-final` | .. | |
+| clk insertion and skew at SS, FF, macros included | <= 350 ps, <= 80 ps | 284.7, 174.4 ps; 68.0, 46.5 ps | `make clocks-final` | .. | |
 | port skew, func at SS (worst mode) | <= 41.7 ps at 833 ps | 20.9 ps (23.5 ps, shift) | `tirano_prs_1200` | 20.9 ps, limit 47.2 ps | `tirano_prs` |
-| hold-repair cells | <= 9,957 | 9,587 | `make targets-final` | .. | |
-| placed cells without fill, taps and macros | <= 76,000 | 74,512 | `make targets-final` | .. | |
-| SLVT cells | <= 5,597 | 3,613 | `make targets-final` | .. | |
+| hold-repair, placed (without fill, taps, macros) and SLVT cells | <= 9,957, 76,000, 5,597 | 9,587, 74,512, 3,613 | `make targets-final` | .. | |
 | ECO hold repair forced | hold >= +7 ps, <= 9,957 hold cells | +9.69 ps, 9,588 (r24) | `eco_hold_forced` | .. | |
 | loops on clock nets | none, or listed with their cause | none, wiring check clean at every stage (r24) | `make final` | .. | |
 | spare clusters, scan chains | 33 clusters, chains within one flop, steps <= 50 um, chain 15 ending on its named flop | 33; 16 chains of 1142 to 1143 flops, steps up to 48.5 um; tail as named | `make targets-final`, `make scan-tail` | .. | |
@@ -48,8 +45,7 @@ shared by both grades.
 | latency, passes, BIST | <= 20 and 6 cycles, 1,000 passes per kcycle | 18 and 4 cycles, 1,000 passes per kcycle, 869 BIST cycles, 674.2 Mpps in the power run | `tirano_prs_1200` | the same, 595.5 Mpps | `tirano_prs` |
 | pins against the 1.2 DEF | ports, pins, pin order, outline kept | kept | `tirano_prs_1200` | checked at 833 ps alone | |
 | APB and TAP input hold for the top | >= 12 ps at FF | `pwdata[13]` +19.7 ps, `tdi` +21.3 ps, `tms` +26.0 ps | hand-off reports | .. | |
-| scan shift, final netlist | pass | pass | `make scan-shift` | .. | |
-| no control output unknown after reset, two `clk` edges in reset | pass | pass | `make four-state` | .. | |
+| scan shift on the final netlist; no control output unknown after reset, two `clk` edges in reset | pass | pass, pass | `make scan-shift`, `make four-state` | .. | |
 | main-bench mutants | both 2.2 survivors in control logic caught | step 2's `out_pass_end` caught on a mutated copy; the written half-line reset **not caught**, no test at the ports can tell it (r24) | simulator | .. | |
 | coverage, mutants (enable checker / main bench) | | 98.5% lines, 95.1% branches; 30 of 30 and 19 of 20 in control logic (one more proved equivalent) / 27 of 30 and 18 of 20 | `tirano_prs_1200` | passed | `tirano_prs` |
 | equivalence, DRC, LVS, routing | pass | pass, 0 router violations | `tirano_prs_1200` | pass | `tirano_prs` |
