@@ -64,6 +64,9 @@ Ingress stream
 - Between packets a beat without ``in_sop`` is taken and dropped. This is how
   the ingress finds the next packet after a core reset.
 - A sop beat that also has ``in_eop`` is a packet of ``in_bytes`` bytes.
+- ``in_valid`` may fall without a transfer.
+- Tags need not differ between packets in flight, since each result carries
+  its own packet's ``in_tag``.
 
 Result stream
 -------------
@@ -81,18 +84,20 @@ APB registers
 APB3, 32-bit words. ``paddr[1:0]`` are ignored. An address that is not listed
 ends with ``pslverr`` and reads 0.
 
-===========  ===================  ======  ===========  =========================================
+===========  ===================  ======  ===========  ==========================================
 address      name                 access  reset        meaning
-===========  ===================  ======  ===========  =========================================
+===========  ===================  ======  ===========  ==========================================
 0x000        ID                   RO      0x5052_5301  block identifier
 0x004        CONTROL              RW      0x0000_0001  bit 0 STOP; write 0 to start the core
 0x008        STATUS               RO      see below    core state, synchronized to ``pclk``
 0x00C        EVENTS               RO      0x0000_0000  end reasons seen since the last read
 0x100+8i     TRANS_LO[i]          RW      ..           transition entry i, bits 31:0
 0x104+8i     TRANS_HI[i]          RW      ..           transition entry i, bits 47:32 in 15:0
+                                                       (bits 31:16 read 0, ignored on a write)
 0x200+8i     STATE_LO[i]          RW      ..           state entry i, bits 31:0
 0x204+8i     STATE_HI[i]          RW      ..           state entry i, bits 45:32 in 13:0
-===========  ===================  ======  ===========  =========================================
+                                                       (bits 31:14 read 0, ignored on a write)
+===========  ===================  ======  ===========  ==========================================
 
 STATUS:
 
@@ -114,8 +119,8 @@ bit    name             meaning
 0      MISS             a result with end reason 2 was taken
 1      LAYER_LIMIT      a result with end reason 4 was taken
 2      WINDOW_ERROR     a result with end reason 5 was taken
-3      BACKPRESSURE     the ingress refused an offered beat for want of a slot or
-                        of line room (release 1.2)
+3      BACKPRESSURE     the ingress refused an offered beat for want of a slot, a
+                        holding register or line room (release 1.2)
 31:4   ..               read 0
 =====  ===============  ============================================================
 
@@ -143,15 +148,17 @@ bit    name             meaning
   handshake like a CONTROL write and ends with ``pslverr`` 0 and ``prdata``
   0.
 - BACKPRESSURE (bit 3) is set in a core cycle in which the ingress refuses
-  an offered beat for want of a slot or of line room: ``in_valid`` is 1 and
-  ``in_ready`` is 0, and ``in_ready`` was decided while the core was started
-  (out of core reset, STOP 0) and BIST was not selected. ``in_ready`` is
-  registered, so the state that counts is the one of the cycle before.
+  an offered beat for want of a slot, a holding register or line room:
+  ``in_valid`` is 1 and ``in_ready`` is 0, and ``in_ready`` was decided
+  while the core was started (out of core reset, STOP 0) and BIST was not
+  selected. ``in_ready`` is registered, so the state that counts is the one
+  of the cycle before.
 - ``in_ready`` rises one cycle after STOP is cleared. A refusal in that cycle
   sets nothing, and neither does a refusal while the core is stopped, in
   reset or with BIST selected.
-- A first beat that meets a re-entry grant is taken and held, so arbitration
-  alone never refuses a beat and never sets BACKPRESSURE.
+- Between packets a first beat is also refused while both holding registers
+  are full, which re-entries can cause near one pass a cycle because a
+  pending re-entry is granted first. Such a refusal sets BACKPRESSURE.
 - BACKPRESSURE is read and cleared like bits 0 to 2: a read returns it and
   clears it in the core cycle in which the core takes the request, and a
   refusal in that same cycle sets it again for the next read.
@@ -219,5 +226,5 @@ TAP access in the first ``tck`` cycle after ``trst_n``    the TAP is in Test-Log
                                                           accepted before the reset leaves after it
 ``presetn`` alone in mid-traffic                          the core parses on; results are unchanged
 ``trst_n`` alone in mid-traffic                           parsing unchanged; a selected BIST is aborted and
-                                                          leaves the core stopped
+                                                          leaves the core stopped if its March had started
 ========================================================  ==================================================

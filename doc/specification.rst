@@ -337,7 +337,8 @@ reset          effect
 =============  ==============================================================
 ``rst_n``      Clears the core: slots free, queues empty, pipeline empty,
                every transition entry invalid, output empty, BIST idle, and
-               the stop bit set. ``in_ready`` and ``res_valid`` fall at once,
+               the stop bit set. A BIST that is still selected runs a new
+               March once the release is through. ``in_ready`` and ``res_valid`` fall at once,
                through one gate each from the ``rst_n`` pin (from release
                2.0), so no beat or result is transferred on the edge where
                the reset asserts. After release
@@ -376,8 +377,8 @@ Stop bit
 
 The stop bit holds the core stopped: no grants and ``in_ready`` 0. It is set
 by a core reset and when a BIST March starts, and cleared by software through
-CONTROL. So after every core reset and after every BIST run (completed or
-aborted) the core stays stopped until software has loaded both tables and
+CONTROL. So after every core reset and after every March (completed or cut
+short) the core stays stopped until software has loaded both tables and
 cleared the bit.
 
 End-reason events
@@ -401,9 +402,11 @@ when ``in_ready`` was decided with the core started and BIST not selected.
 ``in_ready`` is registered, so that is the state of the cycle before, held in
 a register of its own (``started``). A refusal while stopped, in core reset,
 with BIST selected, or in the cycle after STOP is cleared therefore sets
-nothing. Refusals then come only from a lack of slots or of line room, since
-a first beat that meets a re-entry grant is taken and held. The bit is read
-and cleared exactly as bits 0 to 2.
+nothing. A beat is refused for want of a slot, a holding register or line
+room. Between packets both holding registers can be full near one pass a
+cycle, because a pending re-entry is granted first, and such a refusal of a
+first beat sets the bit too. The bit is read and cleared exactly as bits 0
+to 2.
 
 Modes
 ~~~~~
@@ -465,7 +468,10 @@ outside the Shift states.
 A transfer cut by ``presetn`` is finished on the ``clk`` side but not
 acknowledged, and the ``pclk`` side starts no new request until the old
 acknowledge has fallen. A transfer cut by ``rst_n`` ends with ``pslverr``, or
-with its correct data where the acknowledge was already seen.
+with its correct data where the acknowledge was already seen. A table write
+that ends with ``pslverr`` may still have been made. The state entry then
+reads as written, and so do a transition entry's fields, with its ``valid``
+bit cleared by the reset.
 
 Test
 ----
