@@ -24,10 +24,13 @@ set test_mode_pin [get_pins -of_objects [get_cells u_tap.mode_bit*] -filter "dir
 set test_mode_inverted [string equal [get_property $test_mode_pin name] QN]
 # Test mode is clear while BIST runs
 set_case_analysis [expr {0 ^ $test_mode_inverted}] $test_mode_pin
-# The March's active register is found by name, as above
-set bist_active_pin [get_pins -of_objects [get_cells u_mbist.active*] -filter "direction == output"]
-# The March owns the macros
-set_case_analysis 1 $bist_active_pin
+# The March owns the macros. Its active register and the copy for each header
+# macro are named exactly, and each output pin takes its polarity as above.
+set bist_active_cells [get_cells -regexp {u_mbist\.(active|active_header\[[0-3]\])(\$.*)?}]
+if {[llength $bist_active_cells] != 5} { error "[llength $bist_active_cells] BIST active registers found, not 5" }
+foreach bist_active_pin [get_pins -of_objects $bist_active_cells -filter "direction == output && name =~ Q*"] {
+    set_case_analysis [expr {1 ^ [string equal [get_property $bist_active_pin name] QN]}] $bist_active_pin
+}
 
 source constraints/tirano_prs_interface.sdc
 
