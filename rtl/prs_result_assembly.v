@@ -86,13 +86,16 @@ module prs_result_assembly #(
 
     reg        head_valid;
     reg        skid_valid;
+    reg        third_valid;
     reg        read_pending;
 
     wire       push = ex_valid & (ex_reason != 3'd0);
 
     // A read is issued only if its data will find room even when nothing is
-    // taken meanwhile, which keeps res_ready off the read path.
-    wire       read_issue = (queue_count != 6'd0) & ~skid_valid & ~(head_valid & read_pending);
+    // taken meanwhile, which keeps res_ready off the read path. The third place
+    // of the output buffer lets a read go out while the head waits and another
+    // read is in flight, so one result leaves every cycle.
+    wire       read_issue = (queue_count != 6'd0) & ~third_valid & ~(skid_valid & read_pending);
     wire [4:0] read_slot_next = queue_slot[queue_head];
 
     always @(posedge clk) begin
@@ -170,8 +173,9 @@ module prs_result_assembly #(
     // OUTPUT BUFFER
     // ------------------------------------------------------------------
 
-    // Head drives the port and skid catches a result that arrives while the
-    // head is still waiting. Data never arrives while both are full.
+    // Head drives the port. Skid and third hold results that arrive while the
+    // head is still waiting, in order, and move up as the head is taken. Data
+    // never arrives while all three are full.
     reg  [255:0] head_data;
     reg  [15:0]  head_tag;
     reg  [4:0]   head_slot;
@@ -179,16 +183,22 @@ module prs_result_assembly #(
     reg  [255:0] skid_data;
     reg  [15:0]  skid_tag;
     reg  [4:0]   skid_slot;
+    reg  [255:0] third_data;
+    reg  [15:0]  third_tag;
+    reg  [4:0]   third_slot;
 
-    wire take      = head_valid & res_ready;
-    wire head_load = (read_pending & (~head_valid | take)) | (take & skid_valid);
-    wire skid_load = read_pending & head_valid;
+    wire take       = head_valid & res_ready;
+    wire head_load  = (read_pending & (~head_valid | take)) | (take & skid_valid);
+    wire skid_load  = take ? (skid_valid & (third_valid | read_pending)) : (head_valid & ~skid_valid & read_pending);
+    wire third_load = ~take & skid_valid & read_pending;
 
     wire clock_head;
     wire clock_skid;
+    wire clock_third;
 
     prs_clock_gate u_gate_head (.clk_in(clk), .enable(head_load), .scan_enable(scan_en), .clk_out(clock_head));
     prs_clock_gate u_gate_skid (.clk_in(clk), .enable(skid_load), .scan_enable(scan_en), .clk_out(clock_skid));
+    prs_clock_gate u_gate_third (.clk_in(clk), .enable(third_load), .scan_enable(scan_en), .clk_out(clock_third));
 
     always @(posedge clock_head) begin
         if (skid_valid) begin
@@ -205,18 +215,32 @@ module prs_result_assembly #(
     end
 
     always @(posedge clock_skid) begin
-        skid_data <= read_data;
-        skid_tag  <= tag_data;
-        skid_slot <= read_slot;
+        if (third_valid) begin
+            skid_data <= third_data;
+            skid_tag  <= third_tag;
+            skid_slot <= third_slot;
+        end else begin
+            skid_data <= read_data;
+            skid_tag  <= tag_data;
+            skid_slot <= read_slot;
+        end
+    end
+
+    always @(posedge clock_third) begin
+        third_data <= read_data;
+        third_tag  <= tag_data;
+        third_slot <= read_slot;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            head_valid <= 1'b0;
-            skid_valid <= 1'b0;
+            head_valid  <= 1'b0;
+            skid_valid  <= 1'b0;
+            third_valid <= 1'b0;
         end else begin
-            head_valid <= take ? (skid_valid | read_pending) : (head_valid | read_pending);
-            skid_valid <= ~take & (skid_valid | (head_valid & read_pending));
+            head_valid  <= take ? (skid_valid | read_pending) : (head_valid | read_pending);
+            skid_valid  <= take ? (third_valid | (skid_valid & read_pending)) : (skid_valid | (head_valid & read_pending));
+            third_valid <= ~take & (third_valid | (skid_valid & read_pending));
         end
     end
 
@@ -253,6 +277,6 @@ module prs_result_assembly #(
     assign release_valid = released;
     assign release_slot  = released_slot;
 
-    assign idle = (queue_count == 6'd0) & ~head_valid & ~read_pending;
+    assign idle = (queue_count == 6'd0) & ~read_pending & ~head_valid & ~skid_valid & ~third_valid;
 
 endmodule
