@@ -13,6 +13,7 @@ module prs_ingress (
     input  wire [15:0]  in_tag,
     // core control
     input  wire         stop,
+    input  wire         bist_drain,
     input  wire         bist_active,
     // arbiter
     input  wire         new_ok_idle,       // a new packet may start next cycle
@@ -71,7 +72,9 @@ module prs_ingress (
     // The port's inputs arrive late, so the outcome of each kind of beat is made
     // from registers first, the core reset included, and in_valid, in_sop and
     // in_eop only select one. A beat without in_sop outside a packet is dropped.
-    wire       admit = rst_n & ~stop & ~bist_active;
+    // A BIST drain lets the open packet's beats in despite STOP. The arbiter
+    // refuses the next packet.
+    wire       admit = rst_n & ~(stop & ~bist_drain) & ~bist_active;
     wire [2:0] line_more = next_line[2] ? next_line : next_line + 3'd1;
     wire       room_kept = next_line[2] | bank_room[next_line[0] ^ open_slot[0]];
     wire       room_more = line_more[2] | bank_room[line_more[0] ^ open_slot[0]];

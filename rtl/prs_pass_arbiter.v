@@ -130,7 +130,11 @@ module prs_pass_arbiter (
         end
     end
 
-    assign reentry = (|eligible) & ~stop & ~bist_active & ~bubble;
+    // A BIST drain overrides STOP, so the packets in flight finish before the
+    // March, while new packets stay refused.
+    wire halted = stop & ~bist_drain;
+
+    assign reentry = (|eligible) & ~halted & ~bist_active & ~bubble;
 
     // FIRST PASSES
     // A new packet that loses its acceptance cycle to a re-entry, a read bubble
@@ -138,7 +142,7 @@ module prs_pass_arbiter (
     // any new packet. Every new packet takes the next entry in turn, granted at
     // once or not, so the oldest held one is at read_entry.
     wire held = held_valid[read_entry];
-    wire open_grant = ~(|eligible) & ~stop & ~bist_active & ~bubble;
+    wire open_grant = ~(|eligible) & ~halted & ~bist_active & ~bubble;
     wire direct_ok = open_grant & ~held;
     wire direct = claim & direct_ok;
 

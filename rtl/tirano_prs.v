@@ -225,6 +225,7 @@ module tirano_prs #(
         .in_bytes      (in_bytes),
         .in_tag        (in_tag),
         .stop          (stop),
+        .bist_drain    (bist_drain),
         .bist_active   (bist_active),
         .new_ok_idle   (new_ok_idle),
         .new_ok_claim  (new_ok_claim),
