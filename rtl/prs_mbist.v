@@ -128,6 +128,8 @@ module prs_mbist (
                 case (state)
                     S_IDLE: begin
                         drain <= 1'b1;
+                        done <= 1'b0;
+                        fail <= 13'd0;
                         state <= S_DRAIN;
                     end
 
@@ -136,8 +138,6 @@ module prs_mbist (
                             active <= 1'b1;
                             active_header <= 4'hf;
                             stop_set <= 1'b1;
-                            done <= 1'b0;
-                            fail <= 13'd0;
                             element <= 3'd0;
                             phase <= 1'b0;
                             bist_addr <= 6'd0;
