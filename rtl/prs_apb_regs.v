@@ -224,6 +224,8 @@ module prs_apb_regs (
     reg  [2:0]  events;                         // WINDOW_ERROR, LAYER_LIMIT, MISS
     reg         backpressure;                   // EVENTS bit 3
     reg         started;                        // started and BIST not selected, one cycle back
+    reg         request_cleared;                // request seen low since the core reset
+    reg  [4:0]  reset_age;                      // cycles since the core reset, up to 31
 
     wire        request_clk;
 
@@ -233,7 +235,16 @@ module prs_apb_regs (
         .q   (request_clk)
     );
 
-    wire accept        = c_state == C_IDLE && request_clk && !acknowledge_flag;
+    // A request still up when the core reset ends belongs to a transfer that the
+    // reset cut, and it is never carried out. The pclk side drops such a request
+    // within about two pclk cycles of the release, on the reset or on an
+    // acknowledge from before it. One still up 31 cycles after the release came
+    // through a reset too short for the status synchronizer, and it is answered
+    // with an error. The wait keeps that answer off an acknowledge that the pclk
+    // side is still taking and off the next transfer.
+    wire stale         = c_state == C_IDLE && request_clk && !request_cleared && !acknowledge_flag
+                         && reset_age == 5'd31;
+    wire accept        = c_state == C_IDLE && request_clk && request_cleared && !acknowledge_flag;
     wire execute       = c_state == C_EXECUTE;
     wire read_trans    = execute && active_kind == KIND_TRANS && !active_write;
     wire read_control  = execute && active_kind == KIND_CONTROL && !active_write;
@@ -339,9 +350,16 @@ module prs_apb_regs (
             st_rd_req <= 1'b0;
             stop <= 1'b1;
             idle_flag <= 1'b1;
+            request_cleared <= 1'b0;
+            reset_age <= 5'd0;
         end else begin
             idle_flag <= core_idle;
             tt_wr_valid <= 1'b0;
+
+            if (!request_clk)
+                request_cleared <= 1'b1;
+            if (reset_age != 5'd31)
+                reset_age <= reset_age + 5'd1;
 
             if (stop_set)
                 stop <= 1'b1;
@@ -355,10 +373,14 @@ module prs_apb_regs (
 
             case (c_state)
                 C_IDLE: begin
-                    if (accept)
+                    if (accept) begin
                         c_state <= C_EXECUTE;
-                    else if (acknowledge_flag && !request_clk)
+                    end else if (stale) begin
+                        result_error <= 1'b1;
+                        acknowledge_flag <= 1'b1;
+                    end else if (acknowledge_flag && !request_clk) begin
                         acknowledge_flag <= 1'b0;
+                    end
                 end
 
                 C_EXECUTE: begin
