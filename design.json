@@ -78,7 +78,11 @@
       "+test=tables",
       "+test=resets",
       "+test=bist_traffic",
-      "+test=slot_reuse"
+      "+test=slot_reuse",
+      "+test=result_rate",
+      "+test=bist_stopped",
+      "+test=reset_cut",
+      "+test=bist_reselect +fault_fakeregfile_32x46"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,6 +38,10 @@ plusargs = [
     "+test=resets",
     "+test=bist_traffic",
     "+test=slot_reuse",
+    "+test=result_rate",
+    "+test=bist_stopped",
+    "+test=reset_cut",
+    "+test=bist_reselect +fault_fakeregfile_32x46",
 ]
 
 # PORT DRIVERS, LOADS AND SCAN BUDGETS

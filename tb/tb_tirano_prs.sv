@@ -33,6 +33,7 @@ module tb_tirano_prs;
   localparam int    SLOTS              = 32;
   localparam int    APB_TIMEOUT        = 400;      // pclk cycles
   localparam int    BIST_REFUSE_CYCLES = 12;       // TAP update to in_ready low
+  localparam int    MARCH_CYCLES       = 640;      // shortest March, 10 operations on 64 words
   localparam real   WATCHDOG_NS        = 150000.0;
 
   // CLOCKS
@@ -209,6 +210,7 @@ module tb_tirano_prs;
   bit           noisy_fields = 1'b0;
   bit           allow_spare = 1'b0;
   bit           expect_stopped = 1'b1;
+  bit           stopped_open = 1'b0;               // STOP set, a packet may still be open
   int           bist_refuse_after = -1;
   bit           hold_at_mid_packet = 1'b0;
   bit           hold_ingress = 1'b0;
@@ -430,6 +432,8 @@ module tb_tirano_prs;
         fail("packet accepted while all slots hold a packet");
       if (bist_refuse_after >= 0 && cycle > bist_refuse_after)
         fail($sformatf("packet %0d accepted while BIST is selected", current.index));
+      if (stopped_open)
+        fail($sformatf("packet %0d accepted while STOP is set", current.index));
       expected[int'(current.tag)] = '{outcome: current.outcome, accept_cycle: cycle, index: current.index,
                                       length: current.length, beats: current.beats};
       accept_cycle_of[current.index] = cycle;
@@ -722,7 +726,7 @@ module tb_tirano_prs;
     end
     if (bist_selected)
       return (bist_refuse_after >= 0 && cycle > bist_refuse_after) ? REFUSAL_NONE : REFUSAL_MAYBE;
-    if (expect_stopped)
+    if (expect_stopped || stopped_open)
       return REFUSAL_NONE;
     return REFUSAL_COUNTS;
   endfunction
@@ -2315,6 +2319,509 @@ module tb_tirano_prs;
     orphan_percent = 0;
   endtask
 
+  // ONE RESULT A CYCLE
+  // State 0 accepts, so every packet ends in the first step of its first pass
+  function automatic tx_packet_t make_one_pass_packet();
+    packet_image_t image;
+    tx_packet_t    packet;
+
+    image = packet_builder::build_stack(STACK_ETH_IPV4_TCP);
+    packet_builder::pad_to(image, 64);
+    packet = make_packet(image, 64);
+    if (packet.outcome.passes != 5'd1 || packet.outcome.result[255:253] != REASON_ACCEPT)
+      fail($sformatf("one-pass packet %0d takes %0d passes, reason %0d", packet.index, packet.outcome.passes,
+                     packet.outcome.result[255:253]));
+    return packet;
+  endfunction
+
+  task automatic run_result_rate();
+    localparam int WARMUP = 100;
+    localparam int WINDOW_PACKETS = 1000;
+    logic [31:0] value;
+    int          first;
+    int          stalls;
+    int          refusals;
+    int          window_cycles;
+    int          taken;
+    int          first_taken;
+    int          last_taken;
+    real         passes_per_kcycle;
+
+    bring_up(TRAFFIC_RANDOM);
+    write_state(S_ETH, state_entry(H_ETH, 14, 0, 0, 0, 0, 5'd0, 1'b0, 1'b1, 4'b0000));
+    ready_mode = READY_ALWAYS;
+
+    // A one-beat packet in every cycle, res_ready at 1
+    first = packets_made;
+    stalls = stall_first_beat + stall_later_beat;
+    refusals = refusals_counted + refusals_maybe;
+    while (packets_accepted < WARMUP + WINDOW_PACKETS + 1) begin
+      while (send_queue.size() < 4)
+        send_queue.push_back(make_one_pass_packet());
+      @(posedge clk);
+    end
+    wait_drain();
+    stalls = stall_first_beat + stall_later_beat - stalls;
+    refusals = refusals_counted + refusals_maybe - refusals;
+
+    window_cycles = accept_cycle_of[first + WARMUP + WINDOW_PACKETS] - accept_cycle_of[first + WARMUP];
+    passes_per_kcycle = real'(WINDOW_PACKETS) * 1000.0 / real'(window_cycles);
+    note($sformatf("one-pass packets every cycle: %0d passes in %0d cycles, %0.1f passes per kcycle, in_ready low against %0d beats",
+                   WINDOW_PACKETS, window_cycles, passes_per_kcycle, stalls));
+    if ($rtoi(passes_per_kcycle * 10.0 + 0.5) < 10000)
+      fail($sformatf("one-pass packets offered every cycle run at %0.1f passes per kcycle, below 1000", passes_per_kcycle));
+    if (stalls > 0)
+      fail($sformatf("in_ready was low against %0d offered beats of one-pass traffic with res_ready at 1", stalls));
+    events_read("after one-pass traffic", value);
+    if (value[3] !== 1'b0 || refusals > 0)
+      fail($sformatf("one-pass traffic with res_ready at 1 had %0d refusals and left EVENTS at %h", refusals, value));
+
+    // 32 results waiting, then res_ready at 1
+    ready_mode = READY_LOW;
+    wait_cycles(2);
+    first = packets_made;
+    repeat (SLOTS)
+      send_queue.push_back(make_one_pass_packet());
+    wait_accepted(packets_accepted + SLOTS, 400);
+    wait_cycles(60);
+    ready_mode = READY_ALWAYS;
+    wait_drain();
+
+    first_taken = 1 << 30;
+    last_taken = -1;
+    for (int index = first; index < first + SLOTS; index++)
+      if (latency_of.exists(index)) begin
+        taken = accept_cycle_of[index] + latency_of[index];
+        if (taken < first_taken)
+          first_taken = taken;
+        if (taken > last_taken)
+          last_taken = taken;
+      end
+    note($sformatf("%0d waiting results left in %0d cycles", SLOTS, last_taken - first_taken + 1));
+    if (last_taken - first_taken != SLOTS - 1)
+      fail($sformatf("%0d waiting results took %0d cycles to leave with res_ready at 1, expected %0d",
+                     SLOTS, last_taken - first_taken + 1, SLOTS));
+  endtask
+
+  // BIST SELECTED WITH THE CORE STOPPED
+  // Every state is a 4-byte header with its select field at byte 60 and no
+  // transition, so a pass parses one header and a packet of 256 bytes takes
+  // 16 passes
+  function automatic parse_graph_t one_header_graph();
+    parse_graph_t graph;
+    graph = '0;
+    for (int index = 0; index < 32; index++)
+      graph.states[index] = state_entry(7'(index + 1), 4, 0, 0, 0, 60, 5'd0, 1'b1, 1'b0, 4'b0000);
+    return graph;
+  endfunction
+
+  // STOP is written while packets are in flight, and BIST selected 50 cycles
+  // after the write ends. With paced set, random packets keep arriving
+  // through the write, so that a first beat can be taken in the cycle STOP is
+  // set. Beats of an open packet may still be taken while STOP is set.
+  task automatic stopped_bist_round(bit paced);
+    logic [14:0]   status;
+    packet_image_t image;
+    bit            done;
+    int            select_cycle;
+    int            during_write;
+
+    ready_mode = READY_ALWAYS;
+    if (paced) begin
+      arrival_rate = 0.5;
+      source_mode = SOURCE_PACED;
+    end else
+      for (int index = 0; index < 20; index++) begin
+        image = '0;
+        packet_builder::pad_to(image, 256);
+        send_queue.push_back(make_packet(image, 256));
+      end
+    wait_cycles(120);
+
+    during_write = packets_accepted;
+    reg_write(A_CONTROL, 32'd1);
+    during_write = packets_accepted - during_write;
+    source_mode = SOURCE_NONE;
+    stopped_open = 1'b1;
+    wait_cycles(50);
+
+    bist_select(1'b1);
+    select_cycle = cycle;
+    bist_refuse_after = cycle + BIST_REFUSE_CYCLES;
+    note($sformatf("BIST selected with STOP set, %0d packets in flight, %0d first beats taken during the STOP write",
+                   expected.size(), during_write));
+    if (expected.size() == 0)
+      fail("no packet in flight when BIST was selected");
+
+    bist_wait_done(20000, done);
+    if (done) begin
+      stopped_open = 1'b0;
+      expect_stopped = 1'b1;
+      note($sformatf("BIST done %0d cycles after the selection", cycle - select_cycle));
+      if (cycle - select_cycle < MARCH_CYCLES)
+        fail($sformatf("BIST done came %0d cycles after the selection, sooner than a March can run", cycle - select_cycle));
+      if (cycle - select_cycle > 20000)
+        fail($sformatf("BIST done came %0d cycles after the selection, above 20000", cycle - select_cycle));
+      bist_status(status);
+      if (status !== 15'b1)
+        fail($sformatf("BIST_STATUS %b after the March, expected done only", status));
+    end else
+      fail($sformatf("with STOP set, BIST selected at cycle %0d was not done within 20000 cycles", select_cycle));
+    if (expected.size() != 0) begin
+      fail($sformatf("%0d packets in flight at the selection were not answered before the March", expected.size()));
+      foreach (expected[tag])
+        $display("  unanswered tag %h packet %0d accepted at cycle %0d", 16'(tag), expected[tag].index,
+                 expected[tag].accept_cycle);
+    end
+
+    // Leave BIST and reload
+    bist_select(1'b0);
+    bist_refuse_after = -1;
+    stopped_open = 1'b0;
+    expect_stopped = 1'b1;
+    reg_expect(A_CONTROL, 32'd1, 32'd1);
+    load_tables(current_graph);
+    start_core();
+    wait_drain();
+    events_check("after a stopped BIST round");
+  endtask
+
+  // Each round starts from reset, so that no done of an earlier March is left
+  task automatic run_bist_stopped();
+    for (int round = 0; round < 2; round++) begin
+      power_on();
+      current_graph = one_header_graph();
+      load_tables(current_graph);
+      start_core();
+      stopped_bist_round(round == 1);
+    end
+  endtask
+
+  // CORE RESET ACROSS AN APB TRANSFER
+  // rst_n falls offset clk periods after the pclk edge that ends the setup
+  // phase of a transfer and stays low for edges rising clk edges. Afterwards
+  // CONTROL must read STOP, a transition entry written by the cut transfer
+  // must read invalid and in_ready must stay 0. A cut transfer may have acted
+  // before the reset, never after it.
+  typedef enum int {CUT_CONTROL, CUT_TRANS, CUT_EVENTS} cut_kind_t;
+
+  string cut_names [3] = '{"CONTROL write", "TRANS_HI write", "EVENTS read"};
+
+  bit cut_watch = 1'b0;
+  bit cut_ready_seen = 1'b0;
+
+  always @(posedge clk)
+    if (cut_watch && in_ready === 1'b1)
+      cut_ready_seen = 1'b1;
+
+  // Retries while the APB side still sees the core reset
+  task automatic read_after_reset(input logic [11:0] address, output logic [31:0] value, output bit answered);
+    logic error;
+    answered = 1'b0;
+    for (int attempt = 0; attempt < 20 && !answered; attempt++) begin
+      apb_access(1'b0, address, 32'd0, value, error);
+      answered = error === 1'b0;
+    end
+  endtask
+
+  task automatic reset_cut(cut_kind_t kind, int edges, real offset, int number, output bit failed);
+    string       problems;
+    logic [47:0] entry;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [3:0]  pending;
+    logic        error;
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    packet_image_t image;
+    int          index;
+    bit          answered;
+
+    problems = "";
+    index = number % 32;
+    case (kind)
+      CUT_CONTROL: begin
+        write = 1'b1;
+        address = A_CONTROL;
+        wdata = 32'd0;
+      end
+      CUT_TRANS: begin
+        entry = trans_entry(5'(index), 5'b11111, 16'(16'h4000 + number), 16'hffff, 5'(index));
+        reg_write(A_TRANS + 12'(8 * index), entry[31:0]);
+        write = 1'b1;
+        address = A_TRANS + 12'(8 * index + 4);
+        wdata = {16'd0, entry[47:32]};
+      end
+      default: begin
+        // One MISS result pending, then stopped
+        start_core();
+        image = packet_builder::build_stack(STACK_ARP);
+        packet_builder::pad_to(image, 64);
+        send_and_wait(make_packet(image, 64));
+        reg_write(A_CONTROL, 32'd1);
+        write = 1'b0;
+        address = A_EVENTS;
+        wdata = 32'd0;
+      end
+    endcase
+    pending = event_model.pending();
+
+    fork
+      apb_access(write, address, wdata, rdata, error);
+      begin
+        wait (psel === 1'b1);
+        @(posedge pclk);
+        #(offset * clk_period);
+        cut_ready_seen = 1'b0;
+        cut_watch = 1'b1;
+        rst_n = 1'b0;
+        repeat (edges) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+      end
+    join
+    for (int entry_index = 0; entry_index < 32; entry_index++)
+      current_graph.transitions[entry_index][47] = 1'b0;
+
+    // The cut transfer itself
+    if (kind == CUT_EVENTS && error === 1'b0 && rdata !== {28'd0, pending})
+      problems = {problems, $sformatf(", cut read gave %h with pslverr 0, %b was pending", rdata, pending)};
+    else if (error !== 1'b0 && error !== 1'b1)
+      problems = {problems, $sformatf(", pslverr %b", error)};
+
+    // After the release
+    read_after_reset(A_CONTROL, value, answered);
+    if (!answered)
+      problems = {problems, ", CONTROL never answered"};
+    else if (value[0] !== 1'b1)
+      problems = {problems, $sformatf(", CONTROL reads %h", value)};
+    if (kind == CUT_TRANS) begin
+      read_after_reset(A_TRANS + 12'(8 * index + 4), value, answered);
+      if (!answered)
+        problems = {problems, ", TRANS_HI never answered"};
+      else if (value[15] !== 1'b0)
+        problems = {problems, $sformatf(", transition entry %0d valid (TRANS_HI %h)", index, value)};
+    end
+    if (kind == CUT_EVENTS) begin
+      read_after_reset(A_EVENTS, value, answered);
+      if (!answered)
+        problems = {problems, ", EVENTS never answered"};
+      else if (!event_model.read(apb_first_cycle, apb_last_cycle, value))
+        problems = {problems, $sformatf(", EVENTS reads %h", value)};
+    end
+    wait_cycles(30);
+    cut_watch = 1'b0;
+    if (cut_ready_seen)
+      problems = {problems, ", in_ready rose"};
+
+    failed = problems != "";
+    if (failed) begin
+      fail($sformatf("%s cut %0.2f clk periods after setup, rst_n low for %0d edges: pslverr %b%s",
+                     cut_names[kind], offset, edges, error, problems));
+      // Back to stopped with no valid entry
+      reg_write(A_CONTROL, 32'd1);
+      if (kind == CUT_TRANS) begin
+        reg_write(A_TRANS + 12'(8 * index), 32'd0);
+        reg_write(A_TRANS + 12'(8 * index + 4), 32'd0);
+      end
+    end
+  endtask
+
+  task automatic run_reset_cut();
+    int  edges [8] = '{2, 3, 4, 5, 6, 10, 14, 16};
+    int  cuts [3];
+    int  failures [3];
+    int  by_edges [3][8];
+    bit  failed;
+    int  number;
+    real offset;
+    real step;
+
+    power_on();
+    current_graph = main_graph();
+    load_tables(current_graph);
+    reg_write(A_CONTROL, 32'd1);
+    traffic = TRAFFIC_RANDOM;
+    ready_mode = READY_ALWAYS;
+
+    // in_ready is judged by the cuts themselves
+    expect_stopped = 1'b0;
+
+    number = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      cuts[kind] = 0;
+      failures[kind] = 0;
+      step = (kind == CUT_CONTROL) ? 0.5 : 1.0;
+      foreach (edges[edge_index]) begin
+        by_edges[kind][edge_index] = 0;
+        for (offset = 0.0; offset < 6.01; offset += step) begin
+          reset_cut(cut_kind_t'(kind), edges[edge_index], offset, number, failed);
+          number++;
+          cuts[kind]++;
+          if (failed) begin
+            failures[kind]++;
+            by_edges[kind][edge_index]++;
+          end
+        end
+      end
+    end
+
+    for (int kind = 0; kind < 3; kind++)
+      note($sformatf("%s cuts failed: %0d of %0d; by edges in reset 2 3 4 5 6 10 14 16: %0d %0d %0d %0d %0d %0d %0d %0d",
+                     cut_names[kind],
+                     failures[kind], cuts[kind], by_edges[kind][0], by_edges[kind][1], by_edges[kind][2],
+                     by_edges[kind][3], by_edges[kind][4], by_edges[kind][5], by_edges[kind][6], by_edges[kind][7]));
+    if (failures[0] + failures[1] + failures[2] > 0)
+      fail($sformatf("%0d of %0d transfers cut by rst_n acted after the reset or ended wrongly",
+                     failures[0] + failures[1] + failures[2], cuts[0] + cuts[1] + cuts[2]));
+
+    // Back to traffic
+    expect_stopped = 1'b1;
+    current_graph = main_graph();
+    load_tables(current_graph);
+    start_core();
+    short_traffic(40);
+  endtask
+
+  // BIST SELECTED AGAIN
+  // A new selection clears done and the fail bits. The first run can end
+  // with fail bits planted through the state-table model
+  // (+fault_fakeregfile_32x46), so that stale bits would show.
+  bit ready_bursts = 1'b0;
+  int results_held_until = 0;
+
+  task automatic bist_status_captured(output logic [14:0] value, output int captured);
+    logic bit_value;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    captured = cycle;
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      tap_step(bit_index == 14, 1'b0, bit_value);
+      value[bit_index] = bit_value;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic run_bist_reselect();
+    logic [12:0] planted;
+    logic [14:0] status;
+    logic [14:0] final_status;
+    int          captures [$];
+    logic [14:0] values [$];
+    int          in_flight [$];
+    int          cycles;
+    int          select_cycle;
+    int          settle;
+    int          drained;
+    int          captured;
+    int          early;
+    bit          done;
+
+    planted = $test$plusargs("fault_fakeregfile_32x46") ? 13'b1111_0000_00000 : 13'd0;
+    power_on();
+    march(planted, cycles);
+    bist_select(1'b0);
+    reg_expect(A_CONTROL, 32'd1, 32'd1);
+
+    // The stuck bit holds bit 0 of state word 5 at 1
+    current_graph = main_graph();
+    if (planted != 0)
+      current_graph.states[S_TCP][0] = 1'b1;
+    load_tables(current_graph);
+    traffic = TRAFFIC_STACKS256;
+    start_core();
+
+    // Result port closed in bursts
+    ready_bursts = 1'b1;
+    fork
+      while (ready_bursts) begin
+        ready_mode = READY_LOW;
+        wait_cycles(packet_builder::random_range(20, 80));
+        while (cycle < results_held_until)
+          @(posedge clk);
+        if (ready_bursts)
+          ready_mode = READY_ALWAYS;
+        wait_cycles(packet_builder::random_range(10, 40));
+      end
+    join_none
+    source_mode = SOURCE_SATURATE;
+    wait_accepted(60);
+
+    // New packets are offered until the selection has reached the core. The
+    // result port then stays closed long enough for the first poll to come
+    // before the drain ends.
+    bist_select(1'b1);
+    ready_mode = READY_LOW;
+    results_held_until = cycle + 400;
+    select_cycle = cycle;
+    bist_refuse_after = cycle + BIST_REFUSE_CYCLES;
+    wait_cycles(BIST_REFUSE_CYCLES);
+    source_mode = SOURCE_NONE;
+    foreach (expected[tag])
+      in_flight.push_back(expected[tag].index);
+    note($sformatf("BIST selected again with %0d packets in flight", in_flight.size()));
+    if (in_flight.size() == 0)
+      fail("no packet in flight when BIST was selected again");
+
+    // Poll until done, and until the March has surely had time to end
+    tap_ir(IR_BIST_STATUS);
+    done = 1'b0;
+    drained = -1;
+    while (!done && cycle - select_cycle < 20000) begin
+      bist_status_captured(status, captured);
+      captures.push_back(captured);
+      values.push_back(status);
+      if (expected.size() == 0 && drained < 0) begin
+        drained = select_cycle;
+        foreach (in_flight[position])
+          if (latency_of.exists(in_flight[position])
+              && accept_cycle_of[in_flight[position]] + latency_of[in_flight[position]] > drained)
+            drained = accept_cycle_of[in_flight[position]] + latency_of[in_flight[position]];
+      end
+      done = status[0] === 1'b1 && drained >= 0 && captured >= drained + MARCH_CYCLES;
+    end
+    final_status = status;
+    ready_bursts = 1'b0;
+    ready_mode = READY_ALWAYS;
+
+    // Polls taken before the March could have ended read nothing. The select
+    // and done synchronizers may show the old done for up to three tck cycles.
+    settle = $rtoi(60.0 / clk_period) + 4;
+    early = 0;
+    foreach (captures[poll]) begin
+      if (captures[poll] < select_cycle + settle || (drained >= 0 && captures[poll] >= drained + MARCH_CYCLES))
+        continue;
+      early++;
+      note($sformatf("BIST_STATUS %b captured %0d cycles after the new selection", values[poll],
+                     captures[poll] - select_cycle));
+      if (values[poll] !== 15'd0)
+        fail($sformatf("BIST_STATUS poll %0d cycles after the new selection reads %b, expected 0 until the March ends (drained at %0d)",
+                       captures[poll] - select_cycle, values[poll], drained < 0 ? -1 : drained - select_cycle));
+    end
+    note($sformatf("%0d polls before the March could end, %0d in all, drained %0d cycles after the selection",
+                   early, captures.size(), drained < 0 ? -1 : drained - select_cycle));
+    if (early == 0)
+      fail("no BIST_STATUS poll came before the new March could end");
+    if (!done)
+      fail("BIST done never came after the new selection");
+    else if (final_status[14:2] !== planted || final_status[1] !== (planted != 0))
+      fail($sformatf("BIST_STATUS %b after the new March, expected fail bits %b", final_status, planted));
+    if (expected.size() != 0)
+      fail($sformatf("%0d packets in flight at the selection were not answered", expected.size()));
+
+    // Leave BIST and reload
+    expect_stopped = 1'b1;
+    bist_select(1'b0);
+    bist_refuse_after = -1;
+    reg_expect(A_CONTROL, 32'd1, 32'd1);
+    load_tables(current_graph);
+    start_core();
+    wait_drain();
+  endtask
+
   // MAIN
   initial begin
     string       test;
@@ -2328,18 +2835,22 @@ module tb_tirano_prs;
     note($sformatf("test %s seed %0d clock %0.3f ns", test, seed, clk_period));
 
     case (test)
-      "workload":     run_workload();
-      "latency":      run_latency();
-      "bist":         run_bist();
-      "bist_fault":   run_bist_fault();
-      "stacks128":    run_stacks(128);
-      "stacks256":    run_stacks(256);
-      "random":       run_random();
-      "tables":       run_tables();
-      "resets":       run_resets();
-      "bist_traffic": run_bist_traffic();
-      "slot_reuse":   run_slot_reuse();
-      default:        fail($sformatf("unknown test %s", test));
+      "workload":      run_workload();
+      "latency":       run_latency();
+      "bist":          run_bist();
+      "bist_fault":    run_bist_fault();
+      "stacks128":     run_stacks(128);
+      "stacks256":     run_stacks(256);
+      "random":        run_random();
+      "tables":        run_tables();
+      "resets":        run_resets();
+      "bist_traffic":  run_bist_traffic();
+      "slot_reuse":    run_slot_reuse();
+      "result_rate":   run_result_rate();
+      "bist_stopped":  run_bist_stopped();
+      "reset_cut":     run_reset_cut();
+      "bist_reselect": run_bist_reselect();
+      default:         fail($sformatf("unknown test %s", test));
     endcase
 
     // Every run ends with an EVENTS read against what it refused and took
