@@ -68,21 +68,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,result_rate",
       "+test=bist",
-      "+test=bist_fault +fault_fakeregfile_32x46",
+      "+test=bist_fault,bist_reselect +fault_fakeregfile_32x46",
       "+test=stacks128",
       "+test=stacks256",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=tables",
-      "+test=resets",
-      "+test=bist_traffic",
-      "+test=slot_reuse",
-      "+test=result_rate",
-      "+test=bist_stopped",
-      "+test=reset_cut",
-      "+test=bist_reselect +fault_fakeregfile_32x46"
+      "+test=resets,reset_cut",
+      "+test=bist_traffic,bist_stopped",
+      "+test=slot_reuse"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,21 +27,17 @@ files = ["model/prs_model.sv", "tb/prs_graph_pkg.sv", "tb/tb_tirano_prs.sv", "tb
 timescale = "1ns/1ps"
 plusargs = [
     "+test=workload",
-    "+test=latency",
+    "+test=latency,result_rate",
     "+test=bist",
-    "+test=bist_fault +fault_fakeregfile_32x46",
+    "+test=bist_fault,bist_reselect +fault_fakeregfile_32x46",
     "+test=stacks128",
     "+test=stacks256",
     "+test=random +seed=1",
     "+test=random +seed=2",
     "+test=tables",
-    "+test=resets",
-    "+test=bist_traffic",
+    "+test=resets,reset_cut",
+    "+test=bist_traffic,bist_stopped",
     "+test=slot_reuse",
-    "+test=result_rate",
-    "+test=bist_stopped",
-    "+test=reset_cut",
-    "+test=bist_reselect +fault_fakeregfile_32x46",
 ]
 
 # PORT DRIVERS, LOADS AND SCAN BUDGETS

@@ -2339,6 +2339,7 @@ module tb_tirano_prs;
     localparam int WINDOW_PACKETS = 1000;
     logic [31:0] value;
     int          first;
+    int          accepted;
     int          stalls;
     int          refusals;
     int          window_cycles;
@@ -2353,9 +2354,10 @@ module tb_tirano_prs;
 
     // A one-beat packet in every cycle, res_ready at 1
     first = packets_made;
+    accepted = packets_accepted;
     stalls = stall_first_beat + stall_later_beat;
     refusals = refusals_counted + refusals_maybe;
-    while (packets_accepted < WARMUP + WINDOW_PACKETS + 1) begin
+    while (packets_accepted - accepted < WARMUP + WINDOW_PACKETS + 1) begin
       while (send_queue.size() < 4)
         send_queue.push_back(make_one_pass_packet());
       @(posedge clk);
@@ -2823,9 +2825,13 @@ module tb_tirano_prs;
   endtask
 
   // MAIN
+  // A run may name several tests, separated by commas. Each test starts from
+  // its own power-on, and the EVENTS read that ends a run also ends each test.
   initial begin
     string       test;
+    string       names [$];
     int unsigned seed;
+    int          from;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -2834,24 +2840,39 @@ module tb_tirano_prs;
     packet_builder::random_seed(seed);
     note($sformatf("test %s seed %0d clock %0.3f ns", test, seed, clk_period));
 
-    case (test)
-      "workload":      run_workload();
-      "latency":       run_latency();
-      "bist":          run_bist();
-      "bist_fault":    run_bist_fault();
-      "stacks128":     run_stacks(128);
-      "stacks256":     run_stacks(256);
-      "random":        run_random();
-      "tables":        run_tables();
-      "resets":        run_resets();
-      "bist_traffic":  run_bist_traffic();
-      "slot_reuse":    run_slot_reuse();
-      "result_rate":   run_result_rate();
-      "bist_stopped":  run_bist_stopped();
-      "reset_cut":     run_reset_cut();
-      "bist_reselect": run_bist_reselect();
-      default:         fail($sformatf("unknown test %s", test));
-    endcase
+    from = 0;
+    for (int index = 0; index <= test.len(); index++) begin
+      if (index == test.len() || test[index] == ",") begin
+        names.push_back(test.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+
+    foreach (names[position]) begin
+      string name;
+
+      name = names[position];
+      if (position > 0 && rst_n)
+        events_check($sformatf("at the end of %s", names[position - 1]));
+      case (name)
+        "workload":      run_workload();
+        "latency":       run_latency();
+        "bist":          run_bist();
+        "bist_fault":    run_bist_fault();
+        "stacks128":     run_stacks(128);
+        "stacks256":     run_stacks(256);
+        "random":        run_random();
+        "tables":        run_tables();
+        "resets":        run_resets();
+        "bist_traffic":  run_bist_traffic();
+        "slot_reuse":    run_slot_reuse();
+        "result_rate":   run_result_rate();
+        "bist_stopped":  run_bist_stopped();
+        "reset_cut":     run_reset_cut();
+        "bist_reselect": run_bist_reselect();
+        default:         fail($sformatf("unknown test %s", name));
+      endcase
+    end
 
     // Every run ends with an EVENTS read against what it refused and took
     if (rst_n)
