@@ -173,10 +173,8 @@ synchronizer. Each reset may be asserted alone; the specification gives what
 each one clears. After ``rst_n`` the core is stopped until software loads
 both tables and clears CONTROL.STOP.
 
-``clk`` must run while ``rst_n`` is low, for at least two rising edges. The
-core's flops clear on ``clk`` edges, so with a stopped clock ``in_ready``
-and ``res_valid`` would show uncleared registers between the rise of
-``rst_n`` and the first edge.
+The interface description (section Ports) gives how long ``clk`` must run
+while ``rst_n`` is low.
 
 Port timing
 -----------

@@ -202,7 +202,8 @@ results of packets with different depth                   leave out of arrival o
                                                           each beat then refused sets BACKPRESSURE
 state-table read or write while the core is stopped       served, without a grant
 BIST selected under traffic                               new packets refused; open packet and re-entries
-                                                          finish; March starts when all slots are free
+                                                          finish, with STOP set too; March starts when all
+                                                          slots are free
 state-table access while BIST owns the macros             ``pslverr``
 EVENTS read and a result taken in the read's clear cycle  the read does not return the result's bit, which
                                                           stays set for the next read
@@ -218,7 +219,12 @@ beat waiting while STOP is cleared                        ``in_ready`` rises one
                                                           in between sets no BACKPRESSURE
 new packet refused while BIST is selected                 sets no BACKPRESSURE
 access in the first ``clk`` cycle after ``rst_n`` rises   ``in_ready`` is 0; ingress and APB see the core
-                                                          stopped until software clears STOP
+                                                          stopped until software clears STOP. A transfer to
+                                                          CONTROL, EVENTS or a table that starts up to about
+                                                          2 ``clk`` and 3 ``pclk`` cycles (11 ns) after the
+                                                          release still ends at once with ``pslverr``, and
+                                                          one cut by the reset ends at the latest 34 ``clk``
+                                                          and 3 ``pclk`` cycles (47 ns at 943 ps) after it
 APB access in the first ``pclk`` cycle after ``presetn``  served normally; the synchronizer holds
                                                           ``pready`` low for its two cycles first
 TAP access in the first ``tck`` cycle after ``trst_n``    the TAP is in Test-Logic-Reset and moves by ``tms``

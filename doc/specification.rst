@@ -211,7 +211,11 @@ its records into the slot's word of the result store, and a final exit queues
 the slot. The output reads the word when the match-action stage can take it.
 A result therefore never needs room in the pipeline, ``res_ready`` stalls
 nothing but the output, and a slot is freed only when its result has left.
-The slots then throttle ingress through ``in_ready``.
+The slots then throttle ingress through ``in_ready``. The output holds three
+results (head, skid and third place) behind the store's read of one cycle. A
+read is issued only when its data will find room even if nothing is taken
+meanwhile, which keeps ``res_ready`` off the read path, and with three places
+a result still leaves in every cycle while ``res_ready`` is 1.
 
 Slots and grants
 ~~~~~~~~~~~~~~~~
@@ -236,14 +240,16 @@ Slots and grants
 - ``in_ready`` is registered. Between packets it is 1 only when a slot is
   free, a holding register will be free, the core is not stopped and BIST is
   not selected. Inside a packet it is 1 when the write queues of the beat's
-  bank have room.
+  bank have room and the core is not stopped, or is stopped while BIST is
+  selected, so that the open packet finishes before the March.
 - A state-table read from APB needs the state-table read port of step 1. The
   arbiter leaves one grant empty for it, in the cycle after the request rises,
   and the read uses that cycle's A slot. While the core is stopped every slot
   is empty, so reads are served then too.
 - STOP and BIST drain reach ``in_ready`` one cycle after they are set. A
   first beat taken in the cycle STOP is set is held and parsed once STOP is
-  cleared. One taken in the cycle BIST drain starts is still parsed. The March starts only when
+  cleared, or at once while BIST is selected. One taken in the cycle BIST
+  drain starts is still parsed. The March starts only when
   all slots are free, the output is empty and ``in_ready`` is 0.
 
 Header buffer
@@ -363,9 +369,10 @@ because ASAP7 scan flops have no asynchronous reset. In test mode the
 synchronizers are bypassed, so the tester drives the resets. Where a clock
 gate's group holds flops with a reset, its enable includes the reset.
 
-Since the core's flops clear on ``clk`` edges, ``clk`` must run while
-``rst_n`` is low, for at least two rising edges. The first edge can come too
-soon after the asynchronous assertion, and the second clears every core flop.
+The core's flops clear on ``clk`` edges, so ``clk`` must run while ``rst_n``
+is low, as the interface description asks (section Ports). The first edge can
+come too soon after the asynchronous assertion, and the second clears every
+core flop.
 With ``clk`` stopped through the reset, ``in_ready`` and ``res_valid`` show
 their registers from the rise of ``rst_n`` until the first edge, and these
 hold their power-up values. The four-state check releases ``rst_n`` with
@@ -375,9 +382,11 @@ none.
 Stop bit
 ~~~~~~~~
 
-The stop bit holds the core stopped: no grants and ``in_ready`` 0. It is set
-by a core reset and when a BIST March starts, and cleared by software through
-CONTROL. So after every core reset and after every March (completed or cut
+The stop bit holds the core stopped: no grants and ``in_ready`` 0. While
+BIST is selected it holds only new packets. The packets in flight finish with
+the stop bit set, their results leave, and the March then starts. The bit is
+set by a core reset and when a BIST March starts, and cleared by software
+through CONTROL. So after every core reset and after every March (completed or cut
 short) the core stays stopped until software has loaded both tables and
 cleared the bit.
 
@@ -468,7 +477,13 @@ outside the Shift states.
 A transfer cut by ``presetn`` is finished on the ``clk`` side but not
 acknowledged, and the ``pclk`` side starts no new request until the old
 acknowledge has fallen. A transfer cut by ``rst_n`` ends with ``pslverr``, or
-with its correct data where the acknowledge was already seen. A table write
+with its correct data where the acknowledge was already seen, and it is never
+carried out after the reset. The ``clk`` side takes a request only once it
+has seen it low since the reset. A request still up 31 cycles after the
+release comes from a reset too short for the ``pclk`` side's synchronizer,
+and it is answered with an error. A request that reaches the ``clk`` side's
+synchronizer in the last two cycles of a reset cannot be told from one
+raised after it, and it is carried out. A table write
 that ends with ``pslverr`` may still have been made. The state entry then
 reads as written, and so do a transition entry's fields, with its ``valid``
 bit cleared by the reset.
@@ -692,7 +707,7 @@ a step's transition bank           a pass that still parses is in the step's B
                                    cycle, or the core is in reset
 a step's forwarded table word      a state-table write is made
 step 1's table read return         an APB state-table read is in its B cycle
-output head, output skid           a result is loaded into it
+output head, skid and third place  a result is loaded into it
 transition entry                   the entry is written, or the core is in reset
 APB payload and answer (``clk``)   a request is taken or its answer is loaded,
                                    or the core is in reset

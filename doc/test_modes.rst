@@ -350,9 +350,10 @@ only with the clocks stopped. The tester drives them as follows:
 ========  ==================================================  ==================================================
 mode      ``rst_n`` and ``presetn``                           ``trst_n``
 ========  ==================================================  ==================================================
-func      asserted at any time with the clocks running, held  asserted at power-up, or replaced by the TAP
-          for at least 20 ``clk`` cycles (``rst_n``) and 4    reset with ``tms``
-          ``pclk`` cycles (``presetn``) as in the bench,
+func      asserted at any time with the clocks running and    asserted at power-up, or replaced by the TAP
+          held as the bench does, 20 ``clk`` cycles           reset with ``tms``
+          (``rst_n``) and 4 ``pclk`` cycles (``presetn``),
+          which is more than the interface's minimum,
           released at any time
 shift     held at 1, a reset only while ``clk`` and ``pclk``  held at 1, since it clears test mode
           are stopped
@@ -435,7 +436,7 @@ State after the March
   its last element only reads.
 - The core is stopped. The March set the stop bit when it started.
 - Done is 1 and the fail bits hold their values. They stay readable after
-  BIST select is cleared, until the next March starts or ``rst_n`` clears
+  BIST select is cleared, until BIST is selected again or ``rst_n`` clears
   them.
 - Until BIST select is cleared, new packets are refused. State-table
   accesses from APB end with ``pslverr`` only while the March runs, and

@@ -59,10 +59,10 @@ gate-duty:
 	    > $(SIM_DIR)/gate_duty.log 2>&1 || { tail -20 $(SIM_DIR)/gate_duty.log; exit 1; }
 	@grep -q "BENCH PASS" $(SIM_DIR)/gate_duty.log || { tail -20 $(SIM_DIR)/gate_duty.log; exit 1; }
 	@n=$$(grep -c "^gate duty" $(SIM_DIR)/gate_duty.log); \
-	if [ "$$n" -ne 99 ]; then echo "gate-duty: $$n of 99 clock gates counted"; exit 1; fi
+	if [ "$$n" -ne 100 ]; then echo "gate-duty: $$n of 100 clock gates counted"; exit 1; fi
 	@grep "^gate duty" $(SIM_DIR)/gate_duty.log | sed 's/tb_$(TOP)\.dut\.//; s/\.u_duty//' \
 	    | awk '{printf "%s,%d,%d,%.2f\n", $$3, $$4, $$7, 100.0 * $$7 / $$4}' | sed 's/:,/,/' > $(SIM_DIR)/gate_duty.csv
-	@echo "gate-duty: 99 clock gates, $(SIM_DIR)/gate_duty.csv (gate, cycles, enabled, %)"
+	@echo "gate-duty: 100 clock gates, $(SIM_DIR)/gate_duty.csv (gate, cycles, enabled, %)"
 
 # SIGN-OFF
 bench:
