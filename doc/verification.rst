@@ -25,41 +25,66 @@ default, truncation).
 Bench runs
 ----------
 
-==============================================  ===================================================================
-run                                             what it shows
-==============================================  ===================================================================
-``test=workload``                               64-byte packets back to back, 1.78 passes a packet; one pass per
-                                                cycle (``passes_per_kcycle``, ``packet_mpps``); power workload
-``test=latency``                                one, two and three passes without contention
-                                                (``result_latency_cycles``, ``reentry_latency_cycles``)
-``test=bist``                                   IDCODE, BYPASS, scan-mode register, March on all 13 macros through
-                                                the TAP (``bist_cycles``), state words zero afterwards, reload
-``test=bist_fault +fault_fakeregfile_32x46``    a stuck bit planted through the macro model; fail bits 9 to 12 only
-``test=stacks128``, ``test=stacks256``          MPLS, inner Ethernet, IPv6 extension and SRv6 stacks at 400G with
-                                                stalls inside packets; the offered rate must be kept
-``test=random +seed=1``, ``+seed=2``            lengths 1 to 256 and beats past the fourth, loops, misses,
-                                                truncation, the layer limit, WINDOW_ERROR, random ``res_ready``,
-                                                a long result stall with all slots full, stalls longer than a pass;
-                                                from release 1.1 EVENTS read at random gaps under load and in the
-                                                long stall, and 36 bursts released across a read's clear cycle
-``test=tables``                                 read-back while stopped, reads of both tables under full load,
-                                                same-value rewrites forwarded into live steps, entries switched
-                                                in mid-traffic, unlisted addresses (0x0F4 among them); eleven
-                                                transfers back to back (``psel`` kept at 1), errors next to core
-                                                and local transfers; from 1.1 EVENTS written and read while stopped
-``test=resets``                                 each reset alone in mid-traffic and an access in the first cycle
-                                                after it; STOP set and transition entries invalid after ``rst_n``;
-                                                from 1.1 EVENTS accessed in core reset, cleared by ``rst_n``, kept
-                                                by ``presetn``, and a read cut by ``presetn``
-``test=bist_traffic``                           BIST selected with packets half received; drain, ``pslverr``
-                                                during the March, reload and resume; from 1.1 an EVENTS read during
-                                                the March
-``test=slot_reuse``                             a 16-layer packet and then a 2-layer one in every slot; 32 deep
-                                                packets that stall after their first beat; three rounds of 32
-                                                WIDE chains, each ending at the first select field in beat 1, 2
-                                                or 3, that beat held back until after the pass that needs it;
-                                                select field at byte 63 for lengths 1 to 256
-==============================================  ===================================================================
+============================================================  ===================================================================
+run                                                           what it shows
+============================================================  ===================================================================
+``test=workload``                                             64-byte packets back to back, 1.78 passes a packet; one pass per
+                                                              cycle (``passes_per_kcycle``, ``packet_mpps``); power workload
+``test=latency,result_rate``                                  one, two and three passes without contention
+                                                              (``result_latency_cycles``, ``reentry_latency_cycles``)
+``test=bist``                                                 IDCODE, BYPASS, scan-mode register, March on all 13 macros through
+                                                              the TAP (``bist_cycles``), state words zero afterwards, reload
+``test=bist_fault,bist_reselect +fault_fakeregfile_32x46``    a stuck bit planted through the macro model; fail bits 9 to 12 only
+``test=stacks128``, ``test=stacks256``                        MPLS, inner Ethernet, IPv6 extension and SRv6 stacks at 400G with
+                                                              stalls inside packets; the offered rate must be kept
+``test=random +seed=1``, ``+seed=2``                          lengths 1 to 256 and beats past the fourth, loops, misses,
+                                                              truncation, the layer limit, WINDOW_ERROR, random ``res_ready``,
+                                                              a long result stall with all slots full, stalls longer than a pass;
+                                                              from release 1.1 EVENTS read at random gaps under load and in the
+                                                              long stall, and 36 bursts released across a read's clear cycle
+``test=tables``                                               read-back while stopped, reads of both tables under full load,
+                                                              same-value rewrites forwarded into live steps, entries switched
+                                                              in mid-traffic, unlisted addresses (0x0F4 among them); eleven
+                                                              transfers back to back (``psel`` kept at 1), errors next to core
+                                                              and local transfers; from 1.1 EVENTS written and read while stopped
+``test=resets,reset_cut``                                     each reset alone in mid-traffic and an access in the first cycle
+                                                              after it; STOP set and transition entries invalid after ``rst_n``;
+                                                              from 1.1 EVENTS accessed in core reset, cleared by ``rst_n``, kept
+                                                              by ``presetn``, and a read cut by ``presetn``
+``test=bist_traffic,bist_stopped``                            BIST selected with packets half received; drain, ``pslverr``
+                                                              during the March, reload and resume; from 1.1 an EVENTS read during
+                                                              the March
+``test=slot_reuse``                                           a 16-layer packet and then a 2-layer one in every slot; 32 deep
+                                                              packets that stall after their first beat; three rounds of 32
+                                                              WIDE chains, each ending at the first select field in beat 1, 2
+                                                              or 3, that beat held back until after the pass that needs it;
+                                                              select field at byte 63 for lengths 1 to 256
+============================================================  ===================================================================
+
+A run may name several tests, separated by commas. Each test starts from its
+own power-on and ends with the EVENTS check. From release 2.4 four tests
+follow an existing one in its run, so the list stays at the twelve runs that
+the sign-off allows:
+
+- ``result_rate`` (after ``latency``): state 0 accepts, and a one-beat packet
+  is offered in every cycle with ``res_ready`` 1. After 100 packets, 1,000
+  packets must take 1,000 cycles with ``in_ready`` high and BACKPRESSURE
+  clear. Then 32 results wait with ``res_ready`` 0 and must leave in 32
+  consecutive cycles.
+- ``bist_reselect`` (after ``bist_fault``, with its planted fault): a March
+  runs to done with fail bits set, traffic resumes with ``res_ready``
+  stalling, and BIST is selected again. A BIST_STATUS poll captured before
+  the new March can have ended must read 0.
+- ``reset_cut`` (after ``resets``): ``rst_n`` cuts a CONTROL write, a
+  TRANS_HI write and an EVENTS read 0 to 6 ``clk`` periods after the setup
+  phase, for 2 to 16 edges (216 cuts). CONTROL must then read STOP, the
+  written entry must be invalid, ``in_ready`` must stay 0, and a cut read
+  that ends without ``pslverr`` must return the pending bits.
+- ``bist_stopped`` (after ``bist_traffic``): packets of 16 passes are in
+  flight when STOP is written, and BIST is selected 50 cycles later. They
+  must finish and match the model, no new packet may be taken, and done must
+  come within 20,000 cycles. A second round keeps packets arriving through
+  the STOP write.
 
 EVENTS
 ------

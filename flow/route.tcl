@@ -45,6 +45,6 @@ set_input_delay {*}$tck_edge -min [expr {$routed_hold_margin - $port_hold_margin
 # The delay cell stays out of this repair, since on the header write data
 # it would take the setup margin that the tree stage kept with buffers.
 set_dont_use $hold_cells
-repair_routed $routed_setup_margin $routed_hold_margin $platform_dir/rcx_patterns.rules
+repair_routed $routed_setup_margin $routed_hold_repair_margin $platform_dir/rcx_patterns.rules 1
 check_routes
 write_db $build_dir/5_2_route.odb

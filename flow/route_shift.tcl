@@ -16,6 +16,6 @@ set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 # As on the tree, this session keeps to buffers.
 set_dont_use $hold_cells
-repair_routed $routed_setup_margin $routed_hold_margin $platform_dir/rcx_patterns.rules
+repair_routed $routed_setup_margin $routed_hold_repair_margin $platform_dir/rcx_patterns.rules 1
 check_routes
 write_db $build_dir/5_3_route_shift.odb

@@ -156,6 +156,11 @@ set routed_hold_margin 5           ;# ps; sign-off reads hold about 1 ps below t
 set eco_hold_spare 3                ;# ps over that margin kept by a scan output chain after the ECO
 set eco_skew_spare 8                ;# ps under the skew limit, above which a leaf's buffer is upsized by the ECO
 set eco_hold_margin 9               ;# ps; sign-off read 1.5 ps under the final report on layout 2.2
+# The routed repairs buffer only the ends under this margin. With the layout
+# tool's default they also padded ends that met 5 ps narrowly, which took
+# 2,843 buffers for 21 ends on the 2.4 netlist and broke the hold-cell count.
+# At 9 ps sign-off read hold 1.6 ps under the final report (+7.47 ps).
+set routed_hold_repair_margin 10    ;# ps
 
 # FILL
 # Each Vt needs its own fill, since rows of SLVT cells end in SLVT implant.
