@@ -3,11 +3,11 @@ Integration notes
 
 Tirano-PRS is delivered as one flat hardened block, ``tirano_prs``, for
 placement between a port's packet buffer (west) and its match-action stage
-(east). The current release is 2.3, one layout that the chip can clock at
-833 ps (1.2 GHz) or at the requirements' 943 ps (1.06 GHz). It keeps the
-layout of 2.2 (final DEF ``b4720616c0b8``), so its hand-off describes
-the same block as 2.2's. Ports, pins, pin order, outline and every constraint file are
-those of 2.0 to 2.2, so 2.3 takes the place of any of them at both grades.
+(east). The current release is 2.4, one layout that the chip can clock at
+833 ps (1.2 GHz) or at the requirements' 943 ps (1.06 GHz), final DEF
+``551ccaf8753b``. Ports, pins, pin order, outline and every constraint file
+but the bist mode's are those of 2.0 to 2.3. The bist mode now times the
+March, so its files replace 2.3's at both grades.
 The release notes (Tirano-PRS releases) give what each release changed for
 the top.
 
@@ -114,8 +114,8 @@ constraints without driving cells, since a driving cell on the clock port
 would be counted into every arc. The timing reports use the signed-off
 constraints as they are, with a BUFx4 on every input. All times are in ps.
 
-The hand-off of 2.3 was built from the runs of r25, and every figure
-equals 2.2's of r23. At 833 ps 15 of 16
+The figures below are those of the 2.3 hand-off (r25). The 2.4 hand-off is
+built by the same target from the runs of r27. At 833 ps 15 of 16
 timing figures agree with ``tirano_prs_1200`` within 1 ps. The other is the
 shift mode's hold at FF, set in the hand-off by the output hold at
 ``scan_out[15]`` (+3.7 ps against sign-off's +24.0 ps). At 943 ps 10 of 16
@@ -243,15 +243,15 @@ Power
   (section Standing at full rate). 1.0 to 1.2 do not meet 2.4% at full
   rate, nor does 2.0 at 833 ps.
 
-For supply planning, 2.3 at SS (0.63 V, 100 C), with the macros counted as
-sign-off counts them, from the whole runs and checkerboard runs of r25:
+For supply planning, 2.4 at SS (0.63 V, 100 C), with the macros counted as
+sign-off counts them, from the whole runs and checkerboard runs of r27:
 
 ==========  ==========  ===================  ======================
 grade       power       drop per rail        drop, checkerboard
                         (VDD, VSS)           (VDD, VSS)
 ==========  ==========  ===================  ======================
-1.2 GHz     128.6 mW    1.64%, 1.91%         2.26%, 1.90%
-1.06 GHz    114.3 mW    1.46%, 1.70%         2.01%, 1.69%
+1.2 GHz     127.8 mW    1.64%, 1.90%         2.26%, 1.90%
+1.06 GHz    113.6 mW    1.45%, 1.69%         2.00%, 1.68%
 ==========  ==========  ===================  ======================
 
 Constraints by mode

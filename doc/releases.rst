@@ -1,12 +1,12 @@
 Tirano-PRS releases
 ===================
 
-Tirano-PRS has had seven releases of its one flat level, ``tirano_prs``.
+Tirano-PRS has had eight releases of its one flat level, ``tirano_prs``.
 Release 1.0 is the first layout, signed off at the requirements' 943 ps
 (1.06 GHz). Releases 1.1 and 1.2 change it by ECO on the routed layout. From
 2.0 each release is a new layout signed off at two grades, 833 ps (1.2 GHz)
 and 943 ps, and from 2.2 power and drop are those of the full-rate workload.
-Release 2.3 is the current release.
+Release 2.4 is the current release.
 
 An older release is rebuilt from its own commit by the targets of
 ``flow/releases.mk``. Each exports the commit with ``git archive`` into the
@@ -39,6 +39,8 @@ Bold marks a reading over 2.4%.
 release  grade   power,        power,  per rail,     per rail,        checkerboard,  checkerboard,    meets 2.4%
                  whole run     window  whole run     window           whole run      window           at full rate
 =======  ======  ============  ======  ============  ===============  =============  ===============  ============
+2.4      833 ps  not measured  127.8   not measured  1.64 / 1.90      not measured   2.26 / 1.90      yes
+2.4      943 ps  not measured  113.6   not measured  1.45 / 1.69      not measured   2.00 / 1.68      yes
 2.3      833 ps  not measured  128.6   not measured  1.64 / 1.91      not measured   2.26 / 1.90      yes
 2.3      943 ps  not measured  114.3   not measured  1.46 / 1.70      not measured   2.01 / 1.69      yes
 2.2      833 ps  not measured  128.6   not measured  1.64 / 1.91      not measured   2.26 / 1.90      yes
@@ -56,6 +58,50 @@ This table replaces the hand-off IR reports of 1.0 to 2.1 for supply
 planning. ``make release-1.2`` and ``make release-2.0`` still judge the
 drop over the whole run, as those trees did, so their SIGNOFF PASS does not
 cover full rate. 1.0 to 1.2, and 2.0 at 833 ps, stay as released.
+
+Release 2.4
+-----------
+
+Release 2.4 is a new layout of the RTL with four defects mended, and the
+bist mode now times the March. It is released from commit ``16a91f7``
+(final DEF ``551ccaf8753b``), and ``make signoff`` there rebuilds and signs
+it off. Every target of 2.3 stands, and so do the result at G+18, the
+re-entry at E+4, 1,000 passes per kcycle, 595 Mpps and BIST within 20,000
+cycles.
+
+What changed
+~~~~~~~~~~~~
+
+- **Result rate.** The output has a third place, so a result leaves in
+  every cycle while results wait (before: two in three cycles).
+- **BIST under STOP.** While BIST is selected the stop bit holds only new
+  packets, so the packets in flight finish and the March runs.
+- **Short core reset.** An APB transfer cut by ``rst_n`` is never carried
+  out after the reset.
+- **BIST reselection.** A new selection clears done and the fail bits.
+- **bist mode.** The case values select the March at all 13 macros, and
+  ``make constraints`` checks each macro's BIST select.
+- **Routed hold repair.** The routing stage's repairs buffer only ends under
+  10 ps, which keeps the hold cells at 8,520 (r26).
+- **Bench.** Four tests, one for each defect, join existing runs (r26).
+
+For the top, the bist mode's timing now covers the March's paths into the
+macros. Ports and pins are unchanged.
+
+Runs
+~~~~
+
+r26 covers the mends, their tests and the layout trials, and r27 the
+release. Both grades passed their whole runs (29 and 28 checks, the 14
+goals of the 1.2 GHz grade among them), the checkerboard readings and
+every own check.
+
+These were not clean or not checked:
+
+- The written-half-line reset survives the main bench.
+- A transfer whose request reaches the core in the last two cycles of a
+  short reset can still be carried out.
+- The forced ECO hold repair and the DRC seed runs were not repeated.
 
 Release 2.3
 -----------

@@ -8,7 +8,7 @@ one 256-bit parse result per packet. The block is one flat hardened level,
 ``tirano_prs``, in ASAP7, with 13 SRAM macros. One layout is signed off at
 two grades of ``clk``: 833 ps (1.2 GHz) by ``signoff/tirano_prs_1200.toml``
 and the requirements' 943 ps (1.06 GHz) by ``signoff/tirano_prs.toml``.
-This note describes release 2.3, which keeps the layout of 2.2. The release
+This note describes release 2.4, a new layout of the mended RTL. The release
 notes (Tirano-PRS releases) give what each release changed.
 
 Parsing follows the parse-graph model of the P4FPGA Expedition slides

@@ -6,19 +6,19 @@ tirano_prs,bench_power_from_ns,3478.26
 tirano_prs,bench_power_to_ns,5156.8
 tirano_prs,bench_reentry_latency_cycles,4
 tirano_prs,bench_result_latency_cycles,18
-tirano_prs,cell_area_um2,12416.2
+tirano_prs,cell_area_um2,12478.6
 tirano_prs,core_area_um2,24616.2
 tirano_prs,die_area_um2,33804
 tirano_prs,excepted_endpoints,932
 tirano_prs,exceptions,48
-tirano_prs,hold_slack_ns,0.00805
+tirano_prs,hold_slack_ns,0.008578
 tirano_prs,max_delays_ns,35.943
 tirano_prs,period_ns,0.943
-tirano_prs,power_mw,114.268
-tirano_prs,setup_slack_ns,0.138452
-tirano_prs,synth_cells,58908
-tirano_prs,timed_endpoints,155799
-tirano_prs,wire_length_um,765784
+tirano_prs,power_mw,113.571
+tirano_prs,setup_slack_ns,0.125701
+tirano_prs,synth_cells,59868
+tirano_prs,timed_endpoints,157444
+tirano_prs,wire_length_um,760355
 tirano_prs_1200,bench_bist_cycles,869
 tirano_prs_1200,bench_packet_mpps,595.5
 tirano_prs_1200,bench_passes_per_kcycle,1000
@@ -26,19 +26,19 @@ tirano_prs_1200,bench_power_from_ns,3478.26
 tirano_prs_1200,bench_power_to_ns,5156.8
 tirano_prs_1200,bench_reentry_latency_cycles,4
 tirano_prs_1200,bench_result_latency_cycles,18
-tirano_prs_1200,cell_area_um2,12416.2
+tirano_prs_1200,cell_area_um2,12478.6
 tirano_prs_1200,core_area_um2,24616.2
 tirano_prs_1200,die_area_um2,33804
 tirano_prs_1200,excepted_endpoints,932
 tirano_prs_1200,exceptions,48
-tirano_prs_1200,hold_slack_ns,0.00805
+tirano_prs_1200,hold_slack_ns,0.008578
 tirano_prs_1200,max_delays_ns,35.833
 tirano_prs_1200,period_ns,0.833
-tirano_prs_1200,power_mw,128.568
-tirano_prs_1200,setup_slack_ns,0.028452
-tirano_prs_1200,synth_cells,58908
-tirano_prs_1200,timed_endpoints,155799
-tirano_prs_1200,wire_length_um,765784
+tirano_prs_1200,power_mw,127.785
+tirano_prs_1200,setup_slack_ns,0.02869
+tirano_prs_1200,synth_cells,59868
+tirano_prs_1200,timed_endpoints,157444
+tirano_prs_1200,wire_length_um,760355
 tirano_prs_eco,bench_bist_cycles,869
 tirano_prs_eco,bench_packet_mpps,595.5
 tirano_prs_eco,bench_passes_per_kcycle,1000

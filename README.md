@@ -10,12 +10,12 @@ the packet's tag. The block is one flat hardened level, `tirano_prs`, in
 ASAP7, with 13 SRAM macros, full scan, March C- memory BIST and an IEEE
 1149.1 TAP. One layout is signed off at two grades, 1.2 GHz (833 ps) and
 the requirements' 1.06 GHz (943 ps), with power and IR drop taken at the
-full-rate workload. The current release is 2.3, which keeps the layout of
-2.2.
+full-rate workload. The current release is 2.4, a new layout of the mended
+RTL.
 
-![placed cells by unit, spare cells and the macros, the layout of 2.2 and 2.3](runs/layout.png)
+![placed cells by unit, spare cells and the macros, the layout of 2.4](runs/layout.png)
 
-Drawn from the final DEF of 2.2 (r23), which 2.3 keeps. Macros are a
+Drawn from the final DEF of 2.4 (r27). Macros are a
 darker shade of their unit's colour and the 33 spare-cell clusters magenta.
 Logic cells take the unit of the registers they feed, so their colours are
 an estimate.
@@ -23,31 +23,28 @@ an estimate.
 Targets and results
 -------------------
 
-Release 2.3, final DEF `b4720616c0b8`, signed off at both grades from a
-clean clone of `f9127dc` with an empty build folder. Runs are those
-of r25 unless a cell names another. `..` marks a figure of the one layout,
-shared by both grades.
+Release 2.4, final DEF `551ccaf8753b`, signed off at both grades from a
+clean clone of `16a91f7` with an empty build folder. Runs are those of r27
+unless a cell names another. `..` marks a figure of the one layout, shared
+by both grades.
 
 | target | limit | 1.2 GHz, 833 ps | run | 1.06 GHz, 943 ps | run |
 |---|---|---|---|---|---|
-| power at SS, full-rate window | <= 129.9 mW at 833 ps (2.2's 128.6 mW and 1%) | 128.6 mW | `tirano_prs_1200` | 114.3 mW | `tirano_prs` |
-| drop per rail, VDD / VSS, window | <= 2.2% at 833 ps, <= 2.4% at 943 ps | 1.64 / 1.91% | `tirano_prs_1200` | 1.46 / 1.70% | `tirano_prs` |
-| drop under the checkerboard reading, VDD / VSS | <= 2.4% | 2.26 / 1.90% | `checkerboard` | 2.01 / 1.69% | `checkerboard_1060` |
-| setup at SS | >= +25 ps at 833 ps | +28.5 ps | `tirano_prs_1200` | +138.5 ps | `tirano_prs` |
-| hold at FF | >= +7 ps | +8.05 ps | `tirano_prs_1200` | +8.05 ps | `tirano_prs` |
-| clk insertion and skew at SS, FF, macros included | <= 350 ps, <= 80 ps | 284.7, 174.4 ps; 68.0, 46.5 ps | `make clocks-final` | .. | |
-| port skew, func at SS (worst mode) | <= 41.7 ps at 833 ps | 20.9 ps (23.5 ps, shift) | `tirano_prs_1200` | 20.9 ps, limit 47.2 ps | `tirano_prs` |
-| hold-repair, placed (without fill, taps, macros) and SLVT cells | <= 9,957, 76,000, 5,597 | 9,587, 74,512, 3,613 | `make targets-final` | .. | |
-| ECO hold repair forced | hold >= +7 ps, <= 9,957 hold cells | +9.69 ps, 9,588 (r24) | `eco_hold_forced` | .. | |
-| loops on clock nets | none, or listed with their cause | none, wiring check clean at every stage (r24) | `make final` | .. | |
-| spare clusters, scan chains | 33 clusters, chains within one flop, steps <= 50 um, chain 15 ending on its named flop | 33; 16 chains of 1142 to 1143 flops, steps up to 48.5 um; tail as named | `make targets-final`, `make scan-tail` | .. | |
-| function | every bench run on the RTL, gate simulation | 12 of 12 runs; 24 of 24 | `tirano_prs_1200` | passed | `tirano_prs` |
-| latency, passes, BIST | <= 20 and 6 cycles, 1,000 passes per kcycle | 18 and 4 cycles, 1,000 passes per kcycle, 869 BIST cycles, 674.2 Mpps in the power run | `tirano_prs_1200` | the same, 595.5 Mpps | `tirano_prs` |
+| power at SS, full-rate window | <= 129.9 mW at 833 ps | 127.8 mW | `tirano_prs_1200` | 113.6 mW | `tirano_prs` |
+| drop per rail, VDD / VSS, window | <= 2.2% at 833 ps, <= 2.4% at 943 ps | 1.64 / 1.90% | `tirano_prs_1200` | 1.45 / 1.69% | `tirano_prs` |
+| drop under the checkerboard reading, VDD / VSS | <= 2.4% | 2.26 / 1.90% | `checkerboard` | 2.00 / 1.68% | `checkerboard_1060` |
+| setup at SS | >= +25 ps at 833 ps | +28.7 ps | `tirano_prs_1200` | +125.7 ps | `tirano_prs` |
+| hold at FF | >= +7 ps | +8.58 ps | `tirano_prs_1200` | +8.58 ps | `tirano_prs` |
+| clk insertion and skew at SS, FF, macros included | <= 350 ps, <= 80 ps | 284.9, 179.0 ps; 52.0, 38.9 ps | `make clocks-final` | .. | |
+| port skew, worst mode | <= 41.7 ps at 833 ps | 17.7 ps | `tirano_prs_1200` | 17.7 ps, limit 47.2 ps | `tirano_prs` |
+| hold-repair, placed (without fill, taps, macros) and SLVT cells | <= 9,957, 76,000, 5,597 | 8,520, 74,188, 3,795 | `make targets-final` | .. | |
+| spare clusters, scan chains | 33 clusters, chains within one flop, steps <= 50 um, chain 15 ending on its named flop | 33; 16 chains of 1160 to 1161 flops, steps up to 35.2 um; tail as named | `make targets-final`, `make scan-tail` | .. | |
+| function | every bench run on the RTL, gate simulation | 12 of 12 runs, the four new tests among them; gate simulation passed | `tirano_prs_1200` | passed | `tirano_prs` |
+| latency, passes, BIST | <= 20 and 6 cycles, 1,000 passes per kcycle, BIST <= 20,000 cycles | 18 and 4 cycles, 1,000 passes per kcycle, 869 BIST cycles | `tirano_prs_1200` | the same, 595.5 Mpps | `tirano_prs` |
+| bist mode timed with the March on | every macro's BIST select at the March | checked at 13 macros; setup +28.7 ps, hold +8.58 ps in bist | `make constraints`, `tirano_prs_1200` | setup +125.7 ps | `tirano_prs` |
 | pins against the 1.2 DEF | ports, pins, pin order, outline kept | kept | `tirano_prs_1200` | checked at 833 ps alone | |
-| APB and TAP input hold for the top | >= 12 ps at FF | `pwdata[13]` +19.7 ps, `tdi` +21.3 ps, `tms` +26.0 ps | hand-off reports | .. | |
-| scan shift on the final netlist; no control output unknown after reset, two `clk` edges in reset | pass | pass, pass | `make scan-shift`, `make four-state` | .. | |
-| main-bench mutants | both 2.2 survivors in control logic caught | step 2's `out_pass_end` caught on a mutated copy; the written half-line reset **not caught**, no test at the ports can tell it (r24) | simulator | .. | |
-| coverage, mutants (enable checker / main bench) | | 98.5% lines, 95.1% branches; 30 of 30 and 19 of 20 in control logic (one more proved equivalent) / 27 of 30 and 18 of 20 | `tirano_prs_1200` | passed | `tirano_prs` |
+| scan shift on the final netlist; no control output unknown after reset | pass | pass, pass | `make scan-shift`, `make four-state` | .. | |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 95.7% branches; 30 of 30 and 19 of 20 (one more proved equivalent) | `tirano_prs_1200` | passed | `tirano_prs` |
 | equivalence, DRC, LVS, routing | pass | pass, 0 router violations | `tirano_prs_1200` | pass | `tirano_prs` |
 
 What is open
@@ -56,25 +53,25 @@ What is open
 - The written half-line reset in the ingress survives the main bench. It
   changes nothing at the ports, since every reader of those bits ignores
   them until they are loaded afresh (verification notes, section Release
-  2.3). The main bench also misses three mutants that hold an enable on and
-  step 4's still-parsing bit held at 1, which the enable checker catches.
-- DRC is sampled, 74 of 368 windows a run. The eleven clean runs of 2.3
-  (three whole runs, which draw the same windows, and seeds 28 to 35) drew
-  245, and 269 with 2.2's runs of the same layout, short of the 300 aimed
-  at. Most of the 99 never drawn lie over the header macros and the result
-  store (r25).
-- The checkerboard drop at 833 ps has 0.14 points left (VDD at the state
-  tables). Setup and hold are 3.5 and 1.05 ps over their targets.
-- The routing stage's own hold repair pads ends that meet its margin, about
-  1,600 buffers for some two dozen ends under 5 ps. That padding is the
-  hold that sign-off reads above the margin, so it stays (r24).
+  2.3). The main bench misses one control mutant of 20 (r27).
+- A core transfer whose request reaches the core's synchronizer in the last
+  two cycles of a short core reset can still be carried out after it
+  (specification, section Crossings). The bench's cut sweep starts at the
+  end of the setup phase and does not reach that case.
+- The ECO stage's forced hold repair (`make eco-hold-forced`) and the DRC
+  seed runs were not repeated on 2.4. DRC is sampled, 74 of 368 windows a
+  run, the same windows in every whole run.
+- Margins are thin: the checkerboard drop at 833 ps has 0.14 points left,
+  setup 3.7 ps and hold 1.58 ps over their targets.
 - The two-pass mix meets 1,000 passes per kcycle only by waiting at its
   window's ends (verification notes, section Release 2.2).
 - 1.0 to 1.2, and 2.0 at 833 ps, do not meet 2.4% at full rate and stay as
   released.
 - Power and drop are estimates on the kit's placeholder macro views plus the
-  specification's macro power. `in_valid` reaches four ingress registers
-  through the shared accept logic. No ATPG pattern set is made here.
+  specification's macro power. No ATPG pattern set is made here.
+- No ECO or metal-change script is needed by 2.4, which is one full layout
+  run. The ECOs of 1.1 and 1.2 run at their own commits through `make
+  release-1.2-def`.
 
 Building
 --------
@@ -117,6 +114,7 @@ Each release's changes, runs and figures are in `doc/releases.rst`.
 
 | release | commit | final DEF | rebuilt by | signed off at | 2.4% drop at full rate |
 |---|---|---|---|---|---|
+| 2.4 | `16a91f7` | `551ccaf8753b` | `make signoff` at that commit | 833 and 943 ps, r27 | met at both grades |
 | 2.3 | `f9127dc` | `b4720616c0b8` | `make signoff` at that commit | 833 and 943 ps, r25 | met at both grades |
 | 2.2 | `0ed50bc` | `b4720616c0b8` | `make signoff` at that commit | 833 and 943 ps, r23 | met at both grades |
 | 2.1 | `17bbd5d` | `1d83e9600040` | no target here; `make signoff` at that commit (r21) | 833 and 943 ps, r21 | met at both grades, VSS over its own 2.2% goal at 833 ps |
