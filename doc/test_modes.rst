@@ -215,6 +215,12 @@ register         instance                 chain  position  wire added
 ``events[3]``    ``spare_25_sdfhx1_0``    5      179       31.4 um
 ===============  =======================  =====  ========  ==========
 
+In 2.4 chains 0 to 8 hold 1161 flops and chains 9 to 15 hold 1162, with
+the 284 registers of the third output place and the APB crossing's reset
+watch, and chain 15 still ends on ``u_apb_regs.trans_low[4]``. The table
+and the shift times below are those of 2.0 and 2.1, which 2.4 does not
+repeat position by position.
+
 At 2.0 the chains hold 1142 or 1143 flops:
 
 ======  ======  ======================  =================================================

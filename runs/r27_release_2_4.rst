@@ -53,8 +53,9 @@ Coverage 99.3% of lines and 95.7% of branches; mutants 30 of 30 and 19 of
 Not run or not clean
 --------------------
 
-- The release run and the hand-off were started after the whole runs. Their
-  verdicts are in the release notes only where they ended before this
-  record was written.
+- The release run (``signoff run signoff/tirano_prs_1200.toml --release``,
+  own ``--out``) printed SIGNOFF PASS with 30 checks, the record check
+  among them (22 of 22). ``make handoff`` built both grades. Its timing
+  figures were not compared with the runs figure by figure here.
 - The ECO stage's forced hold repair and DRC seed runs were not repeated.
 - CI was not run on this commit.

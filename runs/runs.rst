@@ -72,7 +72,7 @@ r25    f9127dc     sign-off     833 ps       +28.5   0       +8.1    ..        0
 r25    f9127dc     sign-off     943 ps       +138.5  0       +8.1    ..        0      20,333
 r25    f9127dc     release      rel23        +28.5   0       +8.1    ..        0      20,333
 r26    d354481     sign-off     padded       +28.5   0       +8.0    ..        ..     ..
-r26    14ea2b5     sign-off     trial A      +28.8   0       +7.5    ..        ..     ..
+r26    ..          sign-off     trial A      +28.8   0       +7.5    ..        ..     ..
 r27    16a91f7     sign-off     833 ps       +28.7   0       +8.6    ..        0      ..
 r27    16a91f7     sign-off     943 ps       +125.7  0       +8.6    ..        0      ..
 =====  ==========  ===========  ===========  ======  ======  ======  ========  =====  =======
