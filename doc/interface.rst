@@ -222,9 +222,13 @@ access in the first ``clk`` cycle after ``rst_n`` rises   ``in_ready`` is 0; ing
                                                           stopped until software clears STOP. A transfer to
                                                           CONTROL, EVENTS or a table that starts up to about
                                                           2 ``clk`` and 3 ``pclk`` cycles (11 ns) after the
-                                                          release still ends at once with ``pslverr``, and
-                                                          one cut by the reset ends at the latest 34 ``clk``
-                                                          and 3 ``pclk`` cycles (47 ns at 943 ps) after it
+                                                          release may still end with ``pslverr``. One that
+                                                          starts in the first two ``clk`` cycles after the
+                                                          release may be carried out although it ends with
+                                                          ``pslverr``. For one cut by the reset, ``pready``
+                                                          rises at the latest 34 ``clk`` and 3 ``pclk``
+                                                          cycles (47 ns at 943 ps) after the release, and
+                                                          the transfer completes on the next ``pclk`` edge
 APB access in the first ``pclk`` cycle after ``presetn``  served normally; the synchronizer holds
                                                           ``pready`` low for its two cycles first
 TAP access in the first ``tck`` cycle after ``trst_n``    the TAP is in Test-Logic-Reset and moves by ``tms``

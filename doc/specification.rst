@@ -481,9 +481,9 @@ with its correct data where the acknowledge was already seen, and it is never
 carried out after the reset. The ``clk`` side takes a request only once it
 has seen it low since the reset. A request still up 31 cycles after the
 release comes from a reset too short for the ``pclk`` side's synchronizer,
-and it is answered with an error. A request that reaches the ``clk`` side's
-synchronizer in the last two cycles of a reset cannot be told from one
-raised after it, and it is carried out. A table write
+and it is answered with an error. A request raised in the first two ``clk``
+cycles after ``rst_n`` rises, while the core's synchronized reset is still
+low, cannot be told from a later one, and it is carried out. A table write
 that ends with ``pslverr`` may still have been made. The state entry then
 reads as written, and so do a transition entry's fields, with its ``valid``
 bit cleared by the reset.

@@ -188,8 +188,9 @@ ASAP7 rising-edge scan flop (SDFH). The flops were stitched after global
 placement in placement order, from north to south, into sixteen chains from
 ``scan_in[i]`` to ``scan_out[i]``.
 
-The chain lengths and the lockup latch given here are those of the stitching
-record of the release 2.0 layout, which was stitched afresh. The ECO of release 1.1
+Except where a release is named, the chain lengths, positions and lockup
+latch given here are those of the stitching record of the release 2.0
+layout, which was stitched afresh. The ECO of release 1.1
 added the three EVENTS flags (``u_apb_regs.events[2:0]``) to chains 1, 2 and
 3, which were one flop short at 1.0, each between two ``clk`` flops where it
 adds the least wire:
@@ -215,11 +216,23 @@ register         instance                 chain  position  wire added
 ``events[3]``    ``spare_25_sdfhx1_0``    5      179       31.4 um
 ===============  =======================  =====  ========  ==========
 
-In 2.4 chains 0 to 8 hold 1161 flops and chains 9 to 15 hold 1162, with
-the 284 registers of the third output place and the APB crossing's reset
-watch, and chain 15 still ends on ``u_apb_regs.trans_low[4]``. The table
-and the shift times below are those of 2.0 and 2.1, which 2.4 does not
-repeat position by position.
+Release 2.4 adds the 284 registers of the third output place and the APB
+crossing's reset watch, 18,567 scan flops in all. The stitching record of
+the 2.4 layout (final DEF hash ``551ccaf8753b``) gives these chains:
+
+=======  ======  ======================  =================================================
+chain    length  ``scan_out`` against    clocks
+                 ``scan_in``
+=======  ======  ======================  =================================================
+0 to 8   1160    same                    ``clk``
+9 to 14  1161    inverted                ``clk``
+15       1161    inverted                ``clk`` at positions 0 to 990, lockup latch,
+                                         ``pclk`` at positions 991 to 1160
+=======  ======  ======================  =================================================
+
+Chain 15 still ends on ``u_apb_regs.trans_low[4]``. The tables below, the
+lockup latch's neighbours and the positions given for 2.0 to 2.2 are those
+of their releases, which 2.4 does not repeat position by position.
 
 At 2.0 the chains hold 1142 or 1143 flops:
 
@@ -294,8 +307,9 @@ Shift
   ``scan_out`` in the second half of the cycle, up to the next rising edge.
   The constraints give ``scan_in``, ``scan_en`` and ``scan_out`` half a shift
   period.
-- A load or unload takes 1102 shift cycles (11.02 us). Chains 0 and 6 to 9
-  are one flop shorter, so ATPG pads them with one bit at their head.
+- A load or unload takes as many shift cycles as the longest chain holds
+  flops: 1161 (11.61 us) in 2.4. ATPG pads each shorter chain with one bit
+  at its head.
 
 Launch-on-capture
 ~~~~~~~~~~~~~~~~~

@@ -47,6 +47,17 @@ Own checks::
     CLOCKS clk func slow: 18434 sinks, insertion 284.9 ps, skew 52.0 ps
     CLOCKS clk func fast: 18434 sinks, insertion 179.0 ps, skew 38.9 ps
 
+The stitching record of this layout (``scan_chains.txt``), rebuilt later
+from ``fbd3e88``, whose layout inputs are those of ``16a91f7``, with the
+same final DEF hash, ends each chain on a
+``scan_out`` line at the chain's length; 18,567 flops in all::
+
+    0 1160 scan_out[0] no      ...   8 1160 scan_out[8] no
+    9 1161 scan_out[9] yes     ...  15 1161 scan_out[15] yes
+
+Chain 15 has ``clk`` flops at positions 0 to 990 and ``pclk`` flops at
+991 to 1160, after the lockup latch.
+
 Coverage 99.3% of lines and 95.7% of branches; mutants 30 of 30 and 19 of
 20 in control logic, one more proved equivalent.
 

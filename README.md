@@ -54,10 +54,6 @@ What is open
   changes nothing at the ports, since every reader of those bits ignores
   them until they are loaded afresh (verification notes, section Release
   2.3). The main bench misses one control mutant of 20 (r27).
-- A core transfer whose request reaches the core's synchronizer in the last
-  two cycles of a short core reset can still be carried out after it
-  (specification, section Crossings). The bench's cut sweep starts at the
-  end of the setup phase and does not reach that case.
 - The ECO stage's forced hold repair (`make eco-hold-forced`) and the DRC
   seed runs were not repeated on 2.4. DRC is sampled, 74 of 368 windows a
   run, the same windows in every whole run.
