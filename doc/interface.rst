@@ -169,13 +169,13 @@ bit    name             meaning
 
 Errors (``pslverr`` with ``pready``):
 
-======================================================  ===============================
-case                                                    outcome
-======================================================  ===============================
-unlisted address                                        error, write ignored, read 0
-CONTROL, EVENTS or a table while the core is in reset   error at once, no effect
-state table while BIST owns the macros                  error, write ignored, read 0
-======================================================  ===============================
+==============================================================================  ===============================
+case                                                                            outcome
+==============================================================================  ===============================
+unlisted address                                                                error, write ignored, read 0
+CONTROL, EVENTS or a table whose setup phase is sampled while ``rst_n`` is low  error, no effect
+state table while BIST owns the macros                                          error, write ignored, read 0
+==============================================================================  ===============================
 
 ``pslverr`` is 0 whenever ``pready`` is 0, except while ``presetn`` is low and
 in the first ``pclk`` cycle after its release.
@@ -220,15 +220,18 @@ beat waiting while STOP is cleared                        ``in_ready`` rises one
 new packet refused while BIST is selected                 sets no BACKPRESSURE
 access in the first ``clk`` cycle after ``rst_n`` rises   ``in_ready`` is 0; ingress and APB see the core
                                                           stopped until software clears STOP. A transfer to
-                                                          CONTROL, EVENTS or a table that starts up to about
-                                                          2 ``clk`` and 3 ``pclk`` cycles (11 ns) after the
-                                                          release may still end with ``pslverr``. One that
-                                                          starts in the first two ``clk`` cycles after the
-                                                          release may be carried out although it ends with
-                                                          ``pslverr``. For one cut by the reset, ``pready``
-                                                          rises at the latest 34 ``clk`` and 3 ``pclk``
-                                                          cycles (47 ns at 943 ps) after the release, and
-                                                          the transfer completes on the next ``pclk`` edge
+                                                          CONTROL, EVENTS or a table whose setup phase is
+                                                          sampled up to 2 ``clk`` and 2 ``pclk`` cycles
+                                                          (12 ns at 943 ps) after the release may still end
+                                                          with ``pslverr``. Up to 2 ``clk`` and 1 ``pclk``
+                                                          cycles (7 ns) after the release it may be carried
+                                                          out although it ends with ``pslverr``, even where
+                                                          ``psel`` rose while ``rst_n`` was low. For one
+                                                          whose setup phase was sampled before the release,
+                                                          ``pready`` rises at the latest 34 ``clk`` and 3
+                                                          ``pclk`` cycles (47 ns at 943 ps) after the
+                                                          release, and the transfer completes on the next
+                                                          ``pclk`` edge
 APB access in the first ``pclk`` cycle after ``presetn``  served normally; the synchronizer holds
                                                           ``pready`` low for its two cycles first
 TAP access in the first ``tck`` cycle after ``trst_n``    the TAP is in Test-Logic-Reset and moves by ``tms``

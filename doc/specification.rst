@@ -350,9 +350,9 @@ reset          effect
                the reset asserts. After release
                the ingress drops beats until the next ``in_sop``. Tables must
                be loaded and the stop bit cleared before traffic flows. An
-               APB transfer to a table, to CONTROL or to EVENTS while the core
-               is in reset ends at once with ``pslverr``. The EVENTS bits are
-               cleared.
+               APB transfer to a table, to CONTROL or to EVENTS whose setup
+               phase is sampled while ``rst_n`` is low ends with ``pslverr``
+               and has no effect. The EVENTS bits are cleared.
 ``presetn``    Clears the APB side: staged words, a pending handshake and the
                bus outputs. The core goes on parsing and keeps the EVENTS
                bits. A table write whose handshake was cut by the reset may or
@@ -476,14 +476,17 @@ outside the Shift states.
 
 A transfer cut by ``presetn`` is finished on the ``clk`` side but not
 acknowledged, and the ``pclk`` side starts no new request until the old
-acknowledge has fallen. A transfer cut by ``rst_n`` ends with ``pslverr``, or
-with its correct data where the acknowledge was already seen, and it is never
-carried out after the reset. The ``clk`` side takes a request only once it
-has seen it low since the reset. A request still up 31 cycles after the
-release comes from a reset too short for the ``pclk`` side's synchronizer,
-and it is answered with an error. A request raised in the first two ``clk``
-cycles after ``rst_n`` rises, while the core's synchronized reset is still
-low, cannot be told from a later one, and it is carried out. A table write
+acknowledge has fallen. A transfer whose setup phase was sampled before
+``rst_n`` rose ends with ``pslverr``, or with its correct data where the
+acknowledge was already seen, and it is never carried out after the reset.
+The ``clk`` side takes a request only once it has seen it low since the
+reset. A request still up 31 cycles after the release comes from a reset too
+short for the ``pclk`` side's synchronizer, and it is answered with an error.
+A request raised in the first two ``clk`` cycles after ``rst_n`` rises, while
+the core's synchronized reset is still low, cannot be told from a later one,
+and it may be carried out. The ``pclk`` side sees the reset two ``pclk``
+cycles late, so it may answer such a transfer, or one sampled up to a
+``pclk`` cycle later, with ``pslverr``. A table write
 that ends with ``pslverr`` may still have been made. The state entry then
 reads as written, and so do a transition entry's fields, with its ``valid``
 bit cleared by the reset.
